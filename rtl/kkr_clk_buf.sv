@@ -1,0 +1,15 @@
+// =============================================================================
+// kkr_clk_buf.sv : trunk buffer matched to a regional gate
+// =============================================================================
+
+module kkr_clk_buf (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_buf (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
