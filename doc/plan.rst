@@ -1,0 +1,675 @@
+.. ===========================================================================
+.. plan.rst : specification, floorplan and clocking of Detmold-KKR
+.. ===========================================================================
+
+==============================
+Detmold-KKR plan
+==============================
+
+1. Design
+=========
+
+Detmold-KKR is the receive front end for one wavelength of a 400G
+direct-detection module DSP. It takes 64 six-bit intensity samples per core
+cycle from eight converter lanes, linearizes them, rebuilds the optical field
+by the Kramers-Kronig relation and delivers 64 complex samples (8-bit I and
+Q) per cycle to the equalizer. At 1.0625 GHz this is 68 GS/s. The equalizer
+returns tagged field errors, which are projected back to intensity against a
+256-cycle history of the raw samples. An LMS engine uses them to adapt the
+linearizer and DC coefficients, and the new coefficients are broadcast to all
+eight lanes.
+
+The block is built in ASAP7 as two levels. The top level ``detmold_kkr``
+contains eight copies of the hardened partition ``kkr_lane``, one per
+converter lane, with the same RTL and no parameter override. It also holds
+the history SRAMs, the adaptation logic and the register port. The Hilbert
+filter length ``HILBERT_TAPS`` sets most of the partition size. It is planned
+at 15 and may be 11, 13, 15 or 17. What is seen at the ports and registers is
+specified in the Detmold-KKR interface, and this document gives the
+implementation behind it.
+
+The main figures are listed below with their targets. Figures that depend on
+runs not yet made are collected in section 10.
+
+.. table:: Main figures
+
+   ==========================  ==================================  =====================================
+   Figure                      Target                              Plan
+   ==========================  ==================================  =====================================
+   core clock                  1.0625 GHz                          941 ps period
+   throughput                  64 samples per cycle                64 samples per cycle
+   converter to field          20 cycles or less                   18.4 cycles at most (section 6.1)
+   error to new coefficients   10 cycles or less                   9 cycles (section 6.2)
+   core_clk insertion          595 ps or less                      520 ps
+   core_clk skew               100 ps block, 80 ps partition       leaf trees balanced to the partitions
+   trunk arrival spread        25 ps or less                       ten endpoints at equal depth
+   lane_clk insertion          350 ps or less, skew 80 ps          200 ps
+   cells                       about 231,000                       8 × 27,000 + 15,000 (estimate)
+   SRAM macros                 12                                  12 × fakeregfile_128x64
+   starting utilization        58% partition, 52% top              58% partition, 49% top
+   SLVT cells                  25% or less                         to be measured
+   static IR drop              3% per rail                         0.5% partition and 2.5% top
+   outline                     about 2:1, long side north          385 × 192 µm
+   signal layers               M1 to M5 partition, M1 to M7 top    as the target
+   ==========================  ==================================  =====================================
+
+2. Partition
+============
+
+2.1 Pipeline
+------------
+
+Each partition processes one converter lane, which carries eight consecutive
+samples of every sample cycle. The lane side captures ``adc_data`` and
+``adc_valid`` on the falling edge of ``lane_clk`` (section 4.5), retimes them
+to the rising edge and writes them as one 49-bit word into an elastic FIFO.
+The core side reads the FIFO and runs the stages below. Stage P1 is the
+register that captures the word read from the FIFO, and each later stage is
+one core cycle further.
+
+.. table:: Partition pipeline
+
+   =====  ====================  ==============================================================
+   Stage  Unit                  Register contents
+   =====  ====================  ==============================================================
+   P1     FIFO read             ``raw_data`` and ``word_ok``
+   P2     linearizer            c0, and c1·x, c2·x² and c3·x³ in carry-save form
+   P3     linearizer            y, rounded and clamped
+   P4     log and square root   e and m, first half of the square root
+   P5     log and square root   L and A, ``head_now``
+   P6     overlap               L one cycle old
+   P7     overlap               L two cycles old, ``head_old`` and ``tail_old``
+   P8     overlap               own block, registered ``west_tail`` and ``east_head``
+   P9     Hilbert filter        products b[m]·(L[g−m] − L[g+m]) and partial sums
+   P10    Hilbert filter        P
+   P11    phase to cos and sin  cos and sin from the quarter-wave table
+   P12    field                 A·cos and A·sin
+   P13    field                 I and Q rounded to 8 bits, ``fld_data``
+   =====  ====================  ==============================================================
+
+The linearizer reads the coefficient register in the cycle between P1 and P2,
+and x² and x³ come from small tables of x so that the products start at the
+beginning of that cycle. The amplitude A is delayed from P5 to meet the
+phase at the P12 products. P13 is 12 cycles after P1, which is the depth
+given in the Detmold-KKR interface, section 2.3.
+
+2.2 Number formats
+------------------
+
+The formats of the Detmold-KKR interface, section 2.1, follow from the
+ranges of the signals. The coefficients are Q1.14 values from −2 to just
+under 2, and the accumulator is the cubic scaled by 2^32, since
+
+   acc / 2^32 = c0 + c1·(x/64) + c2·(x/64)² + c3·(x/64)³
+
+with each coefficient taken as its Q1.14 value. The largest magnitude of acc
+is
+
+   2^15 × (2^18 + 63·2^12 + 63²·2^6 + 63³) = 2^15 × 1,024,255 = 33,562,787,840
+
+which lies between 2^34 and 2^35 = 34,359,738,368. The accumulator therefore
+needs 35 magnitude bits and a sign, 36 bits in all. The rounding constant 2^19
+does not change this. The other widths are derived in the table below.
+
+.. table:: Ranges and widths
+
+   ===========  ====================  ====  ===================================================
+   Signal       Range                 Bits  Reason
+   ===========  ====================  ====  ===================================================
+   x            0 to 63               6     converter sample
+   acc          ±33,562,787,840       36    see above
+   y            1 to 4,095            12    y/4096 is below 1, and the clamp at 1 keeps log2 defined
+   e            0 to 11               4     y is below 2^12
+   m            0 to 255              8     the 8 bits below the leading one of y
+   L            0 to 3,071            12    11·256 + 255, because LOGT[m] is at most 255
+   A            0 to 255              8     floor(sqrt(16 × 4,095)) = 255
+   Hilbert sum  ±2,226,475 (15 taps)  22    only bits 12 to 21 reach P
+   P            0 to 1,023            10    one turn of 2π in steps of 2π/1024
+   cos, sin     −127 to 127           8     127·sin, so −128 is not used
+   I, Q         −127 to 127           8     (255 × 127 + 128)/256 is below 128
+   ===========  ====================  ====  ===================================================
+
+Because LOGT[m] does not exceed 255, L is the concatenation {e, LOGT[m]} and
+needs no adder. The Hilbert sum Σ b[m]·(L[g−m] − L[g+m]) can reach
+725 × 3,071 = 2,226,475 at 15 taps and 760 × 3,071 = 2,333,960 at 17 taps,
+where 725 and 760 are the sums of the magnitudes of b[m]. Both exceed 2^21.
+P is bits 12 to 21 of the rounded sum modulo 1024, so the sum is kept as a
+22-bit two's complement value and overflow above bit 21 does not change P.
+
+2.3 Lane receive and FIFO
+-------------------------
+
+The FIFO holds 8 words of 49 bits, the 48 sample bits and ``adc_valid``.
+The write side is a ring that starts at word zero under the rule of the
+Detmold-KKR interface, section 3.1, and then writes one word every
+``lane_clk`` cycle. Its 3-bit Gray pointer leaves the partition on
+``wr_gray``. The read pointer is loaded from ``rd_start`` when ``rd_load``
+is high and advances one word per core cycle.
+
+The reader trails the writer by 3 to 5 words (section 6.1), and the health
+check lets a lane move one word further before it is judged unhealthy. At
+most 6 words are therefore in use, and 2 of the 8 stay free as margin
+against overwriting the word being read.
+
+2.4 Overlap exchange
+--------------------
+
+At 15 taps H = 7, so each head and tail bus carries 7 log samples, or 84
+bits. The own block reaches P8 three cycles after the log stage P5. The four
+links are listed below with the age of their samples at P8, counted in core
+cycles since P5 and including the input register of the receiving partition.
+
+.. table:: Overlap links
+
+   ===================  ==================  =============  =======================
+   Link                 Source              Top registers  Age at P8
+   ===================  ==================  =============  =======================
+   lane k−1 to lane k   ``tail_old`` (P7)   0              3, same sample cycle
+   lane 7 to lane 0     ``tail_old`` (P7)   1              4, previous sample cycle
+   lane k+1 to lane k   ``head_old`` (P7)   0              3, same sample cycle
+   lane 0 to lane 7     ``head_now`` (P5)   1              2, next sample cycle
+   ===================  ==================  =============  =======================
+
+The two wrap registers sit at the centre of the south strip. Their links run
+down the end gaps and along the strip (section 7.2).
+
+3. Top level
+============
+
+3.1 Lane status
+---------------
+
+Each lane's Gray write pointer is synchronized into the ungated core domain
+by ``kkr_sync2`` and compared every cycle with a reference that advances one
+word per core cycle. The acceptance window is one word either way, because a
+lane edge close to the core edge makes a sound lane's synchronized pointer
+step 1, 0, 2, 1. The rules for healthy and unhealthy are those of the
+Detmold-KKR interface, section 3.2. Because the check runs on the ungated
+clock, a lane whose ``lane_clk`` stops is seen at once. Lane faults are
+latched in the same domain and are cleared only by ``lane_rst_n`` or
+``core_rst_n``. A lane that stops and restarts one word behind the others
+cannot then start a new run by itself.
+
+3.2 Run sequencer
+-----------------
+
+The run sequencer starts and ends runs under the conditions of the
+Detmold-KKR interface, section 3.3. At a start it registers the oldest of
+the eight synchronized pointers on ``rd_start`` and raises ``rd_load``, so
+all eight read pointers hold the same sample cycle from then on. It keeps
+``fld_valid`` in a valid pipeline matched to P1 to P13. In every cycle of a
+run it checks ``word_ok`` of all eight lanes at P1. A low bit ends the run at
+once, 12 cycles before that word would reach ``fld_data``, and the whole
+valid pipeline is cleared, so the word leaves with ``fld_valid`` low.
+
+The sequencer also drives the eight partition gate enables (section 4.3).
+The tag counter counts ``fld_valid`` words and is cleared only by
+``core_rst_n`` (Detmold-KKR interface, section 3.5).
+
+3.3 History
+-----------
+
+The history is built from 12 ``fakeregfile_128x64`` macros, arranged as
+2 banks of 6 columns. The six 64-bit columns hold the 384 raw bits of one
+sample cycle. Tag bit 0 selects the bank and tag bits 7 to 1 select the row,
+which gives 2 × 128 = 256 words. The write port runs on the ungated top
+clock, so the history stays current during a freeze. The read port runs on
+the adaptation clock.
+
+Each word is written into the row of the tag that it will carry on
+``fld_data``, and the row counter is loaded from the tag counter at each run
+start. The writer runs up to 12 words ahead of the output, and an accepted
+error reads its row one cycle after its check. Keeping 16 rows clear covers
+both, which leaves 256 − 16 = 240 words of usable history. This is the limit
+of the TAG_WINDOW check in the Detmold-KKR interface, section 4.1.
+
+3.4 Error path and LMS
+----------------------
+
+The error path runs from the ``err_*`` port registers at the north end of the
+spine, through the tag check and the history read, to the projection and the
+LMS engine at the south end. Its stages E0 to E9 are budgeted in section
+6.2. For each of the four errors the sample x is selected from the history
+row by its 6-bit index, s(x) is read from a 64-entry table, and the projected
+error eI is rounded to 10 bits. The gradient terms p1 to p3 are at most 252,
+248 and 244 and are kept to 8 bits, while p0 = 256 is a shift. Each product
+p_k·eI is then an 8 × 10 multiply, which is spread over two cycles. The
+four products of each coefficient are summed, shifted by MU and added to the
+coefficient with saturation (Detmold-KKR interface, section 4.2).
+
+3.5 Freeze
+----------
+
+Setting ``CTRL.FREEZE`` stops acceptance at once. The adaptation gate
+enable falls only when no accepted word remains between E1 and E7, and on
+unfreeze it rises two cycles before acceptance resumes (Detmold-KKR
+interface, section 4.3). No update is therefore held across a freeze. The
+coefficient registers are on the ungated clock, so a register write during a
+freeze takes effect at once.
+
+3.6 Broadcast
+-------------
+
+The coefficient registers (E7) sit at the south end of the spine. The
+broadcast stage (E8) has one 64-bit register for each partition, placed in
+the south strip below that partition's coefficient pins. Every partition
+therefore receives the coefficients after the same two edges, and all four
+coefficients change in the same cycle in all lanes. The longest wire, about
+170 µm from the spine to partition 0 or 7, is on the E7 to E8 path. The
+broadcast is a level, not a pulse, so a partition whose gate was closed
+picks up the current coefficients in its first enabled cycle.
+
+3.7 Register port
+-----------------
+
+The cfg side holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` in hold
+registers. These have no reset and reload only while the core side is idle,
+so a ``cfg_rst_n`` in the middle of an access cannot change the bits that the
+core side is sampling. The request crosses into the core domain as a level
+through ``kkr_sync2``. The core side performs the access in one core cycle,
+holds the read data and returns an acknowledge level through a second
+``kkr_sync2``, which drives ``reg_ack`` and ``reg_rdata``. The handshake and
+the register map are given in the Detmold-KKR interface, section 5. The cfg
+side sits at the west end of the south strip, next to the ``reg_*`` pins.
+
+4. Clocks and modes
+===================
+
+4.1 Clocks
+----------
+
+The clocks are listed below under their SDC names. Setup uncertainty is
+28 ps and hold uncertainty 8 ps on every clock.
+
+.. table:: Clocks
+
+   ========================  ========  ============================  ============================================
+   Clock                     Period    Pin                           Registers
+   ========================  ========  ============================  ============================================
+   core_clk                  941 ps    mid-south, from the chip      partitions (gated), adaptation (gated), top
+   lane_clk0 to lane_clk7    941 ps    north, above each partition   lane receive and FIFO write of one partition
+   cfg_clk                   4.0 ns    south part of the west edge   register port, cfg side
+   scan_clk                  10 ns     south                         every scan flop, shift mode only
+   ========================  ========  ============================  ============================================
+
+The lane clocks share the reference of ``core_clk`` at an unknown phase and
+are asynchronous to it, to each other and to ``cfg_clk``.
+
+4.2 Modes
+---------
+
+The block has two modes, ``func`` and ``shift``. In shift ``test_mode`` and
+``scan_en`` are 1, every clock root mux (``kkr_clk_mux``) selects
+``scan_clk``, every regional gate is held open by its test enable and every
+synchronized reset is held inactive. Clock muxes, clock gates, synchronizers
+and SRAMs are instantiated only through their wrappers.
+
+4.3 Trunk and gates
+-------------------
+
+The ``core_clk`` pin feeds the root mux at mid-south. From there the trunk
+runs along the south strip as a balanced tree to ten endpoints at equal
+depth. The endpoints are listed below. The trunk and gates are built by
+script before clock tree synthesis, which then builds only the leaf trees,
+with the top leaves balanced to the partitions' internal insertion. No
+register is clocked from the trunk.
+
+.. table:: Trunk endpoints
+
+   ==========  ================  ==============================  =========================================
+   Endpoint    Wrapper           Place                           Enable
+   ==========  ================  ==============================  =========================================
+   gates 0..7  ``kkr_clk_gate``  middle of partition k's south   run enable register of partition k
+                                 edge, at its core_clk pin
+   gate 8      ``kkr_clk_gate``  south end of the spine          adaptation enable register
+   buffer      ``kkr_clk_buf``   south end of the spine          none, feeds the ungated top tree
+   ==========  ================  ==============================  =========================================
+
+Each enable comes straight from one register, with no logic between the
+register and the gate. The register sits beside its gate on the ungated leaf
+tree. It is set while the synchronized ``core_rst`` or ``lane_rst`` is high,
+so synchronous resets reach the gated registers. A partition's run enable
+falls at the same edge as ``fld_valid`` and never earlier, so no word is
+marked valid after its partition clock has stopped. The test enable of every
+gate is ``test_mode``.
+
+4.4 Clock budgets
+-----------------
+
+The budgets are listed below against the targets.
+
+.. table:: Clock budgets
+
+   ================================  =========  ================================================
+   Item                              Plan (ps)  Target
+   ================================  =========  ================================================
+   root mux and trunk to the gates   180        arrival spread 25 ps or less at SS and FF
+   gate or matched buffer            40
+   leaf tree                         300        skew 80 ps or less within a partition
+   core_clk insertion at any flop    520        595 ps or less, skew 100 ps or less in the block
+   lane_clk insertion                200        350 ps or less, skew 80 ps or less
+   ================================  =========  ================================================
+
+The ``core_clk`` insertion is 180 + 40 + 300 = 520 ps, 75 ps inside the
+target.
+
+Each gate enable is launched at leaf latency (about 520 ps) and checked at the
+gate on the trunk (about 180 ps), so the gating check gives up the difference
+of 340 ps. The enable path has
+
+   941 − 340 − 28 = 573 ps
+
+of which the register's clock-to-output, the short wire and the gate's setup
+take about 200 ps at SS. The gating check therefore keeps about 370 ps of
+slack at SS. Hold at the gate gains the same 340 ps.
+
+4.5 Converter port timing
+-------------------------
+
+The ``adc_*`` budgets count from the ``lane_clk`` edge at the pin, because
+``lane_clk`` is forwarded with the data. A word launched at pin edge 0 is
+valid at the pin from 420 ps to 941 + 60 = 1,001 ps. The lane tree adds the
+insertion I to the clock, and the input path adds D to the data.
+
+A rising-edge register would capture at 941 + I and must hold the old word
+until 941 + I + 8 ps, while the next word arrives at 1,001 + D. With I at
+its limit of 350 ps and D near zero, it misses hold by 350 + 8 − 60 =
+298 ps, or about 300 ps.
+
+The falling edge reaches the register at 470.5 + I, which is 470.5 to
+820.5 ps after the pin edge. With t_su and t_h the register's setup and
+hold, the slacks are
+
+   setup = 470.5 + I − 420 − D − 28 − t_su = 22.5 + (I − D) − t_su
+
+   hold = 1,001 + D − 470.5 − I − 8 − t_h = 522.5 − (I − D) − t_h
+
+so I − D must lie between t_su − 22.5 ps and 522.5 ps − t_h. The middle of
+that window is near 250 ps, and the planned I of 200 ps with a short input
+path puts the falling edge close to it. ``adc_data`` and
+``adc_valid`` are therefore captured on the falling edge.
+
+5. Resets
+=========
+
+Each reset pin (``core_rst_n``, ``lane_rst_n`` and ``cfg_rst_n``) is
+synchronized by ``kkr_rst_sync`` in every domain that it reaches. The
+synchronizer passes assertion and release through two flops and gives an
+active-high level, from which every register is reset synchronously, because
+no ASAP7 scan flop has an asynchronous reset. Assertion is synchronized as
+well as release, because an asynchronous assertion could clear the address
+and data bits of the register port at different times while the core side
+still sees the request. The effect of each reset alone is given in the
+Detmold-KKR interface, section 6. The resets may be asserted and released in
+any order and together, and every clock that a reset reaches must run while
+it is asserted.
+
+Assertion takes up to 3 cycles of the domain to pass the synchronizer, two
+flops and up to a cycle of phase. The minimum lengths below add what each
+reset must then clear. The partition gates are held open during
+``core_rst_n`` and ``lane_rst_n``, so the 13 stages P1 to P13 are flushed by
+clocking.
+
+.. table:: Minimum reset lengths
+
+   ===========  ===================================================  ======================
+   Reset        Synchronizer and what it must clear                  Minimum
+   ===========  ===================================================  ======================
+   core_rst_n   3 to assert, 13 to flush P1 to P13 (E0 to E9 and     3 + 13 = 16 core_clk
+                the core side of the register port need less)        cycles
+   lane_rst_n   core side as for core_rst_n, lane side 3 to assert   16 cycles of every
+                and 3 to clear capture, retime and write             lane_clk
+   cfg_rst_n    3 to assert, 1 for the core side to see the          3 + 1 + 3 + 1 = 8
+                request fall, 3 for the acknowledge to fall back,    cfg_clk cycles
+                1 for ``reg_ack``
+   ===========  ===================================================  ======================
+
+The lane side alone would need 6 cycles. The lane and core clocks have the
+same period, so one length of 16 cycles serves both sides of ``lane_rst_n``.
+
+After the release of ``lane_rst_n`` the converter keeps ``adc_valid`` low for
+16 lane cycles. The slowest lane needs 3 cycles to leave reset, 2 to capture
+and retime ``adc_valid`` low and 1 to arm its ring, 6 in all. The hold is set
+equal to the reset length, which leaves 10 cycles of margin for the
+converter's timing of the release. Each ring starts only on a low-to-high
+change of ``adc_valid`` seen after release, so lanes released at different
+phases cannot start one sample cycle apart.
+
+6. Latency
+==========
+
+6.1 Converter to field
+----------------------
+
+The reader trails the writer by 3 to 5 words. The synchronized pointer lags
+the writer by 2 to 3 cycles, loading the read pointer adds 1, and the oldest
+of the eight pointers can trail a lane by 1 more. The latency from the
+launching ``lane_clk`` edge to the edge that loads P13 is built up below.
+
+.. table:: Converter to field latency
+
+   ======================================================  ======
+   Step                                                    Cycles
+   ======================================================  ======
+   falling-edge capture, 470.5 ps + 350 ps lane insertion  0.87
+   FIFO write on the next rising edge                      0.50
+   read distance, largest                                  5
+   P1 to P13                                               12
+   total                                                   18.37
+   ======================================================  ======
+
+The latency is at most 18.4 cycles at any lane phase, 1.6 cycles inside the
+limit of 20.
+
+6.2 Coefficient loop
+--------------------
+
+The loop is counted in edges from E0, the edge that captures ``err_valid``.
+
+.. table:: Coefficient loop
+
+   =====  ==============================================================
+   Edge   Work done before the edge
+   =====  ==============================================================
+   E0     ``err_data`` and ``err_valid`` port registers
+   E1     tag check, history read address into the SRAM
+   E2     SRAM read, selection of the four samples
+   E3     projection, eI rounded to 10 bits
+   E4     gradient products, first half
+   E5     gradient products, second half
+   E6     sum of four, step shift
+   E7     coefficient register, saturating update
+   E8     broadcast register
+   E9     partition coefficient register, in use from this edge
+   =====  ==============================================================
+
+This is 9 cycles against the limit of 10. The critical step is E1 to E2. The
+macro's typical clock-to-output of 218 ps, derated by 10% because it has a
+typical view only, is 240 ps, which leaves
+
+   941 − 240 − 28 = 673 ps
+
+for the wire from the macro, the 64-to-1 selection and the register setup.
+This figure rests on the typical-only SRAM model and is an estimate.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is sized bottom-up at 0.14 µm² a cell and fixed at RTL freeze.
+A partition is sized for 5% more cells than the estimate of 27,000.
+At 58%, 38 × 180 µm = 6,840 µm² holds 6,840 × 0.58 / 0.14 = 28,300 cells.
+The height of 180 µm is set by the spine (section 7.3).
+
+The top holds about 15,000 cells and 12 SRAMs of 8.36 × 33.6 µm, which is
+15,000 × 0.14 + 12 × 280.9 = 5,470 µm². Top utilization is counted over the
+spine and the south strip, which give 45 × 180 + 8 × 385 = 11,180 µm², so
+the top starts at 49% against 52%. The top estimate is the least certain, and
+the difference is left to the first synthesis.
+
+The outline adds up as below.
+
+   width = 8 × 38 + 8 × 3 + 45 + 2 × 6 = 385 µm
+
+   height = 180 + 8 + 4 = 192 µm
+
+The width counts the partitions, eight plain channels of 3 µm (six between
+partitions and one on each side of the spine), the spine and the two end
+gaps. The height counts the partitions, the south strip and a north pin strip
+of 4 µm. The ratio is 2.0 with the long side north.
+
+7.2 Partitions and channels
+---------------------------
+
+Partitions 0 to 7 are placed west to east in lane order below the north pin
+strip. The plain channels of 3 µm are well inside the limit of 12 µm. The end
+gaps of 6 µm at both die edges carry the wrap links, which run down the gaps
+to the south strip and along it to the wrap registers at the centre.
+
+7.3 Spine
+---------
+
+The spine is a 45 µm column between partitions 3 and 4. The error input sits
+at its north end below the ``err_*`` pins. The SRAMs are placed in 3 columns
+of 4 rows, 3 × 8.36 = 25.1 µm wide and 4 × 33.6 = 134.4 µm tall, and the
+projection, LMS engine and coefficient registers sit at the south end. The
+remaining 45.6 µm of height is split as about 15 µm at the north end and
+30 µm at the south end.
+
+The SRAM signal pins are on M4 along one side of the macro. The west column
+is placed N with its pins toward a logic channel of about 7 µm on the west.
+The middle column is placed MY and the east column N, so both face a common
+logic channel of about 13 µm between them. Only N and MY are used, so the M4
+pins stay horizontal.
+
+7.4 South strip
+---------------
+
+The south strip is 8 µm tall and spans the die. It holds the ``core_clk``
+root, the trunk, the gates and their enable registers, the lane status logic,
+the broadcast registers, the history write pipeline and the wrap registers.
+The cfg side of the register port sits at its west end.
+
+7.5 Pins
+--------
+
+The pins are placed by edge and layer as listed below. The pin order is
+given in the Detmold-KKR integration notes, section 6.
+
+.. table:: Pin plan
+
+   ===========  ======================  =========================================================
+   Level        Edge and layers         Pins
+   ===========  ======================  =========================================================
+   detmold_kkr  north, M5 and M7        ``adc_*``, ``lane_clk``, ``fld_*`` above each partition,
+                                        ``err_*`` above the spine
+   detmold_kkr  west, M4 and M6         ``reg_*``, ``cfg_clk`` and ``cfg_rst_n`` on the south part
+   detmold_kkr  south, M5 and M7        ``core_clk`` at the middle, other resets, test and scan
+   kkr_lane     north, M3 and M5        ``adc_data``, ``adc_valid``, ``lane_clk``, ``fld_data``
+   kkr_lane     west, M4                ``west_tail``, ``head_old``, ``head_now``, southern third
+   kkr_lane     east, M4                ``tail_old``, ``east_head``, southern third
+   kkr_lane     south, M3 and M5        ``core_clk`` at the middle, coefficients, FIFO control
+                                        and status, ``raw_data``, resets, test and scan
+   ===========  ======================  =========================================================
+
+North and south pins use the vertical layers and east and west pins the
+horizontal ones. ``head_now`` is on the west edge because only lane 0 uses
+it, and lane 0 borders the west end gap.
+
+7.6 Data flow in a partition
+----------------------------
+
+The data flows in a U. Lane receive and the FIFO sit at the north end below
+the ``adc_*`` pins. The linearizer and log stages sit toward the south near
+the coefficient pins, the overlap pins sit in the southern third, and the
+Hilbert, phase and field stages return north to the ``fld_data`` pins.
+
+8. Power
+========
+
+The grid layers are listed below. M8 and M9 carry power only.
+
+.. table:: Power grid
+
+   ===========  ==========  =========================================================
+   Level        Layers      Use
+   ===========  ==========  =========================================================
+   kkr_lane     M1, M2      standard-cell rails
+   kkr_lane     M5          straps, which are the partition's supply pins
+   detmold_kkr  M1, M2, M5  rails and straps in the spine and the south strip
+   detmold_kkr  M5          straps over each SRAM, tied to its M4 supply pins
+   detmold_kkr  M8, M9      mesh over the die, fed from the bumps
+   ===========  ==========  =========================================================
+
+The M8 and M9 mesh reaches the partitions' M5 straps and the SRAM straps
+through via stacks. The bumps of both rails sit over the SRAM rows at a pitch
+of 35 µm or less. The SRAM rows are 33.6 µm apart, so one bump row per SRAM
+row meets that pitch.
+
+The static IR drop limit of 3% per rail is split as 0.5% inside a partition
+and 2.5% at the top, because the drops of the two levels add. The top
+carries the current of the whole block, and the SRAM array is its hot spot.
+At 4 mW for each macro, the array draws 48 mW over the 45 × 134.4 µm of
+spine that it occupies, about 8 W/mm². A partition draws its current
+through short paths from its M5 straps and needs only a small part of
+the total.
+
+9. Test
+=======
+
+Scan flops replace every flop except the synchronizer stages. The ASAP7 scan
+flops have only an inverted output, so every chain inverts at each flop and
+its parity depends on its length. No chain mixes ``core_clk``, ``lane_clk``
+and ``cfg_clk`` registers, and no chain holds more than 1,000 flops. The
+chains are listed below.
+
+.. table:: Scan chains
+
+   ===========  ======  ===========  ==========================================
+   Level        Chains  Clock        Scan bits
+   ===========  ======  ===========  ==========================================
+   kkr_lane     4       core_clk     partition bits 0 to 3
+   kkr_lane     1       lane_clk     partition bit 4
+   detmold_kkr  3       core_clk     40 to 42
+   detmold_kkr  1       cfg_clk      43
+   ===========  ======  ===========  ==========================================
+
+The eight partitions give 40 chains on bits 5k to 5k+4, and with the top's
+four the block has 44 chains. The gated and ungated ``core_clk`` registers
+may share a chain, because in shift mode both come from one root with every
+gate open. The falling-edge capture registers (SDFL) come first in the lane
+chain, ahead of the rising-edge flops, so that the chain shifts one bit per
+flop.
+
+10. Open figures
+================
+
+The figures below depend on runs not yet made. Each is to be measured and
+stands here until a run records it.
+
+.. table:: Open figures
+
+   ==================================  ==============================  ================
+   Figure                              Target or plan                  Status
+   ==================================  ==============================  ================
+   HILBERT_TAPS                        15 planned, 11 to 17 accepted   to be measured, first synthesis
+   kkr_lane cells                      about 27,000                    to be measured
+   detmold_kkr top cells               about 15,000                    to be measured
+   cells in all                        about 231,000                   to be measured
+   placed utilization                  58% partition, 52% top          to be measured
+   die size                            385 × 192 µm planned            to be measured
+   WNS and TNS at SS, both levels      0 or better                     to be measured
+   hold WNS at FF, both levels         0 or better                     to be measured
+   core_clk insertion and skew         520 ps planned                  to be measured
+   trunk arrival spread, SS and FF     25 ps or less                   to be measured
+   gating check slack, SS and FF       about 370 ps planned at SS      to be measured
+   lane_clk insertion and skew         200 ps planned                  to be measured
+   SLVT share                          25% or less                     to be measured
+   static IR drop per rail             0.5% partition, 2.5% top        to be measured
+   longest scan chain                  1,000 flops or less             to be measured
+   converter to field (bench)          18.4 cycles planned             to be measured
+   coefficient loop (bench)            9 cycles planned                to be measured
+   samples per cycle (bench)           64                              to be measured
+   ==================================  ==============================  ================
