@@ -1,0 +1,130 @@
+// =============================================================================
+// kkr_err_input.sv : error port, acceptance checks and sample select
+// =============================================================================
+
+module kkr_err_input (
+  input  logic         top_clk,
+  input  logic         adapt_clk,
+  input  logic         core_rst,
+  input  logic [119:0] err_data,
+  input  logic         err_valid,
+  input  logic [7:0]   tag_count,
+  input  logic [8:0]   issued,
+  input  logic         running,
+  input  logic         adapt_blocked,
+  output logic         read_enable,
+  output logic [6:0]   read_address,
+  input  logic [383:0] read_row_bank0,
+  input  logic [383:0] read_row_bank1,
+  output logic         accept_event,
+  output logic         drop_event,
+  output logic [3:0]   drop_cause,
+  output logic         e1_valid,
+  output logic         e2_valid,
+  output logic [23:0]  e2_sample,
+  output logic [63:0]  e2_radial,
+  output logic [71:0]  e2_radial_triple
+);
+
+  logic [119:0]     err_data_q;
+  logic             err_valid_q;
+  logic [7:0]       tag [4];
+  logic             tag_mismatch;
+  logic [7:0]       age;
+  logic [7:0]       window_limit;
+  logic             tag_window;
+  logic [3:0]       cause;
+  logic             accept;
+  logic             e1_bank;
+  logic [23:0]      e1_index;
+  logic [63:0]      e1_radial;
+  logic [63:0][5:0] row_samples;
+  logic [17:0]      radial_wide [4];
+
+  // E0 port registers
+  always_ff @(posedge top_clk) begin
+    err_data_q <= err_data;
+  end
+
+  always_ff @(posedge top_clk) begin
+    if (core_rst) begin
+      err_valid_q <= 1'b0;
+    end else begin
+      err_valid_q <= err_valid;
+    end
+  end
+
+  // History read of error 0's row, both banks
+  assign read_enable  = err_valid_q;
+  assign read_address = err_data_q[29:23];
+
+  // Acceptance checks
+  for (genvar n = 0; n < 4; n++) begin : g_tag
+    assign tag[n] = err_data_q[30*n+29:30*n+22];
+  end
+
+  assign tag_mismatch = (tag[1] != tag[0]) | (tag[2] != tag[0]) | (tag[3] != tag[0]);
+  assign age          = tag_count + ~tag[0];
+  assign window_limit = (issued >= 9'd240) ? 8'd240 : issued[7:0];
+  assign tag_window   = (age >= window_limit);
+
+  assign cause  = {~running, adapt_blocked, tag_window, tag_mismatch};
+  assign accept = err_valid_q & (cause == 4'd0);
+
+  // Statistics on the free-running clock, so drops count while frozen
+  always_ff @(posedge top_clk) begin
+    if (core_rst) begin
+      accept_event <= 1'b0;
+      drop_event   <= 1'b0;
+      drop_cause   <= 4'd0;
+    end else begin
+      accept_event <= accept;
+      drop_event   <= err_valid_q & (cause != 4'd0);
+      drop_cause   <= cause & {4{err_valid_q}};
+    end
+  end
+
+  // E1 accepted word
+  always_ff @(posedge adapt_clk) begin
+    if (core_rst) begin
+      e1_valid <= 1'b0;
+    end else begin
+      e1_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge adapt_clk) begin
+    e1_bank <= tag[0][0];
+    for (int n = 0; n < 4; n++) begin
+      e1_index[6*n +: 6]   <= err_data_q[30*n+16 +: 6];
+      e1_radial[16*n +: 16] <= err_data_q[30*n +: 16];
+    end
+  end
+
+  // E2 sample select
+  assign row_samples = e1_bank ? read_row_bank1 : read_row_bank0;
+
+  always_ff @(posedge adapt_clk) begin
+    if (core_rst) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+    end
+  end
+
+  // Three times the radial error, ready for the projection multiply
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      radial_wide[n] = {{2{e1_radial[16*n+15]}}, e1_radial[16*n +: 16]};
+    end
+  end
+
+  always_ff @(posedge adapt_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      e2_sample[6*n +: 6]         <= row_samples[e1_index[6*n +: 6]];
+      e2_radial_triple[18*n +: 18] <= radial_wide[n] + {radial_wide[n][16:0], 1'b0};
+    end
+    e2_radial <= e1_radial;
+  end
+
+endmodule

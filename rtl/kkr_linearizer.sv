@@ -1,0 +1,193 @@
+// =============================================================================
+// kkr_linearizer.sv : cubic linearizer with DC offset
+// =============================================================================
+
+module kkr_linearizer (
+  input  logic        clk,
+  input  logic [63:0] coef,
+  input  logic [47:0] raw_data,
+  output logic [95:0] intensity
+);
+
+  localparam int SAMPLES       = 8;
+  localparam int ACC_W         = 37;
+  localparam int ROUND_BIT     = 19;
+  localparam int RESULT_LSB    = 20;
+  localparam int CUBE_W        = 18;
+  localparam int SQUARE_W      = 12;
+  localparam int LINEAR_W      = 6;
+  localparam int CUBE_ROWS     = CUBE_W / 2 + 1;
+  localparam int SQUARE_ROWS   = SQUARE_W / 2 + 1;
+  localparam int LINEAR_ROWS   = LINEAR_W / 2 + 1;
+  localparam int SQUARE_SHIFT  = 6;
+  localparam int LINEAR_SHIFT  = 12;
+  localparam int OFFSET_SHIFT  = 18;
+  localparam int SQUARE_BASE   = CUBE_ROWS;
+  localparam int LINEAR_BASE   = SQUARE_BASE + SQUARE_ROWS;
+  localparam int OFFSET_ROW    = LINEAR_BASE + LINEAR_ROWS;
+  localparam int CONSTANT_ROW  = OFFSET_ROW + 1;
+  localparam int ROWS          = CONSTANT_ROW + 1;
+  localparam int STAGE_ROWS    = 3;
+
+  // Radix-4 Booth digit codes {negative, two, one} of v^power, v = 0..63
+  function automatic logic [2:0] booth_code(input longint value, input int digit);
+    logic [2:0] triple;
+    triple = 3'((value << 1) >> (2 * digit));
+    case (triple)
+      3'b001, 3'b010 : booth_code = 3'b001;
+      3'b011         : booth_code = 3'b010;
+      3'b100         : booth_code = 3'b110;
+      3'b101, 3'b110 : booth_code = 3'b101;
+      default        : booth_code = 3'b000;
+    endcase
+  endfunction
+
+  function automatic logic [63:0][CUBE_ROWS-1:0][2:0] booth_table(input int power);
+    longint value;
+    booth_table = '0;
+    for (int base = 0; base < 64; base++) begin
+      value = longint'(base) ** power;
+      for (int digit = 0; digit < CUBE_ROWS; digit++) begin
+        booth_table[base][digit] = booth_code(value, digit);
+      end
+    end
+  endfunction
+
+  localparam logic [63:0][CUBE_ROWS-1:0][2:0] CUBE_CODES   = booth_table(3);
+  localparam logic [63:0][CUBE_ROWS-1:0][2:0] SQUARE_CODES = booth_table(2);
+  localparam logic [63:0][CUBE_ROWS-1:0][2:0] LINEAR_CODES = booth_table(1);
+
+  // Booth rows carry their sign bit inverted (bias 2^16 at the row weight)
+  // and the offset row likewise (bias 2^15). The sum of those biases is
+  // removed here once, together with the rounding half of the result LSB.
+  function automatic logic [ACC_W-1:0] constant_row();
+    logic [ACC_W-1:0] total;
+    total = ACC_W'(1) << ROUND_BIT;
+    for (int row = 0; row < CUBE_ROWS; row++) begin
+      total = total - (ACC_W'(1) << (16 + 2 * row));
+    end
+    for (int row = 0; row < SQUARE_ROWS; row++) begin
+      total = total - (ACC_W'(1) << (16 + SQUARE_SHIFT + 2 * row));
+    end
+    for (int row = 0; row < LINEAR_ROWS; row++) begin
+      total = total - (ACC_W'(1) << (16 + LINEAR_SHIFT + 2 * row));
+    end
+    total = total - (ACC_W'(1) << (15 + OFFSET_SHIFT));
+    return total;
+  endfunction
+
+  localparam logic [ACC_W-1:0] CONSTANT = constant_row();
+
+  logic [63:0] coef_q;
+  logic [15:0] c0;
+  logic [15:0] c1;
+  logic [15:0] c2;
+  logic [15:0] c3;
+
+  logic [SAMPLES-1:0][STAGE_ROWS-1:0][ACC_W-1:0] partial_sum;
+
+  // Coefficient register
+  always_ff @(posedge clk) begin
+    coef_q <= coef;
+  end
+
+  assign c0 = coef_q[15:0];
+  assign c1 = coef_q[31:16];
+  assign c2 = coef_q[47:32];
+  assign c3 = coef_q[63:48];
+
+  for (genvar sample = 0; sample < SAMPLES; sample++) begin : g_sample
+    logic [5:0]                        x;
+    logic [CUBE_ROWS-1:0][2:0]         cube_digits;
+    logic [SQUARE_ROWS-1:0][2:0]       square_digits;
+    logic [LINEAR_ROWS-1:0][2:0]       linear_digits;
+    logic [ROWS-1:0][ACC_W-1:0]        rows;
+    logic [STAGE_ROWS-1:0][ACC_W-1:0]  stage_rows;
+    logic [1:0][ACC_W-1:0]             final_rows;
+    logic [ACC_W-RESULT_LSB-1:0]       rounded;
+    logic [RESULT_LSB-1:0]             unused_fraction;
+    logic [11:0]                       clamped;
+
+    assign x      = raw_data[6*sample +: 6];
+
+    // Digit codes by table
+    assign cube_digits   = CUBE_CODES[x];
+    assign square_digits = SQUARE_CODES[x][SQUARE_ROWS-1:0];
+    assign linear_digits = LINEAR_CODES[x][LINEAR_ROWS-1:0];
+
+    // Partial product rows
+    kkr_booth_rows #(
+      .DIGITS (CUBE_ROWS),
+      .SHIFT  (0),
+      .WIDTH  (ACC_W)
+    ) u_cube_rows (
+      .coefficient (c3),
+      .digits      (cube_digits),
+      .rows        (rows[CUBE_ROWS-1:0])
+    );
+
+    kkr_booth_rows #(
+      .DIGITS (SQUARE_ROWS),
+      .SHIFT  (SQUARE_SHIFT),
+      .WIDTH  (ACC_W)
+    ) u_square_rows (
+      .coefficient (c2),
+      .digits      (square_digits),
+      .rows        (rows[LINEAR_BASE-1:SQUARE_BASE])
+    );
+
+    kkr_booth_rows #(
+      .DIGITS (LINEAR_ROWS),
+      .SHIFT  (LINEAR_SHIFT),
+      .WIDTH  (ACC_W)
+    ) u_linear_rows (
+      .coefficient (c1),
+      .digits      (linear_digits),
+      .rows        (rows[OFFSET_ROW-1:LINEAR_BASE])
+    );
+
+    assign rows[OFFSET_ROW]   = ACC_W'({~c0[15], c0[14:0]}) << OFFSET_SHIFT;
+    assign rows[CONSTANT_ROW] = CONSTANT;
+
+    // First half of the reduction
+    kkr_carry_save_tree #(
+      .ROWS     (ROWS),
+      .WIDTH    (ACC_W),
+      .OUT_ROWS (STAGE_ROWS)
+    ) u_first_tree (
+      .rows_in  (rows),
+      .rows_out (stage_rows)
+    );
+
+    always_ff @(posedge clk) begin
+      partial_sum[sample] <= stage_rows;
+    end
+
+    // Second half, final add and clamp
+    kkr_carry_save_tree #(
+      .ROWS     (STAGE_ROWS),
+      .WIDTH    (ACC_W),
+      .OUT_ROWS (2)
+    ) u_final_tree (
+      .rows_in  (partial_sum[sample]),
+      .rows_out (final_rows)
+    );
+
+    assign {rounded, unused_fraction} = final_rows[0] + final_rows[1];
+
+    always_comb begin
+      if (rounded[ACC_W-RESULT_LSB-1] || rounded == '0) begin
+        clamped = 12'd1;
+      end else if (rounded[ACC_W-RESULT_LSB-2:12] != '0) begin
+        clamped = 12'd4095;
+      end else begin
+        clamped = rounded[11:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      intensity[12*sample +: 12] <= clamped;
+    end
+  end
+
+endmodule

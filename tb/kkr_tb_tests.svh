@@ -1,0 +1,1150 @@
+// =============================================================================
+// kkr_tb_tests.svh : the runs of the testbench
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Shared steps
+  // ---------------------------------------------------------------------------
+
+  task automatic expect_reset_registers(input string what);
+    reg_expect(ADDR_ID, ID_VALUE, what);
+    reg_expect(ADDR_CTRL, CTRL_RESET, what);
+    reg_expect(ADDR_TAG, 32'h0, what);
+    expect_coefficients(what);
+    expect_counters(what);
+  endtask
+
+  function automatic logic [31:0] status_value(input logic [7:0] healthy, input bit running, input bit fault,
+                                               input bit frozen, input bit freezing);
+    return {20'h0, freezing, frozen, fault, running, healthy};
+  endfunction
+
+  // TAG register while no valid word can arrive
+  task automatic expect_tag_register(input string what);
+    reg_expect(ADDR_TAG, {15'h0, 9'(issued), 8'(valid_count % 256)}, what);
+  endtask
+
+  task automatic start_workload_a(input int first_line, input bit looped);
+    int values [4];
+    for (int k = 0; k < 4; k++)
+      values[k] = int'($signed(workload_coef[k]));
+    if (values != model_coef)
+      write_coefficients(values);
+    expect_table(TABLE_WORKLOAD);
+    converter_start(CASE_WORKLOAD, first_line, looped);
+  endtask
+
+  // An accepted word moves the output from table A to table B. Lane 0 looks one
+  // block back and lane 7 one block ahead through the Hilbert window, so the
+  // first word whose own samples used the new coefficients is found from lanes
+  // 1 to 6, and its neighbours may differ from both tables in those end lanes.
+  function automatic int analyse_transition(input longint capture, input string what);
+    int first;
+    first = -1;
+    for (int index = 0; index < transition_count; index++)
+      if (first < 0 && transition_b[index][6:1] == 6'h3f)
+        first = index;
+    for (int index = 0; index < transition_count; index++)
+      $display("transition word %0d cycle %0d table A lanes %b table B lanes %b", index, transition_cycle[index], transition_a[index], transition_b[index]);
+    if (first < 1) begin
+      fail($sformatf("%s: no clean change from table A to table B in %0d words", what, transition_count));
+      return -1;
+    end
+    for (int index = 0; index < transition_count; index++) begin
+      if (index < first - 1)
+        check(transition_a[index] == 8'hff, $sformatf("%s: word %0d before the change equals table A", what, index));
+      else if (index == first - 1)
+        check(transition_a[index][6:0] == 7'h7f, $sformatf("%s: word before the change equals table A in lanes 0 to 6", what));
+      else if (index == first)
+        check(transition_b[index][7:1] == 7'h7f, $sformatf("%s: first changed word equals table B in lanes 1 to 7", what));
+      else
+        check(transition_b[index] == 8'hff, $sformatf("%s: word %0d after the change equals table B", what, index));
+    end
+    $display("%s: first word in table B linearized in cycle %0d, error captured at %0d, every lane equal from cycle %0d",
+             what, transition_cycle[first] - 12, capture, transition_cycle[first] - 11);
+    return int'(transition_cycle[first] - 12 - capture);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // workload
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int           block;
+    int           tag;
+    int           expected [4];
+    int           loop_cycles;
+    longint       capture;
+    longint       cycles;
+    logic [119:0] word;
+
+    watchdog_ps = 30_000_000;
+    load_workload();
+    load_errors("tests/cases/workload.err.txt");
+    check(error_words == 1, "workload.err.txt holds one error word");
+
+    bring_up(-1, 0, 1'b0);
+    expect_reset_registers("reset values");
+    reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b0, 1'b0), "STATUS before traffic");
+    model_mu = error_init[4];
+    if (model_mu != 6)
+      write_mu(model_mu);
+    start_workload_a(0, 1'b0);
+
+    wait_for_run(400, "workload start");
+    expect_continuous = 1'b1;
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS in a run");
+
+    // Error word once its block has a tag
+    block = error_block[0];
+    wait_for_line(block, 2 * workload_lines, "workload error block");
+    error_slot();
+    tag = line_tag[block];
+    word = error_word_one_tag(tag, error_index[0], error_radial[0]);
+    transition_count = 0;
+    transition_table = TABLE_WORKLOAD_B;
+    transition_on = 1'b1;
+    error_put(word);
+    capture = core_cycle + 1;
+    error_slot();
+    core_cycles(48);
+    after_monitor();
+    transition_on = 1'b0;
+    table_now = TABLE_WORKLOAD_B;
+    loop_cycles = analyse_transition(capture, "coefficient loop");
+    settle_errors("workload error");
+
+    for (int k = 0; k < 4; k++) begin
+      expected[k] = int'($signed(workload_coef_b[k]));
+      check(error_after[0][k] == expected[k], $sformatf("err.txt and coefB.hex agree on c%0d", k));
+      check(model_coef[k] == expected[k], $sformatf("bench adaptation model gives coefB c%0d (%0d, file %0d)", k, model_coef[k], expected[k]));
+      model_coef[k] = expected[k];
+    end
+    expect_coefficients("coefficients after the error word");
+    expect_counters("counters after the error word");
+
+    // End of the stream ends the run
+    while (lanes_sent() < workload_lines)
+      after_monitor();
+    expect_continuous = 1'b0;
+    wait_for_run_end(64, "end of stream");
+    check(line_cycle[workload_lines - 1] < 0, "the last block, whose window reaches past the stream, is never valid");
+    check(runs_seen == 1, $sformatf("one run over the whole stream, saw %0d", runs_seen));
+
+    cycles = run_last_cycle - run_start_cycle + 1;
+    check(run_words == cycles, $sformatf("no gap in the run: %0d words in %0d cycles", run_words, cycles));
+    check(words_checked >= workload_lines - 120, $sformatf("%0d words checked", words_checked));
+    if ((run_words * 64) % cycles == 0)
+      $display("FIGURE samples_per_cycle %0d", (run_words * 64) / cycles);
+    else
+      $display("FIGURE samples_per_cycle %.3f", real'(run_words * 64) / real'(cycles));
+    $display("FIGURE field_latency_cycles %0d", latency_worst);
+    $display("FIGURE coef_loop_cycles %0d", loop_cycles);
+    check(run_words * 64 == cycles * 64, "samples_per_cycle is 64");
+    check(latency_worst <= 20, $sformatf("field latency %0d cycles within 20", latency_worst));
+    check(loop_cycles >= 0 && loop_cycles <= 10, $sformatf("coefficient loop %0d cycles within 10", loop_cycles));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // datapath
+  // ---------------------------------------------------------------------------
+
+  task automatic test_datapath();
+    int values [4];
+
+    watchdog_ps = 10_000_000;
+    load_datapath();
+    bring_up(-1, 0, 1'b0);
+    for (int k = 0; k < 4; k++)
+      values[k] = int'($signed(datapath_coef[k]));
+    write_coefficients(values);
+    expect_coefficients("datapath coefficients");
+    expect_table(TABLE_DATAPATH);
+    converter_start(CASE_DATAPATH, 0, 1'b0);
+
+    wait_for_run(400, "datapath start");
+    expect_continuous = 1'b1;
+    while (lanes_sent() < datapath_lines)
+      after_monitor();
+    expect_continuous = 1'b0;
+    wait_for_run_end(64, "end of stream");
+    check(words_checked >= datapath_lines - 64, $sformatf("%0d words checked", words_checked));
+    check(latency_worst <= 20, $sformatf("field latency %0d cycles within 20", latency_worst));
+  endtask
+
+
+  // ---------------------------------------------------------------------------
+  // Error words with tags relative to the check cycle
+  // ---------------------------------------------------------------------------
+
+  task automatic send_tag(input int tag, input int radial_limit, input logic [3:0] expected, input string what);
+    logic [119:0] word;
+    word = random_error_word(tag, radial_limit);
+    if (expected == 0) begin
+      table_now = TABLE_NONE;
+      table_switch_cycle = -1;
+    end
+    error_put(word);
+    error_slot();
+    settle_one(expected, what);
+  endtask
+
+  task automatic send_aged(input int age, input int radial_limit, input logic [3:0] expected, input string what);
+    error_slot();
+    send_tag(tag_of_age(age), radial_limit, expected, what);
+  endtask
+
+  task automatic send_ahead(input int ahead, input int radial_limit, input logic [3:0] expected, input string what);
+    error_slot();
+    send_tag((tag_count_at_check() + ahead) & 8'hff, radial_limit, expected, what);
+  endtask
+
+  task automatic send_mismatched(input string what);
+    int tags [4];
+    int indexes [4];
+    int radials [4];
+    error_slot();
+    for (int n = 0; n < 4; n++) begin
+      tags[n] = tag_of_age(2 + (n == 2 ? 1 : 0));
+      indexes[n] = random_range(0, 63);
+      radials[n] = random_range(-6000, 6000);
+    end
+    error_put(error_word(tags, indexes, radials));
+    error_slot();
+    settle_one(4'(CAUSE_TAG_MISMATCH), what);
+  endtask
+
+  // Register values that a core reset leaves, with the TAG register once no run is possible
+  task automatic expect_after_core_reset(input string what);
+    reg_expect(ADDR_CTRL, CTRL_RESET, what);
+    expect_coefficients(what);
+    expect_counters(what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets_alone
+  // ---------------------------------------------------------------------------
+
+  task automatic test_resets_alone();
+    logic [31:0] value;
+    logic [31:0] drops;
+    longint      assert_cycle;
+    int          old_tag;
+
+    watchdog_ps = 40_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+    start_workload_a(0, 1'b1);
+    wait_for_run(400, "first run");
+    expect_continuous = 1'b1;
+
+    // State for the resets to clear or keep
+    write_mu(4);
+    core_cycles(20);
+    send_aged(3, 6000, 4'h0, "accepted word");
+    send_mismatched("mismatched word");
+    restore_workload_coefficients();
+    expect_counters("before the resets");
+
+    // cfg_rst_n alone, with an access in its first cycle after
+    core_cycles(30);
+    @(negedge cfg_clk);
+    assert_cfg_reset();
+    delay_ps(12 * longint'(cfg_period_ps));
+    release_cfg_reset();
+    reg_start_now = 1'b1;
+    reg_expect(ADDR_CTRL, 32'h0000_0400, "first access after cfg reset");
+    expect_coefficients("cfg reset keeps the coefficients");
+    expect_counters("cfg reset keeps the counters");
+
+    // core_rst_n alone, with a write raised during it and an error word in its first cycle after
+    expect_continuous = 1'b0;
+    core_middle();
+    assert_core_reset();
+    assert_cycle = core_cycle;
+    fork
+      begin
+        cfg_cycles(3);
+        reg_write(ADDR_CTRL, 32'h0000_0500);
+      end
+      begin
+        delay_ps(40 * longint'(period_ps));
+        release_core_reset();
+        error_put(random_error_word(0, 6000));
+        error_slot();
+      end
+    join
+    check(ack_rise_ps > core_reset_rise_ps, "a write raised during core reset is acknowledged only after it");
+    model_mu = 5;
+    check(run_end_cycle >= assert_cycle && run_end_cycle <= assert_cycle + RESET_TAKES, $sformatf("core reset ends the run, %0d cycles after", run_end_cycle - assert_cycle));
+    error_log_judged = error_log_count;
+    reg_expect(ADDR_CTRL, 32'h0000_0500, "write raised during core reset lands after it");
+    expect_coefficients("core reset restores the coefficients");
+    reg_expect(ADDR_ERR_ACCEPT, 32'h0, "error word right after core reset is not accepted");
+    reg_read(ADDR_ERR_DROP, drops);
+    reg_read(ADDR_DROP_CAUSE, value);
+    check((drops == 0 && value == 0) || (drops == 1 && value == CAUSE_NOT_RUNNING),
+          $sformatf("error word right after core reset is ignored or dropped as NOT_RUNNING (ERR_DROP %0d, DROP_CAUSE %h)", drops, value));
+    model_drop = int'(drops);
+    model_cause = value[3:0];
+
+    expect_table(TABLE_WORKLOAD);
+    wait_for_run(400, "run after core reset");
+    expect_continuous = 1'b1;
+    core_cycles(20);
+    send_aged(2, 6000, 4'h0, "accepted word after core reset");
+    restore_workload_coefficients();
+    expect_counters("after core reset");
+
+    // lane_rst_n alone, converter words at the earliest cycle after it
+    core_cycles(30);
+    old_tag = int'((valid_count - 5) % 256);
+    expect_continuous = 1'b0;
+    assert_cycle = core_cycle + 1;
+    restart_lanes(20, CASE_WORKLOAD, 300, 1'b1);
+    check(run_end_cycle >= assert_cycle && run_end_cycle <= assert_cycle + RESET_TAKES, $sformatf("lane reset ends the run, %0d cycles after", run_end_cycle - assert_cycle));
+    wait_for_run(400, "run after lane reset");
+    expect_continuous = 1'b1;
+    reg_expect(ADDR_CTRL, 32'h0000_0500, "lane reset keeps CTRL");
+    expect_coefficients("lane reset keeps the coefficients");
+    expect_counters("lane reset keeps the counters");
+    error_slot();
+    send_tag(old_tag, 6000, 4'h0, "word on a block from before the lane reset");
+    restore_workload_coefficients();
+    error_slot();
+    send_tag(tag_of_age(1), 6000, 4'h0, "word on a block after the lane reset");
+    restore_workload_coefficients();
+    expect_counters("after lane reset");
+    core_cycles(40);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets_min
+  // ---------------------------------------------------------------------------
+
+  task automatic random_activity(input int steps);
+    int          choice;
+    int          values [4];
+    logic [31:0] value;
+    table_now = TABLE_NONE;
+    table_switch_cycle = -1;
+    for (int step = 0; step < steps; step++) begin
+      choice = random_range(0, 3);
+      case (choice)
+        0 : write_mu(random_range(0, 15));
+        1 : begin
+          values = model_coef;
+          values[random_range(0, 3)] = random_range(-20000, 20000);
+          write_coefficients(values);
+        end
+        2 : begin
+          error_slot();
+          error_put(random_error_word(tag_of_age(random_range(0, 300)), 20000));
+          error_slot();
+          settle_errors("random word");
+        end
+        default : reg_read(12'(4 * random_range(0, 10)), value);
+      endcase
+    end
+  endtask
+
+  task automatic test_resets_min();
+    longint      write_ack_ps;
+    logic [31:0] value;
+    bit          done;
+    int          old_mu;
+    int          new_mu;
+
+    watchdog_ps = 80_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+    start_workload_a(random_range(1, 900), 1'b1);
+    wait_for_run(400, "first run");
+    random_activity(12);
+
+    // core_rst_n alone
+    pulse_core_reset(16);
+    expect_table(TABLE_WORKLOAD);
+    expect_after_core_reset("core reset at its minimum");
+    wait_for_run(400, "run after the minimum core reset");
+
+    // lane_rst_n alone
+    write_mu(9);
+    send_aged(4, 6000, 4'h0, "accepted word");
+    restore_workload_coefficients();
+    restart_lanes(16, CASE_WORKLOAD, random_range(1, 900), 1'b1);
+    wait_for_run(400, "run after the minimum lane reset");
+    reg_expect(ADDR_CTRL, 32'h0000_0900, "lane reset keeps CTRL");
+    expect_counters("lane reset keeps the counters");
+
+    // cfg_rst_n alone, the run going on
+    expect_continuous = 1'b1;
+    pulse_cfg_reset(8);
+    reg_start_now = 1'b1;
+    reg_expect(ADDR_CTRL, 32'h0000_0900, "first access after the minimum cfg reset");
+    expect_coefficients("cfg reset keeps the coefficients");
+    expect_continuous = 1'b0;
+
+    // All three together, each at its minimum
+    random_activity(12);
+    core_middle();
+    assert_core_reset();
+    assert_lane_reset();
+    assert_cfg_reset();
+    fork
+      begin
+        delay_ps(16 * longint'(period_ps));
+        release_core_reset();
+      end
+      begin
+        delay_ps(16 * longint'(period_ps));
+        release_lane_reset();
+        delay_ps(16 * longint'(period_ps));
+        converter_start(CASE_WORKLOAD, random_range(1, 900), 1'b1);
+      end
+      begin
+        delay_ps(8 * longint'(cfg_period_ps));
+        release_cfg_reset();
+      end
+    join
+    expect_table(TABLE_WORKLOAD);
+    expect_after_core_reset("all resets at their minimum");
+    wait_for_run(400, "run after all resets");
+
+    // cfg_rst_n in each cfg cycle of a write of CTRL
+    for (int offset = 0; offset <= 10; offset++) begin
+      old_mu = model_mu;
+      new_mu = 1 + (offset % 14);
+      if (new_mu == old_mu)
+        new_mu = 15;
+      fork
+        reg_access(1'b1, ADDR_CTRL, {20'h0, 4'(new_mu), 8'h00}, value, done);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge cfg_clk);
+          @(negedge cfg_clk);
+          assert_cfg_reset();
+          delay_ps(8 * longint'(cfg_period_ps));
+          release_cfg_reset();
+        end
+      join
+      reg_start_now = 1'b1;
+      reg_read(ADDR_CTRL, value);
+      if (done)
+        check(value == {20'h0, 4'(new_mu), 8'h00}, $sformatf("cfg reset at offset %0d: an acknowledged write stands", offset));
+      else
+        check(value == {20'h0, 4'(new_mu), 8'h00} || value == {20'h0, 4'(old_mu), 8'h00},
+              $sformatf("cfg reset at offset %0d: CTRL holds the old or the new value, reads %h", offset, value));
+      model_mu = int'(value[11:8]);
+      expect_counters($sformatf("cfg reset at offset %0d", offset));
+    end
+    expect_coefficients("after the cfg reset sweep");
+
+    // core_rst_n in each core cycle of a write of CTRL
+    for (int offset = 0; offset <= 44; offset++) begin
+      fork
+        reg_write(ADDR_CTRL, 32'h0000_0300);
+        begin
+          wait (reg_req);
+          repeat (offset) @(negedge core_clk);
+          assert_core_reset();
+          delay_ps(16 * longint'(period_ps));
+          release_core_reset();
+        end
+      join
+      write_ack_ps = ack_rise_ps;
+      reg_read(ADDR_CTRL, value);
+      if (write_ack_ps < core_reset_fall_ps)
+        check(value == CTRL_RESET, $sformatf("core reset at offset %0d after the write clears CTRL", offset));
+      else if (write_ack_ps > core_reset_fall_ps + core_ack_lag_ps())
+        check(value == 32'h0000_0300, $sformatf("core reset at offset %0d: the write completes after the reset", offset));
+      else
+        check(value == 32'h0000_0300 || value == CTRL_RESET, $sformatf("core reset at offset %0d: CTRL reads %h", offset, value));
+      model_mu = int'(value[11:8]);
+      reg_expect(ADDR_COEF0 + 12'h4, 32'h0000_4000, $sformatf("core reset at offset %0d leaves c1 at reset", offset));
+    end
+    expect_counters("after the core reset sweep");
+    wait_for_run(400, "run after the sweeps");
+    expect_continuous = 1'b1;
+    core_cycles(60);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lane_stop
+  // ---------------------------------------------------------------------------
+
+  task automatic test_lane_stop();
+    longint last_edge_cycle;
+
+    watchdog_ps = 40_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+    start_workload_a(0, 1'b1);
+    wait_for_run(400, "first run");
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS in a run");
+
+    // lane_clk[3] stops
+    core_middle();
+    lane_halted[3] = 1'b1;
+    last_edge_cycle = core_cycle;
+    wait_for_run_end(20, "stopped lane clock");
+    check(run_end_cycle - last_edge_cycle <= 7, $sformatf("run ends %0d cycles after the last lane edge", run_end_cycle - last_edge_cycle));
+    core_cycles(20);
+    reg_expect(ADDR_STATUS, status_value(8'hf7, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS with lane 3 stopped");
+    expect_no_run = 1'b1;
+    lane_halted[3] = 1'b0;
+    core_cycles(150);
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS with the clock back and the fault latched");
+    expect_no_run = 1'b0;
+    restart_lanes(20, CASE_WORKLOAD, 100, 1'b1);
+    wait_for_run(400, "run after lane reset");
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS after recovery");
+
+    // Nine missing edges leave the pointer one word off, modulo the ring
+    core_middle();
+    lane_skip_edges[5] = 9;
+    wait_for_run_end(20, "nine missing edges");
+    core_cycles(30);
+    expect_no_run = 1'b1;
+    core_cycles(120);
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS after a short stop");
+    expect_no_run = 1'b0;
+    restart_lanes(20, CASE_WORKLOAD, 500, 1'b1);
+    wait_for_run(400, "run after the short stop");
+
+    // adc_valid low for 20 cycles
+    core_cycles(40);
+    converter_drop(20);
+    wait_for_run_end(40, "adc_valid dropped");
+    core_cycles(30);
+    expect_no_run = 1'b1;
+    core_cycles(100);
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS after adc_valid dropped");
+    expect_no_run = 1'b0;
+    restart_lanes(20, CASE_WORKLOAD, 800, 1'b1);
+    wait_for_run(400, "run after adc_valid dropped");
+    expect_continuous = 1'b1;
+    core_cycles(60);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lanes_apart
+  // ---------------------------------------------------------------------------
+
+  task automatic test_lanes_apart();
+    watchdog_ps = 40_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+
+    // Lanes 4 to 7 start three sample cycles late
+    expect_table(TABLE_WORKLOAD);
+    expect_no_run = 1'b1;
+    converter_start(CASE_WORKLOAD, 0, 1'b1);
+    for (int lane = 4; lane < 8; lane++)
+      lane_start_after_ps[lane] += 3 * longint'(period_ps);
+    core_cycles(150);
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS with lanes three words apart");
+    expect_no_run = 1'b0;
+
+    restart_lanes(20, CASE_WORKLOAD, 200, 1'b1);
+    wait_for_run(400, "run after lanes started together");
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS in a run");
+
+    // lane_rst_n with adc_valid kept high
+    core_middle();
+    lane_rst_n = 1'b0;
+    lane_reset_fall_ps = now_ps();
+    delay_ps(20 * longint'(period_ps));
+    release_lane_reset();
+    wait_for_run_end(20, "lane reset with adc_valid high");
+    core_cycles(10);
+    expect_no_run = 1'b1;
+    core_cycles(150);
+    reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b0, 1'b0), "STATUS while lanes wait for adc_valid low");
+    converter_halt();
+    delay_ps(20 * longint'(period_ps));
+    expect_no_run = 1'b0;
+    converter_start(CASE_WORKLOAD, 600, 1'b1);
+    wait_for_run(400, "run after adc_valid fell and rose together");
+    expect_continuous = 1'b1;
+    core_cycles(200);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tags
+  // ---------------------------------------------------------------------------
+
+  task automatic test_tags();
+    int first_run_tag;
+
+    watchdog_ps = 40_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+    start_workload_a(0, 1'b1);
+    wait_for_run(400, "first run");
+    expect_continuous = 1'b1;
+
+    // Early in the first run, the window is the issued count
+    while (valid_count < 20)
+      after_monitor();
+    send_ahead(30, 6000, 4'(CAUSE_TAG_WINDOW), "tag not yet issued");
+    error_slot();
+    send_tag(tag_of_age(issued_at_check() - 1), 6000, 4'h0, "oldest issued tag");
+    send_aged(issued_at_check(), 6000, 4'(CAUSE_TAG_WINDOW), "one past the oldest issued tag");
+    send_ahead(0, 6000, 4'(CAUSE_TAG_WINDOW), "tag of the row being written next");
+    send_ahead(6, 6000, 4'(CAUSE_TAG_WINDOW), "tag of a row written ahead of the output");
+    send_mismatched("tags that differ within a word");
+    expect_counters("early in the first run");
+    expect_coefficients("early in the first run");
+    restore_workload_coefficients();
+    clear_counters();
+
+    // Past the wrap of the tag counter, the window is 240 words
+    while (valid_count < 300)
+      after_monitor();
+    send_aged(239, 6000, 4'h0, "tag 239 words old");
+    send_aged(240, 6000, 4'(CAUSE_TAG_WINDOW), "tag 240 words old");
+    send_aged(0, 6000, 4'h0, "newest tag");
+    send_ahead(12, 6000, 4'(CAUSE_TAG_WINDOW), "tag twelve rows ahead");
+    expect_counters("after the wrap");
+    expect_coefficients("after the wrap");
+    restore_workload_coefficients();
+
+    // First run ends with the stream
+    core_cycles(40);
+    expect_continuous = 1'b0;
+    first_run_tag = int'((valid_count - 3) % 256);
+    converter_halt();
+    wait_for_run_end(40, "end of the first run");
+    core_cycles(20);
+    send_aged(5, 6000, 4'(CAUSE_NOT_RUNNING), "word with no run");
+    send_ahead(0, 6000, 4'(CAUSE_NOT_RUNNING | CAUSE_TAG_WINDOW), "word with no run on an unissued tag");
+    expect_tag_register("TAG between runs");
+    expect_counters("between runs");
+
+    // Second, shorter run from another part of the stream
+    restart_lanes(20, CASE_WORKLOAD, 700, 1'b1);
+    wait_for_run(400, "second run");
+    expect_continuous = 1'b1;
+    core_cycles(40);
+    send_aged(3, 6000, 4'h0, "word on a block of the second run");
+    restore_workload_coefficients();
+    error_slot();
+    send_tag(first_run_tag, 6000, 4'h0, "word on a block of the first run");
+    restore_workload_coefficients();
+    expect_coefficients("second run");
+    expect_counters("second run");
+    core_cycles(30);
+    expect_continuous = 1'b0;
+    converter_halt();
+    wait_for_run_end(40, "end of the second run");
+    core_cycles(20);
+    expect_tag_register("TAG after both runs");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // freeze
+  // ---------------------------------------------------------------------------
+
+  // Errors in every cycle while a CTRL write lands; returns the log index of the first
+  longint burst_request_cycle;
+  longint burst_ack_cycle;
+
+  task automatic burst_with_write(input int words, input logic [31:0] ctrl, output int first);
+    first = error_log_count;
+    fork
+      begin
+        for (int index = 0; index < words; index++) begin
+          error_slot();
+          error_put(random_error_word(tag_of_age(random_range(2, 30)), 3000));
+        end
+        error_slot();
+      end
+      begin
+        core_cycles(12);
+        reg_write(ADDR_CTRL, ctrl);
+        burst_request_cycle = req_rise_cycle;
+        burst_ack_cycle = ack_cycle;
+      end
+    join
+    core_cycles(6);
+    after_monitor();
+  endtask
+
+  function automatic int captured_before(input int first, input int words, input longint cycle);
+    int count;
+    count = 0;
+    for (int index = first; index < first + words; index++)
+      if (error_log_capture[index] < cycle)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_freeze();
+    localparam int WORDS = 60;
+    int          first;
+    logic [31:0] accepted;
+    logic [31:0] dropped;
+    int          values [4];
+
+    watchdog_ps = 40_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+    start_workload_a(0, 1'b1);
+    wait_for_run(400, "first run");
+    expect_continuous = 1'b1;
+    write_mu(8);
+    core_cycles(30);
+    table_now = TABLE_NONE;
+
+    // Freeze with errors in flight, accepted ones a prefix of the burst
+    burst_with_write(WORDS, 32'h0000_0801, first);
+    reg_read(ADDR_ERR_ACCEPT, accepted);
+    reg_read(ADDR_ERR_DROP, dropped);
+    check(accepted + dropped == WORDS, $sformatf("freeze: %0d accepted and %0d dropped of %0d", accepted, dropped, WORDS));
+    check(int'(accepted) >= captured_before(first, WORDS, burst_request_cycle),
+          $sformatf("freeze: words before the request are accepted (%0d of %0d)", accepted, captured_before(first, WORDS, burst_request_cycle)));
+    check(int'(accepted) <= captured_before(first, WORDS, burst_ack_cycle),
+          $sformatf("freeze: no word after the acknowledge is accepted (%0d of %0d)", accepted, captured_before(first, WORDS, burst_ack_cycle)));
+    for (int index = 0; index < WORDS; index++)
+      if (index < int'(accepted))
+        model_accept_word(error_log_data[first + index], "freeze burst");
+      else
+        model_drop_word(4'(CAUSE_FROZEN));
+    error_log_judged = error_log_count;
+    model_frozen = 1'b1;
+    expect_counters("after freeze");
+    expect_coefficients("updates accepted before the freeze land");
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b1, 1'b0), "STATUS frozen");
+
+    // Frozen: words dropped, coefficient writes stand
+    for (int index = 0; index < 4; index++)
+      send_aged(random_range(1, 20), 3000, 4'(CAUSE_FROZEN), "word while frozen");
+    values = model_coef;
+    values[1] = 12345;
+    values[3] = -777;
+    write_coefficients(values);
+    expect_coefficients("coefficient write while frozen");
+    expect_counters("while frozen");
+    clear_counters();
+
+    // Unfreeze with errors in flight, accepted ones a suffix of the burst
+    burst_with_write(WORDS, 32'h0000_0800, first);
+    reg_read(ADDR_ERR_ACCEPT, accepted);
+    reg_read(ADDR_ERR_DROP, dropped);
+    check(accepted + dropped == WORDS, $sformatf("unfreeze: %0d accepted and %0d dropped of %0d", accepted, dropped, WORDS));
+    check(int'(dropped) >= captured_before(first, WORDS, burst_request_cycle),
+          $sformatf("unfreeze: words before the request are dropped (%0d of %0d)", dropped, captured_before(first, WORDS, burst_request_cycle)));
+    check(int'(dropped) <= captured_before(first, WORDS, burst_ack_cycle + 4),
+          $sformatf("unfreeze: words soon after the acknowledge are accepted (%0d dropped)", dropped));
+    for (int index = 0; index < WORDS; index++)
+      if (index < int'(dropped))
+        model_drop_word(4'(CAUSE_FROZEN));
+      else
+        model_accept_word(error_log_data[first + index], "unfreeze burst");
+    error_log_judged = error_log_count;
+    model_frozen = 1'b0;
+    expect_counters("after unfreeze");
+    expect_coefficients("coefficient written while frozen, then updated");
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS after unfreeze");
+
+    send_aged(5, 3000, 4'h0, "word after unfreeze");
+    expect_coefficients("after unfreeze");
+    restore_workload_coefficients();
+    core_cycles(80);
+    check(table_now == TABLE_WORKLOAD, "output back on table A");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lms
+  // ---------------------------------------------------------------------------
+
+  task automatic test_lms();
+    localparam int GROUP = 8;
+    int           start;
+    int           stop;
+    int           values [4];
+    int           samples [4];
+    int           expected [4];
+    bit           saturated_high;
+    bit           saturated_low;
+    logic [119:0] word;
+
+    watchdog_ps = 40_000_000;
+    load_workload();
+    load_errors("tests/cases/lms.err.txt");
+    check(error_words > 8, "lms.err.txt holds error words");
+
+    // The stream wraps before block 0, so every block of the file reaches the output
+    bring_up(-1, 0, 1'b0);
+    for (int k = 0; k < 4; k++)
+      values[k] = error_init[k];
+    model_mu = error_mu[0];
+    if (model_mu != 6)
+      write_mu(model_mu);
+    start_workload_a(workload_lines - 60, 1'b1);
+    for (int k = 0; k < 4; k++)
+      check(values[k] == model_coef[k] || error_words == 0, "lms.err.txt starts from coefficient set A");
+    wait_for_run(400, "lms run");
+    expect_continuous = 1'b1;
+    for (int line = 0; line < workload_lines; line++)
+      line_cycle[line] = -1;
+
+    // Reference check of the file against the bench's own update rules
+    values = model_coef;
+    for (int index = 0; index < error_words; index++) begin
+      for (int n = 0; n < 4; n++)
+        samples[n] = sample_of(CASE_WORKLOAD, error_block[index], error_index[index][n]);
+      lms_step(samples, error_radial[index], error_mu[index], values);
+      for (int k = 0; k < 4; k++)
+        expected[k] = error_after[index][k];
+      check(values == expected, $sformatf("lms.err.txt word %0d follows the update rules", index));
+      values = expected;
+    end
+
+    // Words in groups of equal MU, each sent once its last block has a tag
+    start = 0;
+    saturated_high = 1'b0;
+    saturated_low = 1'b0;
+    table_now = TABLE_NONE;
+    while (start < error_words) begin
+      stop = start;
+      while (stop + 1 < error_words && stop + 1 - start < GROUP && error_mu[stop + 1] == error_mu[start])
+        stop++;
+      if (error_mu[start] != model_mu)
+        write_mu(error_mu[start]);
+      wait_for_line(error_block[stop], 2 * workload_lines, "lms block");
+      for (int index = start; index <= stop; index++) begin
+        error_slot();
+        check(line_cycle[error_block[index]] >= 0 && ((tag_count_at_check() - 1 - line_tag[error_block[index]]) & 8'hff) < 240,
+              $sformatf("lms word %0d sent while its block is in the window", index));
+        word = error_word_one_tag(line_tag[error_block[index]], error_index[index], error_radial[index]);
+        error_put(word);
+      end
+      error_slot();
+      settle_errors("lms group");
+      for (int k = 0; k < 4; k++) begin
+        check(model_coef[k] == error_after[stop][k], $sformatf("bench model agrees with lms.err.txt after word %0d, c%0d", stop, k));
+        model_coef[k] = error_after[stop][k];
+        saturated_high |= model_coef[k] == 32767;
+        saturated_low |= model_coef[k] == -32768;
+      end
+      expect_coefficients($sformatf("coefficients after lms word %0d", stop));
+      start = stop + 1;
+    end
+    check(saturated_high && saturated_low, "the lms case reaches both +32767 and -32768");
+    expect_counters("after the lms words");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_cfg_cycle(input longint target);
+    while (cfg_cycle < target)
+      @(posedge cfg_clk);
+  endtask
+
+  // Continuous error words until a register write has been acknowledged
+  task automatic stream_errors_during_write(input logic [11:0] address, input logic [31:0] data, output int first, output int words,
+                                           output int upper, output int lower);
+    bit stop;
+    stop = 1'b0;
+    first = error_log_count;
+    fork
+      begin
+        while (!stop) begin
+          error_slot();
+          error_put(random_error_word(random_range(0, 255), 3000));
+        end
+        error_slot();
+      end
+      begin
+        core_cycles(8);
+        reg_write(address, data);
+        stop = 1'b1;
+      end
+    join
+    words = error_log_count - first;
+    upper = captured_after(first, words, req_rise_cycle);
+    lower = captured_after(first, words, ack_cycle);
+    core_cycles(4);
+    after_monitor();
+  endtask
+
+  function automatic int captured_after(input int first, input int words, input longint cycle);
+    int count;
+    count = 0;
+    for (int index = first; index < first + words; index++)
+      if (error_log_capture[index] > cycle)
+        count++;
+    return count;
+  endfunction
+
+  // The update lands 7 cycles after the capture edge. A write's landing cycle is
+  // measured at the output, then repeated 100 cfg cycles later, which moves the
+  // cfg edges 75 ps against the core edges. Both start where every cfg edge of
+  // the transfer stays over 70 ps from a core edge, so the landing cycle holds
+  // and the update can be placed one cycle before, on or after it.
+  function automatic longint quiet_cfg_cycle(input longint from);
+    longint cycle;
+    longint phase;
+    cycle = from;
+    forever begin
+      phase = (cfg_edge_time(cycle) - clock_origin_ps) % period_ps;
+      if (phase >= 70 && phase <= 100)
+        return cycle;
+      cycle++;
+    end
+  endfunction
+
+  task automatic coefficient_meet();
+    localparam int VALUE = 1000;
+    localparam int LATER = 100;
+    longint       start;
+    longint       landing;
+    longint       predicted;
+    longint       update;
+    longint       seen;
+    int           base [4];
+    int           changed [4];
+    int           written [4];
+    int           samples [4];
+    int           radials [4];
+    bit           known;
+    bit           met;
+    logic [119:0] word;
+
+    for (int k = 0; k < 4; k++)
+      base[k] = int'($signed(workload_coef[k]));
+    check(base[2] != VALUE, "write value differs from c2 of set A");
+
+    met = 1'b0;
+    for (int offset = -1; offset <= 1; offset++) begin
+
+      // Landing cycle of a write
+      wait_for_table(TABLE_WORKLOAD);
+      start = quiet_cfg_cycle(cfg_cycle + 2);
+      watch_cycle = -1;
+      watch_on = 1'b1;
+      wait_cfg_cycle(start);
+      reg_write(ADDR_COEF0 + 12'h8, VALUE);
+      core_cycles(30);
+      after_monitor();
+      table_now = TABLE_NONE;
+      watch_on = 1'b0;
+      check(watch_cycle >= 0, "a coefficient write reaches the output");
+      landing = watch_cycle - 14;
+      restore_workload_coefficients();
+      wait_for_table(TABLE_WORKLOAD);
+
+      // The same write later, with an update near it
+      predicted = landing + core_edges_until(cfg_edge_time(start + LATER)) - core_edges_until(cfg_edge_time(start));
+      update = predicted + offset;
+      watch_cycle = -1;
+      watch_on = 1'b1;
+      fork
+        begin
+          wait_cfg_cycle(start + LATER);
+          reg_write(ADDR_COEF0 + 12'h8, VALUE);
+        end
+        begin
+          while (core_cycle < update - 9)
+            after_monitor();
+          error_slot();
+          word = random_error_word(tag_of_age(3), 12000);
+          error_put(word);
+          error_slot();
+        end
+      join
+      check(error_log_capture[error_log_count - 1] == update - 7, "error captured in its planned cycle");
+      core_cycles(30);
+      after_monitor();
+      table_now = TABLE_NONE;
+      watch_on = 1'b0;
+      seen = watch_cycle - 14;
+
+      word_samples(word, samples, radials, known);
+      check(known, "block of the meeting word is known");
+      changed = base;
+      lms_step(samples, radials, model_mu, changed);
+      written = base;
+      written[2] = VALUE;
+      lms_step(samples, radials, model_mu, written);
+      check(changed[2] != VALUE && written[2] != VALUE, "the meeting word moves c2");
+      error_log_judged = error_log_count;
+      model_accept++;
+
+      model_coef = changed;
+      if (seen < update) begin
+        check(seen == predicted, $sformatf("write lands in its predicted cycle %0d, seen %0d", predicted, seen));
+        model_coef[2] = written[2];
+      end
+      else begin
+        check(seen == update, $sformatf("first change at the update cycle %0d, seen %0d", update, seen));
+        model_coef[2] = VALUE;
+        met |= update == predicted;
+      end
+      $display("c2 write in cycle %0d, update in cycle %0d: c2 expected %0d", predicted, update, model_coef[2]);
+      expect_coefficients($sformatf("write and update %0d cycles apart", offset));
+      restore_workload_coefficients();
+    end
+    check(met, "a write and an update of c2 met in one cycle");
+  endtask
+
+  task automatic wait_for_table(input int table_id);
+    int waited;
+    waited = 0;
+    while (table_now != table_id && waited < 200) begin
+      after_monitor();
+      waited++;
+    end
+    check(table_now == table_id, "output back on its table");
+    core_cycles(4);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [11:0] address;
+    int          first;
+    int          words;
+    int          values [4];
+    int          upper;
+    int          lower;
+    logic [11:0] undefined [12] = '{12'h02c, 12'h030, 12'h03c, 12'h040, 12'h100, 12'h410, 12'h800, 12'h810,
+                                    12'hffc, 12'h014 | 12'h400, 12'h204, 12'h08c};
+    logic [11:0] misaligned [10] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h007, 12'h011, 12'h012, 12'h016,
+                                     12'h021, 12'h02a};
+
+    watchdog_ps = 150_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+    expect_reset_registers("reset values");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+
+    // Read-only registers
+    reg_write(ADDR_ID, 32'hffff_ffff);
+    reg_write(ADDR_STATUS, 32'hffff_ffff);
+    reg_write(ADDR_TAG, 32'hffff_ffff);
+    reg_expect(ADDR_ID, ID_VALUE, "ID ignores writes");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS ignores writes");
+    reg_expect(ADDR_TAG, 32'h0, "TAG ignores writes");
+
+    // CTRL fields
+    reg_write(ADDR_CTRL, 32'hffff_fffe);
+    reg_expect(ADDR_CTRL, 32'h0000_0f00, "CTRL holds MU and FREEZE only");
+    reg_write(ADDR_CTRL, 32'h0000_0a01);
+    reg_expect(ADDR_CTRL, 32'h0000_0a01, "CTRL with FREEZE");
+    reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b1, 1'b0), "STATUS frozen with an empty pipeline");
+    reg_write(ADDR_CTRL, CTRL_RESET);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after unfreeze");
+
+    // Coefficients are 16 bits, read sign-extended
+    for (int k = 0; k < 4; k++) begin
+      address = ADDR_COEF0 + 12'(4 * k);
+      reg_write(address, 32'habcd_8001 + k);
+      reg_expect(address, 32'hffff_8001 + k, $sformatf("COEF%0d negative", k));
+      reg_write(address, 32'h1234_7ff0 + k);
+      reg_expect(address, 32'h0000_7ff0 + k, $sformatf("COEF%0d positive", k));
+    end
+    write_coefficients(model_coef);
+    for (int k = 0; k < 4; k++)
+      values[k] = int'($signed(reset_coef[k]));
+    write_coefficients(values);
+
+    // Counters and causes without a run
+    for (int index = 0; index < 3; index++)
+      send_aged(index, 3000, 4'(CAUSE_NOT_RUNNING | CAUSE_TAG_WINDOW), "word with nothing issued");
+    error_slot();
+    error_put(error_word('{1, 2, 1, 1}, '{3, 4, 5, 6}, '{100, 200, 300, 400}));
+    error_slot();
+    settle_one(4'(CAUSE_NOT_RUNNING | CAUSE_TAG_WINDOW | CAUSE_TAG_MISMATCH), "mismatched word with nothing issued");
+    expect_counters("drops with no run");
+
+    // Undefined and misaligned addresses
+    for (int index = 0; index < 12; index++) begin
+      reg_expect(undefined[index], 32'h0, "undefined address reads zero");
+      reg_write(undefined[index], 32'hffff_ffff);
+    end
+    for (int index = 0; index < 10; index++) begin
+      reg_expect(misaligned[index], 32'h0, "misaligned address reads zero");
+      reg_write(misaligned[index], 32'hffff_ffff);
+    end
+    reg_expect(ADDR_CTRL, CTRL_RESET, "CTRL after writes to unused addresses");
+    expect_coefficients("coefficients after writes to unused addresses");
+    expect_counters("counters after writes to unused addresses");
+
+    // Write one to clear, any write clears a counter
+    reg_write(ADDR_DROP_CAUSE, 32'h1);
+    model_cause &= 4'b1110;
+    reg_expect(ADDR_DROP_CAUSE, {28'h0, model_cause}, "DROP_CAUSE bit 0 cleared alone");
+    reg_write(ADDR_DROP_CAUSE, 32'h0);
+    reg_expect(ADDR_DROP_CAUSE, {28'h0, model_cause}, "DROP_CAUSE keeps bits written with zero");
+    reg_write(ADDR_ERR_DROP, 32'h1234);
+    model_drop = 0;
+    expect_counters("ERR_DROP cleared by a write");
+
+    // Saturation of ERR_DROP, the word held on err_data
+    error_slot();
+    err_data = random_error_word(7, 3000);
+    err_valid = 1'b1;
+    core_cycles(65540);
+    error_slot();
+    reg_expect(ADDR_ERR_DROP, 32'h0000_ffff, "ERR_DROP saturates");
+    reg_expect(ADDR_DROP_CAUSE, 32'h0000_000a, "DROP_CAUSE after the held word");
+
+    // Clear and count in the same stretch of cycles
+    stream_errors_during_write(ADDR_ERR_DROP, 32'h0, first, words, upper, lower);
+    error_log_judged = error_log_count;
+    reg_read(ADDR_ERR_DROP, value);
+    check(int'(value) <= upper && int'(value) >= lower,
+          $sformatf("ERR_DROP written during drops counts only later drops: %0d within %0d to %0d", value, lower, upper));
+    stream_errors_during_write(ADDR_DROP_CAUSE, 32'hf, first, words, upper, lower);
+    error_log_judged = error_log_count;
+    reg_read(ADDR_DROP_CAUSE, value);
+    check(value == 32'ha, $sformatf("DROP_CAUSE cleared during drops holds the causes of later drops, reads %h", value));
+    clear_counters();
+    expect_counters("counters cleared");
+
+    // With a run
+    start_workload_a(0, 1'b1);
+    wait_for_run(400, "run");
+    expect_continuous = 1'b1;
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS in a run");
+    core_cycles(20);
+    send_aged(2, 3000, 4'h0, "accepted word");
+    restore_workload_coefficients();
+    expect_counters("accepted word");
+    reg_write(ADDR_ERR_ACCEPT, 32'h55);
+    model_accept = 0;
+    expect_counters("ERR_ACCEPT cleared by a write");
+
+    reg_read(ADDR_TAG, value);
+    lower = int'((valid_count + 300) % 256);
+    check(value[16:8] == 256 || int'(value[16:8]) <= int'(valid_count), "TAG.ISSUED in a run");
+    check(((int'(value[7:0]) - int'(req_rise_cycle - last_valid_cycle) - int'(valid_count)) & 8'hff) >= 200 ||
+          ((int'(valid_count) - int'(value[7:0])) & 8'hff) <= 40, $sformatf("TAG.TAG_COUNT near the bench count, reads %h", value));
+
+    coefficient_meet();
+    check(table_now == TABLE_NONE || table_switch_cycle >= 0 || table_now == TABLE_WORKLOAD, "table state");
+    wait_for_table(TABLE_WORKLOAD);
+    expect_counters("after the meeting writes");
+    core_cycles(40);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // phase
+  // ---------------------------------------------------------------------------
+
+  task automatic test_phase();
+    watchdog_ps = 40_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+    start_workload_a(0, 1'b1);
+    wait_for_run(400, "run");
+    expect_continuous = 1'b1;
+    core_cycles(6000);
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS after the long run");
+    check(runs_seen == 1, "one run all along");
+    check(words_checked > 5000, $sformatf("%0d words checked", words_checked));
+  endtask
