@@ -8,6 +8,8 @@
   "rtl/kkr_clk_mux.sv",
   "rtl/kkr_clk_gate.sv",
   "rtl/kkr_clk_buf.sv",
+  "rtl/kkr_lookup.sv",
+  "rtl/kkr_prefix_adder.sv",
   "rtl/kkr_booth_rows.sv",
   "rtl/kkr_carry_save_tree.sv",
   "rtl/kkr_lane_rx.sv",

@@ -104,15 +104,16 @@ class DatapathStages(StageCase):
         self.check_stage(model.amplitude, rounded, cases)
 
     def test_hilbert(self):
-        half = 7
-        west = [0] * 15
-        west[half - 1] = 1000
-        east = [0] * 15
-        east[half + 1] = 1000
-        cases = [((west,), 135), ((east,), 889), (([500] * 15,), 0)]
+        self.assertEqual(model.HILBERT_TAPS, 11)
+        half = 5
+        west = [0] * 11
+        west[half - 1] = 1004
+        east = [0] * 11
+        east[half + 1] = 1004
+        cases = [((west,), 132), ((east,), 892), (([500] * 11,), 0)]
 
         def truncating(window):
-            total = sum(b * (window[half - m] - window[half + m]) for m, b in enumerate(model.hilbert_table(15), 1))
+            total = sum(b * (window[half - m] - window[half + m]) for m, b in enumerate(model.hilbert_table(11), 1))
             return (total >> 12) % 1024
 
         self.check_stage(model.hilbert_phase, truncating, cases)
@@ -180,6 +181,11 @@ class TableRanges(unittest.TestCase):
         with open(os.path.join(ROOT, "rtl", "kkr_tables_pkg.sv"), encoding="ascii") as handle:
             self.assertEqual(handle.read(), kkr_tables.render_package())
 
+    def test_taps_match_rtl(self):
+        with open(os.path.join(ROOT, "rtl", "kkr_pkg.sv"), encoding="ascii") as handle:
+            text = handle.read()
+        self.assertIn(f"HILBERT_TAPS = {model.HILBERT_TAPS};", text)
+
 
 # -----------------------------------------------------------------------------
 # Stream, overlap and packing
@@ -194,11 +200,11 @@ class StreamOverlap(unittest.TestCase):
         self.trace = model.run_stream(self.blocks)
 
     def test_block_edges(self):
-        self.assertEqual(self.trace.phase[62], 207)
-        self.assertEqual(self.trace.phase[64], 817)
-        self.assertEqual(self.trace.phase[127], 207)
-        self.assertIsNone(self.trace.phase[6])
-        self.assertEqual(self.trace.phase[7], 0)
+        self.assertEqual(self.trace.phase[62], 201)
+        self.assertEqual(self.trace.phase[64], 823)
+        self.assertEqual(self.trace.phase[127], 201)
+        self.assertIsNone(self.trace.phase[4])
+        self.assertEqual(self.trace.phase[5], 0)
 
     def test_words(self):
         words = self.trace.words

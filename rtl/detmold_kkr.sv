@@ -129,7 +129,7 @@ module detmold_kkr (
     .rst       (cfg_rst)
   );
 
-  always_ff @(posedge top_clk) begin
+  (* keep *) always_ff @(posedge top_clk) begin
     core_rst_q <= core_rst_sync;
   end
 
@@ -298,6 +298,7 @@ module detmold_kkr (
     wrap_east_head_q <= head_now[0];
   end
 
+  // Top chains are stitched after placement
   assign scan_out[kkr_pkg::TOP_SCAN-1:kkr_pkg::LANES*kkr_pkg::LANE_SCAN] = '0;
 
   kkr_lane u_lane0 (

@@ -20,10 +20,9 @@ module kkr_booth_rows #(
     assign magnitude = ({17{digits[digit][0]}} & {coefficient[15], coefficient}) | ({17{digits[digit][1]}} & {coefficient, 1'b0});
     assign product   = magnitude ^ {17{digits[digit][2]}};
 
-    // The sign bit is stored inverted (bias 2^16 at the row weight, removed by
-    // the caller). The +1 that completes a negative digit sits two places
-    // below the next row, where that row is empty, so the top digit must
-    // never be negative.
+    // The sign bit is inverted (the caller removes the 2^16 bias). The +1 of a
+    // negative digit goes into the empty slot below the next row, so the top
+    // digit must never be negative.
     if (digit == 0) begin : g_first
       assign rows[digit] = WIDTH'({~product[16], product[15:0]}) << SHIFT;
     end else begin : g_next

@@ -96,7 +96,7 @@ module kkr_err_input (
   always_ff @(posedge adapt_clk) begin
     e1_bank <= tag[0][0];
     for (int n = 0; n < 4; n++) begin
-      e1_index[6*n +: 6]   <= err_data_q[30*n+16 +: 6];
+      e1_index[6*n +: 6]    <= err_data_q[30*n+16 +: 6];
       e1_radial[16*n +: 16] <= err_data_q[30*n +: 16];
     end
   end
@@ -112,7 +112,8 @@ module kkr_err_input (
     end
   end
 
-  // Three times the radial error, ready for the projection multiply
+  // Three times the radial error is formed here, to keep its carry out of the
+  // projection stage.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       radial_wide[n] = {{2{e1_radial[16*n+15]}}, e1_radial[16*n +: 16]};
@@ -121,7 +122,7 @@ module kkr_err_input (
 
   always_ff @(posedge adapt_clk) begin
     for (int n = 0; n < 4; n++) begin
-      e2_sample[6*n +: 6]         <= row_samples[e1_index[6*n +: 6]];
+      e2_sample[6*n +: 6]          <= row_samples[e1_index[6*n +: 6]];
       e2_radial_triple[18*n +: 18] <= radial_wide[n] + {radial_wide[n][16:0], 1'b0};
     end
     e2_radial <= e1_radial;

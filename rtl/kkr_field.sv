@@ -10,11 +10,11 @@ module kkr_field (
   output logic [127:0] fld_data
 );
 
-  localparam int SAMPLES = 8;
+  localparam int SAMPLES   = 8;
   localparam int PRODUCT_W = 16;
-  localparam int ROWS = 9;
+  localparam int ROWS      = 9;
 
-  // Inverted sign bits add 2^7 a row; remove them and add the rounding half
+  // Remove the 2^7 bias of each inverted sign bit and add the rounding half
   function automatic logic [PRODUCT_W-1:0] constant_row();
     logic [PRODUCT_W-1:0] total;
     total = PRODUCT_W'(128);
@@ -26,7 +26,7 @@ module kkr_field (
 
   localparam logic [PRODUCT_W-1:0] CONSTANT = constant_row();
 
-  logic [SAMPLES-1:0][1:0][7:0] product;
+  logic [SAMPLES-1:0][1:0][1:0][PRODUCT_W-1:0] product_rows;
 
   for (genvar sample = 0; sample < SAMPLES; sample++) begin : g_sample
     logic [7:0] magnitude;
@@ -38,7 +38,6 @@ module kkr_field (
       logic [7:0]                      factor;
       logic [ROWS-1:0][PRODUCT_W-1:0]  rows;
       logic [1:0][PRODUCT_W-1:0]       sum_rows;
-      logic                            low_carry;
 
       if (part == 0) begin : g_cosine
         assign factor = cosine[8*sample +: 8];
@@ -61,19 +60,30 @@ module kkr_field (
         .rows_out (sum_rows)
       );
 
-      assign low_carry = sum_rows[0][7:0] > ~sum_rows[1][7:0];
-
-      // Stage P12
+      // Stage P12, products in carry-save form
       always_ff @(posedge clk) begin
-        product[sample][part] <= sum_rows[0][15:8] + sum_rows[1][15:8] + 8'(low_carry);
+        product_rows[sample][part] <= sum_rows;
       end
     end
   end
 
-  // Stage P13, output register
-  always_ff @(posedge clk) begin
-    for (int sample = 0; sample < SAMPLES; sample++) begin
-      fld_data[16*sample +: 16] <= {product[sample][1], product[sample][0]};
+  // Stage P13, final add and output register
+  for (genvar sample = 0; sample < SAMPLES; sample++) begin : g_output
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic [7:0] rounded;
+      logic [7:0] unused_fraction;
+
+      kkr_prefix_adder #(
+        .WIDTH (PRODUCT_W)
+      ) u_adder (
+        .a   (product_rows[sample][part][0]),
+        .b   (product_rows[sample][part][1]),
+        .sum ({rounded, unused_fraction})
+      );
+
+      always_ff @(posedge clk) begin
+        fld_data[16*sample+8*part +: 8] <= rounded;
+      end
     end
   end
 

@@ -108,12 +108,12 @@ module kkr_hilbert
 
   localparam logic [SUM_W-1:0] CONSTANT = constant_row();
 
-  logic [95:0]                         log_delay1;
-  logic [95:0]                         log_delay2;
-  logic [95:0]                         own_block;
-  logic [OVERLAP_W-1:0]                west_block;
-  logic [OVERLAP_W-1:0]                east_block;
-  logic [WINDOW-1:0][11:0]             window;
+  logic [95:0]                        log_delay1;
+  logic [95:0]                        log_delay2;
+  logic [95:0]                        own_block;
+  logic [OVERLAP_W-1:0]               west_block;
+  logic [OVERLAP_W-1:0]               east_block;
+  logic [WINDOW-1:0][11:0]            window;
   logic [SAMPLES-1:0][1:0][SUM_W-1:0] phase_rows;
 
   // Stages P6 and P7

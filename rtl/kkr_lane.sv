@@ -32,17 +32,17 @@ module kkr_lane
 
   localparam int AMPLITUDE_DELAY = 5;
 
-  logic                                lane_clock;
-  logic                                lane_rst;
-  logic                                core_rst_q;
-  logic [7:0][48:0]                    ring;
-  logic [95:0]                         intensity;
-  logic [95:0]                         log_intensity;
-  logic [63:0]                         amplitude;
-  logic [AMPLITUDE_DELAY-1:0][63:0]    amplitude_delay;
-  logic [79:0]                         phase;
-  logic [63:0]                         cosine;
-  logic [63:0]                         sine;
+  logic                             lane_clock;
+  logic                             lane_rst;
+  logic                             core_rst_q;
+  logic [7:0][48:0]                 ring;
+  logic [95:0]                      intensity;
+  logic [95:0]                      log_intensity;
+  logic [63:0]                      amplitude;
+  logic [AMPLITUDE_DELAY-1:0][63:0] amplitude_delay;
+  logic [79:0]                      phase;
+  logic [63:0]                      cosine;
+  logic [63:0]                      sine;
 
   // Chains are stitched after placement
   assign scan_out = '0;

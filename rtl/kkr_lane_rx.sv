@@ -3,12 +3,12 @@
 // =============================================================================
 
 module kkr_lane_rx (
-  input  logic            lane_clock,
-  input  logic            lane_rst,
-  input  logic [47:0]     adc_data,
-  input  logic            adc_valid,
+  input  logic             lane_clock,
+  input  logic             lane_rst,
+  input  logic [47:0]      adc_data,
+  input  logic             adc_valid,
   output logic [7:0][48:0] ring,
-  output logic [2:0]      wr_gray
+  output logic [2:0]       wr_gray
 );
 
   logic [47:0] capture_data;
@@ -18,6 +18,7 @@ module kkr_lane_rx (
   logic        write_now;
   logic [2:0]  write_pointer;
   logic [2:0]  write_next;
+  logic [7:0]  write_enable;
 
   // Falling-edge capture
   always_ff @(negedge lane_clock) begin
@@ -47,10 +48,19 @@ module kkr_lane_rx (
     end
   end
 
-  // Write ring
-  always_ff @(posedge lane_clock) begin
-    if (write_now) begin
-      ring[write_pointer] <= {capture_valid, capture_data};
+  // Write ring. The pointer stays at word 0 until the ring has started, so
+  // only word 0 waits on capture_valid in this half-cycle path.
+  for (genvar word = 0; word < 8; word++) begin : g_word
+    if (word == 0) begin : g_first
+      assign write_enable[word] = (write_pointer == 3'd0) & write_now;
+    end else begin : g_next
+      assign write_enable[word] = (write_pointer == 3'(word)) & started;
+    end
+
+    always_ff @(posedge lane_clock) begin
+      if (write_enable[word]) begin
+        ring[word] <= {capture_valid, capture_data};
+      end
     end
   end
 

@@ -71,7 +71,9 @@ module kkr_lane_status (
 
   assign aligned = |candidate_ok;
 
-  // Run control
+  // Run control. The first word of a run is in P1 two cycles after the start
+  // and leaves fld_data twelve cycles later. That word is never valid, so
+  // fld_valid rises at age 15 and the history starts with the second word.
   assign all_healthy   = &lane_healthy;
   assign all_stay      = &healthy_next;
   assign words_checked = (run_age_q >= 4'd2);
@@ -134,7 +136,8 @@ module kkr_lane_status (
     end
   end
 
-  // History row of the word now in P1
+  // History row of the word now in P1. The row counter starts three below the
+  // tag counter, so the second word of the run is written under its own tag.
   assign history_write = running & (run_age_q >= 4'd3);
 
   always_ff @(posedge clk) begin

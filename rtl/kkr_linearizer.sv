@@ -27,7 +27,7 @@ module kkr_linearizer (
   localparam int OFFSET_ROW    = LINEAR_BASE + LINEAR_ROWS;
   localparam int CONSTANT_ROW  = OFFSET_ROW + 1;
   localparam int ROWS          = CONSTANT_ROW + 1;
-  localparam int STAGE_ROWS    = 3;
+  localparam int STAGE_ROWS    = 4;
 
   // Radix-4 Booth digit codes {negative, two, one} of v^power, v = 0..63
   function automatic logic [2:0] booth_code(input longint value, input int digit);
@@ -42,20 +42,21 @@ module kkr_linearizer (
     endcase
   endfunction
 
-  function automatic logic [63:0][CUBE_ROWS-1:0][2:0] booth_table(input int power);
+  // Entry v holds the codes of digits 0 upwards, three bits each
+  function automatic logic [64*3*CUBE_ROWS-1:0] booth_table(input int power, input int digits);
     longint value;
     booth_table = '0;
     for (int base = 0; base < 64; base++) begin
       value = longint'(base) ** power;
-      for (int digit = 0; digit < CUBE_ROWS; digit++) begin
-        booth_table[base][digit] = booth_code(value, digit);
+      for (int digit = 0; digit < digits; digit++) begin
+        booth_table[3*(digits*base+digit) +: 3] = booth_code(value, digit);
       end
     end
   endfunction
 
-  localparam logic [63:0][CUBE_ROWS-1:0][2:0] CUBE_CODES   = booth_table(3);
-  localparam logic [63:0][CUBE_ROWS-1:0][2:0] SQUARE_CODES = booth_table(2);
-  localparam logic [63:0][CUBE_ROWS-1:0][2:0] LINEAR_CODES = booth_table(1);
+  localparam logic [64*3*CUBE_ROWS-1:0]   CUBE_CODES   = booth_table(3, CUBE_ROWS);
+  localparam logic [64*3*SQUARE_ROWS-1:0] SQUARE_CODES = (64*3*SQUARE_ROWS)'(booth_table(2, SQUARE_ROWS));
+  localparam logic [64*3*LINEAR_ROWS-1:0] LINEAR_CODES = (64*3*LINEAR_ROWS)'(booth_table(1, LINEAR_ROWS));
 
   // Booth rows carry their sign bit inverted (bias 2^16 at the row weight)
   // and the offset row likewise (bias 2^15). The sum of those biases is
@@ -103,17 +104,43 @@ module kkr_linearizer (
     logic [LINEAR_ROWS-1:0][2:0]       linear_digits;
     logic [ROWS-1:0][ACC_W-1:0]        rows;
     logic [STAGE_ROWS-1:0][ACC_W-1:0]  stage_rows;
-    logic [1:0][ACC_W-1:0]             final_rows;
+    logic [1:0][ACC_W-1:0]             sum_rows;
+    logic [ACC_W-1:0]                  total;
     logic [ACC_W-RESULT_LSB-1:0]       rounded;
     logic [RESULT_LSB-1:0]             unused_fraction;
+    logic                              too_low;
+    logic                              too_high;
     logic [11:0]                       clamped;
 
-    assign x      = raw_data[6*sample +: 6];
+    assign x = raw_data[6*sample +: 6];
 
     // Digit codes by table
-    assign cube_digits   = CUBE_CODES[x];
-    assign square_digits = SQUARE_CODES[x][SQUARE_ROWS-1:0];
-    assign linear_digits = LINEAR_CODES[x][LINEAR_ROWS-1:0];
+    kkr_lookup #(
+      .INDEX_W (6),
+      .WIDTH   (3 * CUBE_ROWS),
+      .TABLE   (CUBE_CODES)
+    ) u_cube_codes (
+      .index (x),
+      .value (cube_digits)
+    );
+
+    kkr_lookup #(
+      .INDEX_W (6),
+      .WIDTH   (3 * SQUARE_ROWS),
+      .TABLE   (SQUARE_CODES)
+    ) u_square_codes (
+      .index (x),
+      .value (square_digits)
+    );
+
+    kkr_lookup #(
+      .INDEX_W (6),
+      .WIDTH   (3 * LINEAR_ROWS),
+      .TABLE   (LINEAR_CODES)
+    ) u_linear_codes (
+      .index (x),
+      .value (linear_digits)
+    );
 
     // Partial product rows
     kkr_booth_rows #(
@@ -149,7 +176,7 @@ module kkr_linearizer (
     assign rows[OFFSET_ROW]   = ACC_W'({~c0[15], c0[14:0]}) << OFFSET_SHIFT;
     assign rows[CONSTANT_ROW] = CONSTANT;
 
-    // First half of the reduction
+    // Carry-save reduction, split across stage P2
     kkr_carry_save_tree #(
       .ROWS     (ROWS),
       .WIDTH    (ACC_W),
@@ -163,28 +190,31 @@ module kkr_linearizer (
       partial_sum[sample] <= stage_rows;
     end
 
-    // Second half, final add and clamp
     kkr_carry_save_tree #(
       .ROWS     (STAGE_ROWS),
       .WIDTH    (ACC_W),
       .OUT_ROWS (2)
     ) u_final_tree (
       .rows_in  (partial_sum[sample]),
-      .rows_out (final_rows)
+      .rows_out (sum_rows)
     );
 
-    assign {rounded, unused_fraction} = final_rows[0] + final_rows[1];
+    // Final add and clamp
+    kkr_prefix_adder #(
+      .WIDTH (ACC_W)
+    ) u_adder (
+      .a   (sum_rows[0]),
+      .b   (sum_rows[1]),
+      .sum (total)
+    );
 
-    always_comb begin
-      if (rounded[ACC_W-RESULT_LSB-1] || rounded == '0) begin
-        clamped = 12'd1;
-      end else if (rounded[ACC_W-RESULT_LSB-2:12] != '0) begin
-        clamped = 12'd4095;
-      end else begin
-        clamped = rounded[11:0];
-      end
-    end
+    assign {rounded, unused_fraction} = total;
 
+    assign too_low  = rounded[ACC_W-RESULT_LSB-1] | (rounded == '0);
+    assign too_high = rounded[ACC_W-RESULT_LSB-2:12] != '0;
+    assign clamped  = too_low ? 12'd1 : too_high ? 12'd4095 : rounded[11:0];
+
+    // Stage P3
     always_ff @(posedge clk) begin
       intensity[12*sample +: 12] <= clamped;
     end

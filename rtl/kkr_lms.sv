@@ -29,14 +29,22 @@ module kkr_lms (
   logic [19:0]        level_carry [5];
   logic [19:0]        tree_sum [4];
   logic [19:0]        tree_carry [4];
-  logic [19:0]        e5_sum [4];
-  logic [19:0]        e5_carry [4];
+  logic [10:0]        low_sum [4];
+  logic [9:0]         e5_low [4];
+  logic               e5_low_carry [4];
+  logic [9:0]         e5_sum_high [4];
+  logic [9:0]         e5_carry_high [4];
+  logic [9:0]         high_sum [4];
   logic signed [19:0] gradient_sum [4];
   logic signed [19:0] shifted [4];
   logic signed [16:0] step [4];
 
-  // eI = (s(x) * radial + 2^12) >>> 13, radix 4 on s(x) with 3 * radial from E2
-  function automatic logic signed [17:0] radial_multiple(input logic [1:0] digit, input logic [15:0] radial, input logic [17:0] triple);
+  // eI = (s(x) * radial + 2^12) >>> 13, radix 4 on s(x)
+  function automatic logic signed [17:0] radial_multiple(
+    input logic [1:0]  digit,
+    input logic [15:0] radial,
+    input logic [17:0] triple
+  );
     case (digit)
       2'd0:    radial_multiple = 18'sd0;
       2'd1:    radial_multiple = {{2{radial[15]}}, radial};
@@ -45,7 +53,11 @@ module kkr_lms (
     endcase
   endfunction
 
-  function automatic logic signed [9:0] intensity_error(input logic [5:0] sample, input logic [15:0] radial, input logic [17:0] triple);
+  function automatic logic signed [9:0] intensity_error(
+    input logic [5:0]  sample,
+    input logic [15:0] radial,
+    input logic [17:0] triple
+  );
     logic [5:0]         root;
     logic signed [17:0] term0;
     logic signed [17:0] term1;
@@ -59,7 +71,8 @@ module kkr_lms (
     intensity_error = 10'(product >>> 13);
   endfunction
 
-  // p2 and p3 come from a table, since x has only six bits
+  // p2 and p3 are read from a table, because x has only six bits and the cube
+  // would not fit the projection stage.
   function automatic logic [1023:0] power_table();
     for (int x = 0; x < 64; x++) begin
       power_table[16*x +: 16] = {8'((x * x * x + 512) >> 10), 8'((x * x + 8) >> 4)};
@@ -69,7 +82,11 @@ module kkr_lms (
   localparam logic [1023:0] POWER_TABLE = power_table();
 
   // Full-adder row, {carry, sum}
-  function automatic logic [39:0] compress(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+  function automatic logic [39:0] compress(
+    input logic [19:0] a,
+    input logic [19:0] b,
+    input logic [19:0] c
+  );
     logic [18:0] majority;
     majority = (a[18:0] & b[18:0]) | (a[18:0] & c[18:0]) | (b[18:0] & c[18:0]);
     compress = {majority, 1'b0, a ^ b ^ c};
@@ -93,9 +110,9 @@ module kkr_lms (
   // E3 projection and powers
   always_ff @(posedge adapt_clk) begin
     for (int n = 0; n < 4; n++) begin
-      e3_error[n] <= intensity_error(e2_sample[6*n +: 6], e2_radial[16*n +: 16], e2_radial_triple[18*n +: 18]);
+      e3_error[n]                    <= intensity_error(e2_sample[6*n +: 6], e2_radial[16*n +: 16], e2_radial_triple[18*n +: 18]);
       {e3_power[n+8], e3_power[n+4]} <= POWER_TABLE[16*e2_sample[6*n +: 6] +: 16];
-      e3_power[n]                     <= {e2_sample[6*n +: 6], 2'b00};
+      e3_power[n]                    <= {e2_sample[6*n +: 6], 2'b00};
     end
   end
 
@@ -117,7 +134,7 @@ module kkr_lms (
     end
   end
 
-  // E5 gradient sums G_k in carry-save form, G_0 from eI * 256
+  // E5 gradient sums G_k, G_0 from eI * 256
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < 8; i++) begin
@@ -144,17 +161,28 @@ module kkr_lms (
     end
   end
 
-  always_ff @(posedge adapt_clk) begin
+  // The final carry-propagate add is split over E5 and E6 to balance the stages.
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      e5_sum[k]   <= tree_sum[k];
-      e5_carry[k] <= tree_carry[k];
+      low_sum[k] = {1'b0, tree_sum[k][9:0]} + {1'b0, tree_carry[k][9:0]};
     end
   end
 
-  // E6 step, limited to 17 bits where the coefficient saturates anyway
+  always_ff @(posedge adapt_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      e5_low[k]        <= low_sum[k][9:0];
+      e5_low_carry[k]  <= low_sum[k][10];
+      e5_sum_high[k]   <= tree_sum[k][19:10];
+      e5_carry_high[k] <= tree_carry[k][19:10];
+    end
+  end
+
+  // E6 step. It is limited to 17 bits, since any larger step saturates the
+  // coefficient anyway.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      gradient_sum[k] = e5_sum[k] + e5_carry[k];
+      high_sum[k]     = e5_sum_high[k] + e5_carry_high[k] + {9'd0, e5_low_carry[k]};
+      gradient_sum[k] = {high_sum[k], e5_low[k]};
       shifted[k]      = gradient_sum[k] >>> mu;
       if (shifted[k] > 20'sd65535) begin
         step[k] = 17'sd65535;

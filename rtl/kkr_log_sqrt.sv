@@ -9,15 +9,22 @@ module kkr_log_sqrt (
   output logic [63:0] amplitude
 );
 
-  localparam int SAMPLES     = 8;
-  localparam int ROOT_W      = 8;
-  localparam int INPUT_STEPS = 6;
+  localparam int SAMPLES      = 8;
+  localparam int ROOT_W       = 8;
+  localparam int INPUT_STEPS  = 6;
 
-  // Root steps finished before each register, and the root register depth.
-  // The root takes one cycle more than the log, so amplitude is one stage
-  // later than log_intensity and the partition delays it one cycle less.
+  // The root runs one stage longer than the log (P4 to P6), so amplitude
+  // leaves a cycle after log_intensity. The partition delays it one less.
   localparam int FIRST_STEPS  = 4;
   localparam int SECOND_STEPS = 6;
+
+  function automatic logic [256*8-1:0] fraction_table();
+    for (int index = 0; index < 256; index++) begin
+      fraction_table[8*index +: 8] = kkr_tables_pkg::log_fraction(8'(index));
+    end
+  endfunction
+
+  localparam logic [256*8-1:0] FRACTION = fraction_table();
 
   function automatic int stage_of(input int step);
     if (step < FIRST_STEPS) begin
@@ -41,6 +48,7 @@ module kkr_log_sqrt (
     logic [7:0]  mantissa;
     logic [3:0]  exponent_q;
     logic [7:0]  mantissa_q;
+    logic [7:0]  fraction;
 
     assign y = intensity[12*sample +: 12];
 
@@ -62,9 +70,18 @@ module kkr_log_sqrt (
       mantissa_q <= mantissa;
     end
 
+    kkr_lookup #(
+      .INDEX_W (8),
+      .WIDTH   (8),
+      .TABLE   (FRACTION)
+    ) u_fraction (
+      .index (mantissa_q),
+      .value (fraction)
+    );
+
     // Stage P5
     always_ff @(posedge clk) begin
-      log_intensity[12*sample +: 12] <= {exponent_q, kkr_tables_pkg::log_fraction(mantissa_q)};
+      log_intensity[12*sample +: 12] <= {exponent_q, fraction};
     end
 
     // Restoring square root of 16 y, one result bit a step. A step that

@@ -11,6 +11,16 @@ module kkr_phase (
 
   localparam int SAMPLES = 8;
 
+  // Quarter wave read forwards, T[r], and backwards, T[256 - r]
+  function automatic logic [256*7-1:0] sine_table(input logic backwards);
+    for (int offset = 0; offset < 256; offset++) begin
+      sine_table[7*offset +: 7] = kkr_tables_pkg::quarter_sine(9'(backwards ? 256 - offset : offset));
+    end
+  endfunction
+
+  localparam logic [256*7-1:0] RISING  = sine_table(1'b0);
+  localparam logic [256*7-1:0] FALLING = sine_table(1'b1);
+
   for (genvar sample = 0; sample < SAMPLES; sample++) begin : g_sample
     logic [1:0] quadrant;
     logic [7:0] offset;
@@ -24,9 +34,23 @@ module kkr_phase (
     assign quadrant = phase[10*sample+8 +: 2];
     assign offset   = phase[10*sample +: 8];
 
-    // Quarter-wave table read forwards and backwards
-    assign rising  = kkr_tables_pkg::quarter_sine({1'b0, offset});
-    assign falling = kkr_tables_pkg::quarter_sine(9'd256 - {1'b0, offset});
+    kkr_lookup #(
+      .INDEX_W (8),
+      .WIDTH   (7),
+      .TABLE   (RISING)
+    ) u_rising (
+      .index (offset),
+      .value (rising)
+    );
+
+    kkr_lookup #(
+      .INDEX_W (8),
+      .WIDTH   (7),
+      .TABLE   (FALLING)
+    ) u_falling (
+      .index (offset),
+      .value (falling)
+    );
 
     assign sine_magnitude   = quadrant[0] ? falling : rising;
     assign cosine_magnitude = quadrant[0] ? rising : falling;

@@ -6,7 +6,7 @@ package kkr_pkg;
 
   // Sizing
   localparam int LANES        = 8;
-  localparam int HILBERT_TAPS = 15;
+  localparam int HILBERT_TAPS = 11;
   localparam int HALF_TAPS    = (HILBERT_TAPS - 1) / 2;
   localparam int LOG_W        = 12;
   localparam int OVERLAP_W    = LOG_W * HALF_TAPS;

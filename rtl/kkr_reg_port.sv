@@ -51,7 +51,8 @@ module kkr_reg_port (
   assign start = req_q & ~request & ~reg_ack & ~ack_sync;
   assign done  = request & ack_sync;
 
-  // Hold registers have no reset, so a cfg reset never changes them under a core access
+  // The hold registers have no reset, so that a cfg reset cannot change them
+  // while the core side performs the access.
   always_ff @(posedge cfg_clk) begin
     if (start) begin
       hold_we    <= we_q;
