@@ -1,0 +1,108 @@
+# =============================================================================
+# global_place.tcl : global placement and scan chains of the top's cells
+# =============================================================================
+
+source $::env(FLOW_DIR)/top/load.tcl
+read_db $::env(TOP_BUILD)/2_pdn.odb
+read_constraints $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+check_setup
+
+# One tie cell beside each load, placed with the logic
+set tie_pins [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master -> level]} {
+    dict set tie_pins $master [expr {$level eq "HI" ? "H" : "L"}]
+  }
+}
+dict for {master pin} $tie_pins {
+  repair_tie_fanout -separation 2 [get_lib_pins */$master/$pin]
+}
+
+# -----------------------------------------------------------------------------
+# Placement for the chains
+# -----------------------------------------------------------------------------
+
+set density 0.60
+global_placement -density $density -routability_driven
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Chains 0 to 39 belong to the partitions, so the top's own start at 40
+set scan_groups {*u_core_clk_mux/* 3 *u_cfg_clk_mux/* 1}
+set scan_first_chain 40
+set scan_report $::env(TOP_BUILD)/scan_chains.rpt
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
+# Timing-driven placement
+# -----------------------------------------------------------------------------
+
+global_connect
+global_placement -density $density -timing_driven -routability_driven -incremental
+
+# -----------------------------------------------------------------------------
+# Wrap registers
+# -----------------------------------------------------------------------------
+
+# The two wrap links each cross the whole die through one register, which
+# wire length alone leaves anywhere along the south strip. The registers are
+# moved to the middle of the strip so that both halves of each link are
+# equal, and detailed placement legalizes them. They are the flops fed by
+# head_now or tail_old. A placement region for them cost a quarter more
+# wire length in the rest of the top.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kkr_lane"} {
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+  }
+}
+set wrap_flops {}
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(head_now|tail_old)} [[$iterm getMTerm] getName]]} {
+      lappend wrap_flops $inst
+    }
+  }
+}
+set per_row 28
+set pitch [expr {round(1.44 * $dbu)}]
+set left [expr {[[$block getDieArea] xMax] / 2 - $per_row * $pitch / 2}]
+set bottom [expr {[[$block getCoreArea] yMin] + round(0.54 * $dbu)}]
+set index 0
+foreach inst $wrap_flops {
+  set x [expr {$left + ($index % $per_row) * $pitch}]
+  set y [expr {min($bottom + ($index / $per_row) * round(0.81 * $dbu), $strip_top - round(1.35 * $dbu))}]
+  $inst setLocation $x $y
+
+  # The inverter behind the QN output goes along, so that repair buffers
+  # the whole second half of the link
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+      $load setLocation $x [expr {$y + round(0.27 * $dbu)}]
+    }
+  }
+  incr index
+}
+puts "wrap registers: [llength $wrap_flops] moved to the middle of the south strip"
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(TOP_BUILD)/3_place_gp.odb
