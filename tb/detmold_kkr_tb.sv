@@ -91,10 +91,6 @@ module detmold_kkr_tb;
       fail(message);
   endfunction
 
-  function automatic void note(input string message);
-    $display("NOTE %s", message);
-  endfunction
-
   task automatic finish_run();
     if (reset_lag_seen > 0)
       $display("fld_valid stayed high for up to %0d core edges after a reset pin fell", reset_lag_seen);

@@ -167,10 +167,6 @@
 
   longint core_reset_fall_ps = 0;
   longint core_reset_rise_ps = 0;
-  longint lane_reset_fall_ps = 0;
-  longint lane_reset_rise_ps = 0;
-  longint cfg_reset_fall_ps = 0;
-  longint cfg_reset_rise_ps = 0;
 
   function automatic void assert_core_reset();
     core_rst_n = 1'b0;
@@ -179,13 +175,11 @@
 
   function automatic void assert_lane_reset();
     lane_rst_n = 1'b0;
-    lane_reset_fall_ps = now_ps();
     converter_halt();
   endfunction
 
   function automatic void assert_cfg_reset();
     cfg_rst_n = 1'b0;
-    cfg_reset_fall_ps = now_ps();
   endfunction
 
   // Release also restarts the bench's copy of every state that the reset clears
@@ -198,12 +192,10 @@
 
   function automatic void release_lane_reset();
     lane_rst_n = 1'b1;
-    lane_reset_rise_ps = now_ps();
   endfunction
 
   function automatic void release_cfg_reset();
     cfg_rst_n = 1'b1;
-    cfg_reset_rise_ps = now_ps();
   endfunction
 
   task automatic pulse_core_reset(input int cycles);

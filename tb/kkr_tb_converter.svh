@@ -17,7 +17,6 @@
   int      stream_case = CASE_WORKLOAD;
   int      stream_first_line = 0;
   bit      stream_looped = 1'b0;
-  int      stream_epoch = 0;
 
   logic [47:0] lane_word [8];
   logic        lane_valid [8];
@@ -49,7 +48,6 @@
     stream_case = case_id;
     stream_first_line = first_line;
     stream_looped = looped;
-    stream_epoch++;
     for (int lane = 0; lane < 8; lane++) begin
       lane_state[lane] = LANE_ARMED;
       lane_start_after_ps[lane] = now_ps();

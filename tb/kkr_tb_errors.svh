@@ -149,7 +149,7 @@
     end
   endfunction
 
-  // Causes of section 4.1 from the recorded state of the check cycle
+  // Drop causes from the recorded state of the check cycle
   function automatic logic [3:0] error_causes(input int entry, input bit frozen);
     logic [119:0] word;
     logic [3:0]   causes;

@@ -33,7 +33,6 @@
   bit      expect_continuous = 1'b0;
   bit      expect_no_run = 1'b0;
   longint  words_checked = 0;
-  longint  last_valid_cycle = 0;
 
   // Expected table, switched at a given cycle after coefficient writes
   int      table_now = TABLE_NONE;
@@ -44,7 +43,6 @@
   int      tag_line [256];
   int      tag_case [256];
   bit      tag_known [256];
-  longint  tag_cycle [256];
   int      line_tag [MAX_LINES];
   longint  line_cycle [MAX_LINES];
 
@@ -147,7 +145,6 @@
     tag_line[tag] = line;
     tag_case[tag] = stream_case;
     tag_known[tag] = 1'b1;
-    tag_cycle[tag] = cycle;
     line_tag[line] = tag;
     line_cycle[line] = cycle;
 
@@ -234,7 +231,6 @@
         end
         run_words++;
         run_last_cycle = cycle;
-        last_valid_cycle = cycle;
         examine_word(fld_data, tag, cycle);
         valid_count++;
         if (issued < 256)

@@ -80,8 +80,7 @@
     read_coefficients("tests/cases/datapath.coef.hex", datapath_coef);
   endfunction
 
-  // Lines: '#' comments, "init c0 c1 c2 c3 mu", an optional "mu N" that holds
-  // for the words below it, and "block i0 r0 i1 r1 i2 r2 i3 r3 c0 c1 c2 c3"
+  // A later init line changes MU for the words below it
   function automatic void load_errors(input string path);
     int    file;
     int    fields;
@@ -110,10 +109,6 @@
           for (int k = 0; k < 4; k++)
             check(value[k] == error_after[error_words - 1][k], $sformatf("%s: a later init line continues the coefficients", path));
         mu = value[4];
-        continue;
-      end
-      if (word == "mu") begin
-        fields = $sscanf(text, "mu %d", mu);
         continue;
       end
       fields = $sscanf(text, "%d %d %d %d %d %d %d %d %d %d %d %d %d", value[0], value[1], value[2], value[3], value[4],

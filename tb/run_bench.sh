@@ -2,8 +2,6 @@
 # =============================================================================
 # run_bench.sh : build and run the testbench with Verilator
 # =============================================================================
-#
-# Usage: tb/run_bench.sh [run ...]   (from the repository root; default: all runs)
 
 set -euo pipefail
 
@@ -17,8 +15,7 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload datapath resets_alone resets_min lane_stop lanes_apart tags freeze lms registers phase)
 fi
 
-# Kit cells of the clock wrappers
-# The sign-off build takes these from Liberty; the logic below is the same.
+# Kit cells of the clock wrappers, as sign-off builds them from Liberty
 cat > "$build/cells.sv" <<'EOF'
 `timescale 1ns/1ps
 module ICGx2_ASAP7_75t_R(output wire GCLK, input wire CLK, input wire ENA, input wire SE);
