@@ -140,8 +140,9 @@ set core_scan_outputs {}
 for {set bit 0} {$bit < 44} {incr bit} {
   if {$bit < 40 && $bit % 5 == 4} {
     set lane [expr {$bit / 5}]
-    set_input_delay  -clock lane_clk$lane -max 470 [get_ports "scan_in\[$bit\]"]
-    set_input_delay  -clock lane_clk$lane -min 0   [get_ports "scan_in\[$bit\]"]
+    # Lane chains start on falling-edge flops, so their inputs launch on the fall
+    set_input_delay  -clock lane_clk$lane -clock_fall -max 470 [get_ports "scan_in\[$bit\]"]
+    set_input_delay  -clock lane_clk$lane -clock_fall -min 0   [get_ports "scan_in\[$bit\]"]
     set_output_delay -clock lane_clk$lane -max 470 [get_ports "scan_out\[$bit\]"]
     set_output_delay -clock lane_clk$lane -min 0   [get_ports "scan_out\[$bit\]"]
   } else {

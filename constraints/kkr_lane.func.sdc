@@ -122,7 +122,9 @@ set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[0] scan_in[1] sca
 set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
-set_input_delay  {*}$lane_outside -max 470 [get_ports {scan_in[4]}]
-set_input_delay  {*}$lane_outside -min 0   [get_ports {scan_in[4]}]
+# Chain 4 starts with the falling-edge converter capture flops, so its scan
+# input is launched on the falling edge to give that first stage a full cycle.
+set_input_delay  {*}$lane_outside -clock_fall -max 470 [get_ports {scan_in[4]}]
+set_input_delay  {*}$lane_outside -clock_fall -min 0   [get_ports {scan_in[4]}]
 set_output_delay {*}$lane_outside -max 470 [get_ports {scan_out[4]}]
 set_output_delay {*}$lane_outside -min 0   [get_ports {scan_out[4]}]

@@ -36,6 +36,7 @@ module kkr_lane
   logic                             lane_rst;
   logic                             core_rst_q;
   logic [7:0][48:0]                 ring;
+  logic [47:0]                      read_data;
   logic [95:0]                      intensity;
   logic [95:0]                      log_intensity;
   logic [63:0]                      amplitude;
@@ -77,19 +78,20 @@ module kkr_lane
   end
 
   kkr_lane_read u_lane_read (
-    .clk      (core_clk),
-    .rst      (core_rst_q),
-    .rd_load  (rd_load),
-    .rd_start (rd_start),
-    .ring     (ring),
-    .word_ok  (word_ok),
-    .raw_data (raw_data)
+    .clk       (core_clk),
+    .rst       (core_rst_q),
+    .rd_load   (rd_load),
+    .rd_start  (rd_start),
+    .ring      (ring),
+    .read_data (read_data),
+    .word_ok   (word_ok),
+    .raw_data  (raw_data)
   );
 
   kkr_linearizer u_linearizer (
     .clk       (core_clk),
     .coef      (coef),
-    .raw_data  (raw_data),
+    .read_data (read_data),
     .intensity (intensity)
   );
 

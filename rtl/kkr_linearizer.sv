@@ -5,7 +5,7 @@
 module kkr_linearizer (
   input  logic        clk,
   input  logic [63:0] coef,
-  input  logic [47:0] raw_data,
+  input  logic [47:0] read_data,
   output logic [95:0] intensity
 );
 
@@ -99,6 +99,9 @@ module kkr_linearizer (
 
   for (genvar sample = 0; sample < SAMPLES; sample++) begin : g_sample
     logic [5:0]                        x;
+    logic [CUBE_ROWS-1:0][2:0]         cube_codes;
+    logic [SQUARE_ROWS-1:0][2:0]       square_codes;
+    logic [LINEAR_ROWS-1:0][2:0]       linear_codes;
     logic [CUBE_ROWS-1:0][2:0]         cube_digits;
     logic [SQUARE_ROWS-1:0][2:0]       square_digits;
     logic [LINEAR_ROWS-1:0][2:0]       linear_digits;
@@ -112,16 +115,17 @@ module kkr_linearizer (
     logic                              too_high;
     logic [11:0]                       clamped;
 
-    assign x = raw_data[6*sample +: 6];
+    assign x = read_data[6*sample +: 6];
 
-    // Digit codes by table
+    // The digit tables are read from the FIFO word ahead of P1. That crossing
+    // path has most of its 900 ps bound to spare, and P2 does not.
     kkr_lookup #(
       .INDEX_W (6),
       .WIDTH   (3 * CUBE_ROWS),
       .TABLE   (CUBE_CODES)
     ) u_cube_codes (
       .index (x),
-      .value (cube_digits)
+      .value (cube_codes)
     );
 
     kkr_lookup #(
@@ -130,7 +134,7 @@ module kkr_linearizer (
       .TABLE   (SQUARE_CODES)
     ) u_square_codes (
       .index (x),
-      .value (square_digits)
+      .value (square_codes)
     );
 
     kkr_lookup #(
@@ -139,8 +143,15 @@ module kkr_linearizer (
       .TABLE   (LINEAR_CODES)
     ) u_linear_codes (
       .index (x),
-      .value (linear_digits)
+      .value (linear_codes)
     );
+
+    // Stage P1 beside the raw word
+    always_ff @(posedge clk) begin
+      cube_digits   <= cube_codes;
+      square_digits <= square_codes;
+      linear_digits <= linear_codes;
+    end
 
     // Partial product rows
     kkr_booth_rows #(
