@@ -169,8 +169,10 @@ The first word read in a run is never valid, because its Hilbert window
 reaches the previous sample cycle. ``fld_valid`` is high for the second and
 every later word of the run, and falls in the same cycle in which the run
 ends, so no word that follows a fault is marked valid. The partition clock
-gates close only after ``fld_valid`` is low, so every valid word holds the
-eight lanes' samples of one sample cycle.
+gates close in that same cycle and never earlier, so every valid word holds
+the eight lanes' samples of one sample cycle. While no run is in progress and no
+reset is asserted, the partition clocks are stopped and ``fld_data`` holds
+its last word.
 
 3.5 Tags
 --------

@@ -321,7 +321,9 @@ class Vectors(unittest.TestCase):
         with tempfile.TemporaryDirectory() as directory:
             gen_cases.generate(directory)
             names = sorted(os.listdir(directory))
-            self.assertEqual(names, sorted(os.listdir(committed)))
+            # Hand-written inputs (Tcl) share the folder with the vectors
+            vectors = [name for name in os.listdir(committed) if not name.endswith(".tcl")]
+            self.assertEqual(names, sorted(vectors))
             _, different, missing = filecmp.cmpfiles(directory, committed, names, shallow=False)
             self.assertEqual(different + missing, [])
 

@@ -472,7 +472,8 @@
   // ---------------------------------------------------------------------------
 
   task automatic test_lane_stop();
-    longint last_edge_cycle;
+    longint        last_edge_cycle;
+    logic [1023:0] held_word;
 
     watchdog_ps = 40_000_000;
     load_workload();
@@ -488,7 +489,9 @@
     wait_for_run_end(20, "stopped lane clock");
     check(run_end_cycle - last_edge_cycle <= 7, $sformatf("run ends %0d cycles after the last lane edge", run_end_cycle - last_edge_cycle));
     core_cycles(20);
+    held_word = fld_data;
     reg_expect(ADDR_STATUS, status_value(8'hf7, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS with lane 3 stopped");
+    check(fld_data === held_word, "fld_data holds while no run is in progress");
     expect_no_run = 1'b1;
     lane_halted[3] = 1'b0;
     core_cycles(150);
@@ -757,6 +760,19 @@
 
     send_aged(5, 3000, 4'h0, "word after unfreeze");
     expect_coefficients("after unfreeze");
+
+    // Back-to-back words outside a freeze, every one accepted
+    clear_counters();
+    for (int index = 0; index < 8; index++) begin
+      @(posedge core_clk);
+      delay_ps(100);
+      error_put(random_error_word(tag_of_age(random_range(1, 20)), 3000));
+    end
+    error_slot();
+    settle_errors("back-to-back words");
+    check(model_accept == 8, $sformatf("back-to-back words: %0d of 8 in the window", model_accept));
+    expect_counters("back-to-back words");
+    expect_coefficients("back-to-back words");
     restore_workload_coefficients();
     core_cycles(80);
     check(table_now == TABLE_WORKLOAD, "output back on table A");
