@@ -41,7 +41,42 @@
    "target_ns": 0.941
   },
   {
-   "port": "lane_clk",
+   "port": "lane_clk[0]",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "lane_clk[1]",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "lane_clk[2]",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "lane_clk[3]",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "lane_clk[4]",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "lane_clk[5]",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "lane_clk[6]",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "lane_clk[7]",
    "period_ns": 0.941,
    "target_ns": 0.941
   },
