@@ -101,3 +101,17 @@ $(LANE_BUILD)/3_place_dp.odb: flow/lane/detailed_place.tcl $(LANE_BUILD)/3_place
 
 $(LANE_BUILD)/kkr_lane_placed.png: flow/lane/image.tcl $(LANE_BUILD)/3_place_dp.odb
 	$(LANE_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $< $(call lane_log,$(LANE_BUILD)/image.log)
+
+# -----------------------------------------------------------------------------
+# Views for the top level
+# -----------------------------------------------------------------------------
+
+.PHONY: lane-views
+lane-views: $(LANE_BUILD)/kkr_lane.lef $(LANE_BUILD)/kkr_lane_ss.lib
+
+$(LANE_BUILD)/kkr_lane.lef: flow/lane/abstract.tcl $(LANE_BUILD)/3_place_dp.odb
+	$(LANE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/abstract.log)
+
+# Budget model until the partition has a clock tree
+$(LANE_BUILD)/kkr_lane_ss.lib: flow/lane/budget_views.py $(LANE_BUILD)/kkr_lane.lef
+	python3 $< $(LANE_BUILD)/kkr_lane.lef $@
