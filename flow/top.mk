@@ -27,7 +27,7 @@ top-place: $(TOP_BUILD)/3_place_dp.odb
 top-image: $(TOP_BUILD)/detmold_kkr_placed.png
 
 $(TOP_BUILD)/2_floorplan.odb: flow/top/floorplan.tcl flow/top/load.tcl flow/common/platform.tcl \
-    flow/common/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS)/kkr_lane.lef
+    flow/common/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS)/kkr_lane.lef $(LANE_VIEWS)/kkr_lane_ss.lib
 	$(TOP_ENV) $(TOP_OPENROAD) $< $(call top_log,$(TOP_BUILD)/2_floorplan.log)
 
 $(TOP_BUILD)/2_pdn.odb: flow/top/pdn.tcl $(TOP_BUILD)/2_floorplan.odb

@@ -7,7 +7,7 @@ Run F1: function checks
 =====================================
 
 Run F1 is ``signoff run signoff/detmold_kkr.toml --only lock,design,bench``
-on commit 51814b8:
+on commit d67d6c2:
 
 .. code-block:: text
 

@@ -21,6 +21,6 @@ not available yet (n/a).
    S2   kkr_lane, 11 to 17 taps     synthesis           n/a       n/a        n/a     n/a       n/a    5,772..6,225   s_synthesis.rst
    P1   kkr_lane, 15 taps           detailed placement  −453.6    −182.5     n/a     n/a       n/a    n/a            p_lane_placement.rst
    P2   kkr_lane, 11 taps, P1 LUT   detailed placement  −26.4     −1.36      n/a     n/a       n/a    6,249          p_lane_placement.rst
-   T1   detmold_kkr, stand-in view  detailed placement  −103.1    −24.05     n/a     n/a       n/a    2,237 + SRAM   t_top_placement.rst
+   T1   detmold_kkr, budget view    detailed placement  −95.5     −28.32     n/a     n/a       n/a    2,237 + SRAM   t_top_placement.rst
    F1   detmold_kkr, bench          RTL simulation      n/a       n/a        n/a     n/a       n/a    n/a            f_function.rst
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

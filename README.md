@@ -21,8 +21,8 @@ and 4 and the south strip.
 The design is not signed off. The RTL of both levels is complete at full size,
 the testbench passes on it, and both levels are placed on the designed
 floorplan. Clock trees, routing, GDS and a full `signoff run` have not been
-made yet. The figures below come from commit `51814b8` and the runs named in
-the table; runs/runs.rst lists each run and its record.
+made yet. The figures below come from the runs named in the table, on the
+RTL of commit `d67d6c2`; runs/runs.rst lists each run and its record.
 
 The targets are listed below against the measured results.
 
@@ -32,14 +32,14 @@ The targets are listed below against the measured results.
 | Converter sample to field output | ≤ 20 cycles | 17 | F1 |
 | Error return to new coefficients | ≤ 10 cycles | 9 | F1 |
 | Partition cells (estimate 27,000) | about 27,000 | 45,456 synthesized, 46,389 placed | S2, P2 |
-| Top cells (estimate 15,000) | about 15,000 | 17,337 synthesized | T1 |
+| Top cells (estimate 15,000) | about 15,000 | 17,450 synthesized | T1 |
 | Partition utilization | 58% at start | 58.0% floorplan, 62.2% placed | P2 |
-| Top utilization | 52% at start | 44.2% floorplan, 48.7% placed (open) | T1 |
-| Outline | about 2:1, long side north | 445.5 × 227.9 µm (1.96:1), not yet frozen | T1 |
+| Top utilization | 52% at start | 43.9% floorplan, 48.5% placed (open) | T1 |
+| Outline | about 2:1, long side north | 447.8 × 229.5 µm (1.95:1), not yet frozen | T1 |
 | Plain channels | ≤ 12 µm | 3.0 µm, 6.0 µm end gaps | T1 |
 | Placed WNS at SS, partition | ≥ −47 ps | −26.4 ps (converter capture, ideal clock), −12.6 ps core | P2 |
-| Placed WNS at SS, top | ≥ −47 ps | −103 ps (open, SRAM read to sample select) | T1 |
-| SLVT share | ≤ 25% | 8.9% partition, 14.2% top (placed) | P2, T1 |
+| Placed WNS at SS, top | ≥ −47 ps | −95.5 ps (open: SRAM read to E2, gradient multiply to E4) | T1 |
+| SLVT share | ≤ 25% | 8.9% partition placed, 7.6% top synthesized | P2, S2 |
 | Scan chains | ≤ 1,000 flops, no mixed clocks | 900 largest, 44 chains | P2, T1 |
 | Clock insertion, skew, trunk spread | 595 ps, 100/80 ps, 25 ps | not built yet | |
 | lane_clk insertion and skew | 350 ps, 80 ps | not built yet | |
