@@ -23,8 +23,9 @@ The block is built in ASAP7 as two levels. The top level ``detmold_kkr``
 contains eight copies of the hardened partition ``kkr_lane``, one per
 converter lane, with the same RTL and no parameter override. It also holds
 the history SRAMs, the adaptation logic and the register port. The Hilbert
-filter length ``HILBERT_TAPS`` sets most of the partition size. It is planned
-at 15 and may be 11, 13, 15 or 17. What is seen at the ports and registers is
+filter length ``HILBERT_TAPS`` may be 11, 13, 15 or 17. It was planned at 15
+and is set to 11, the length whose first synthesis came nearest the estimate
+of 27,000 cells a partition (section 10). What is seen at the ports and registers is
 specified in the Detmold-KKR interface, and this document gives the
 implementation behind it.
 
@@ -154,8 +155,8 @@ against overwriting the word being read.
 2.4 Overlap exchange
 --------------------
 
-At 15 taps H = 7, so each head and tail bus carries 7 log samples, or 84
-bits. The own block reaches P8 three cycles after the log stage P5. The four
+At 11 taps H = 5, so each head and tail bus carries 5 log samples, or 60
+bits (7 samples and 84 bits at 15 taps). The own block reaches P8 three cycles after the log stage P5. The four
 links are listed below with the age of their samples at P8, counted in core
 cycles since P5 and including the input register of the receiving partition.
 
@@ -643,33 +644,34 @@ gate open. The falling-edge capture registers (SDFL) come first in the lane
 chain, ahead of the rising-edge flops, so that the chain shifts one bit per
 flop.
 
-10. Open figures
-================
+10. Measured and open figures
+=============================
 
-The figures below depend on runs not yet made. Each is to be measured and
-stands here until a run records it.
+The figures below are those that runs have measured so far, each with its
+run in the run table of the repository, and those still open.
 
-.. table:: Open figures
+.. table:: Measured and open figures
 
-   ==================================  ==============================  ================
+   ==================================  ==============================  ==========================================
    Figure                              Target or plan                  Status
-   ==================================  ==============================  ================
-   HILBERT_TAPS                        15 planned, 11 to 17 accepted   to be measured, first synthesis
-   kkr_lane cells                      about 27,000                    to be measured
-   detmold_kkr top cells               about 15,000                    to be measured
-   cells in all                        about 231,000                   to be measured
-   placed utilization                  58% partition, 52% top          to be measured
-   die size                            385 × 192 µm planned            to be measured
-   WNS and TNS at SS, both levels      0 or better                     to be measured
+   ==================================  ==============================  ==========================================
+   HILBERT_TAPS                        15 planned, 11 to 17 accepted   11 (run S2: 45,846 / 49,297 / 49,544 /
+                                                                       48,657 cells at 11 / 13 / 15 / 17)
+   kkr_lane cells                      about 27,000                    45,456 synthesized, 46,389 placed (P2)
+   detmold_kkr top cells               about 15,000                    17,450 synthesized (T1)
+   cells in all                        about 231,000                   about 389,000 placed, estimate
+   placed utilization                  58% partition, 52% top          62.2% partition (P2), 48.5% top (T1)
+   die size                            385 × 192 µm planned            447.8 × 229.5 µm (T1), not frozen
+   WNS at SS, placed                   −47 ps or better                −26.4 ps partition (P2), −95.5 ps top (T1)
    hold WNS at FF, both levels         0 or better                     to be measured
    core_clk insertion and skew         520 ps planned                  to be measured
    trunk arrival spread, SS and FF     25 ps or less                   to be measured
    gating check slack, SS and FF       about 370 ps planned at SS      to be measured
    lane_clk insertion and skew         200 ps planned                  to be measured
-   SLVT share                          25% or less                     to be measured
+   SLVT share                          25% or less                     8.9% partition placed (P2)
    static IR drop per rail             0.5% partition, 2.5% top        to be measured
-   longest scan chain                  1,000 flops or less             to be measured
-   converter to field (bench)          18.4 cycles planned             to be measured
-   coefficient loop (bench)            9 cycles planned                to be measured
-   samples per cycle (bench)           64                              to be measured
-   ==================================  ==============================  ================
+   longest scan chain                  1,000 flops or less             900 (P2)
+   converter to field (bench)          18.4 cycles planned             17 (F1)
+   coefficient loop (bench)            9 cycles planned                9 (F1)
+   samples per cycle (bench)           64                              64 (F1)
+   ==================================  ==============================  ==========================================

@@ -59,3 +59,24 @@ launches it on the falling edge.
 
 Not checked in these runs: hold, slew after the tree, and the shift mode's
 placed timing. The placement picture is runs/kkr_lane_placed.png.
+
+The checks that ``make lane-gpl`` makes on the globally placed partition
+(flow/lane/check.tcl, both modes) were each seen to fail once on a spoiled
+input, listed below. The spoiled inputs were made by hand outside the
+repository.
+
+.. table:: Flow checks on spoiled inputs
+
+   ====================================================  ===========================================
+   Spoiled input                                         Result
+   ====================================================  ===========================================
+   SDC plus a false path from a port that does not exist  fails: 2 SDC warnings (STA-0366, STA-0471)
+   fld_data removed from the output-delay list            fails: 128 unconstrained endpoints
+   an SRAM instance added at x = −5 µm                    fails: macro outside the core, supply off grid
+   one cell's VDD disconnected                            fails: pin not on VDD
+   ====================================================  ===========================================
+
+The floorplan check (scripts/check_floorplan.tcl) runs in CI on the placed
+partition and on a copy spoiled by tests/cases/floorplan_bad.tcl (an overlap
+pin moved to the north edge on M5, routing allowed to M7, a lane flop at the
+head of a core chain), where it must report exactly those three failures.
