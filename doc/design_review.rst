@@ -37,7 +37,7 @@ The findings of the review are listed below.
    +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------+
    | R3  | The gradient x³·eI was an 18 × 22 multiply in  | medium   | eI is rounded to 10 bits and x^k to 8 bits,    | placed timing at SS, lms |
    |     | one cycle, close to 1 ns at SS.                |          | and the multiply takes two cycles. The loop is |                          |
-   |     |                                                |          | 9 cycles against 10.                           |                          |
+   |     |                                                |          | 10 cycles against 10.                          |                          |
    +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------+
    | R4  | The overlap pins and the reg_* pins were       | medium   | East and west pins are on M4 in a partition    | floorplan check, global  |
    |     | planned on vertical layers only, which cannot  |          | and on M4 and M6 at the top. End gaps of 6 µm  | route overflow           |

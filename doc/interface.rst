@@ -234,10 +234,10 @@ The equalizer returns the radial error as the target amplitude minus the
 received amplitude. Accepted words update the coefficients in the order in
 which they arrive, one word per cycle at most.
 
-The coefficient register takes the update 7 cycles after the edge that
+The coefficient register takes the update 8 cycles after the edge that
 captures ``err_valid``. The new coefficients reach every lane's coefficient
 register 2 cycles later, in the same cycle in all lanes, so the first
-samples linearized with them are those of cycle 9 after the capture edge.
+samples linearized with them are those of cycle 10 after the capture edge.
 
 4.3 Freeze
 ----------

@@ -40,7 +40,7 @@ runs not yet made are collected in section 10.
    core clock                  1.0625 GHz                          941 ps period
    throughput                  64 samples per cycle                64 samples per cycle
    converter to field          20 cycles or less                   18.4 cycles at most (section 6.1)
-   error to new coefficients   10 cycles or less                   9 cycles (section 6.2)
+   error to new coefficients   10 cycles or less                   10 cycles (section 6.2)
    core_clk insertion          595 ps or less                      520 ps
    core_clk skew               100 ps block, 80 ps partition       leaf trees balanced to the partitions
    trunk arrival spread        25 ps or less                       ten endpoints at equal depth
@@ -229,7 +229,7 @@ of the TAG_WINDOW check in the Detmold-KKR interface, section 4.1.
 
 The error path runs from the ``err_*`` port registers at the north end of the
 spine, through the tag check and the history read, to the projection and the
-LMS engine at the south end. Its stages E0 to E9 are budgeted in section
+LMS engine at the south end. Its stages E0 to E10 are budgeted in section
 6.2. For each of the four errors the sample x is selected from the history
 row by its 6-bit index, s(x) is read from a 64-entry table, and the projected
 error eI is rounded to 10 bits. The gradient terms p1 to p3 are at most 252,
@@ -242,7 +242,7 @@ coefficient with saturation (Detmold-KKR interface, section 4.2).
 ----------
 
 Setting ``CTRL.FREEZE`` stops acceptance at once. The adaptation gate
-enable falls only when no accepted word remains between E1 and E7, and on
+enable falls only when no accepted word remains between E1 and E8, and on
 unfreeze it rises two cycles before acceptance resumes (Detmold-KKR
 interface, section 4.3). No update is therefore held across a freeze. The
 coefficient registers are on the ungated clock, so a register write during a
@@ -251,12 +251,12 @@ freeze takes effect at once.
 3.6 Broadcast
 -------------
 
-The coefficient registers (E7) sit at the south end of the spine. The
-broadcast stage (E8) has one 64-bit register for each partition, placed in
+The coefficient registers (E8) sit at the south end of the spine. The
+broadcast stage (E9) has one 64-bit register for each partition, placed in
 the south strip below that partition's coefficient pins. Every partition
 therefore receives the coefficients after the same two edges, and all four
 coefficients change in the same cycle in all lanes. The longest wire, about
-170 µm from the spine to partition 0 or 7, is on the E7 to E8 path. The
+170 µm from the spine to partition 0 or 7, is on the E8 to E9 path. The
 broadcast is a level, not a pulse, so a partition whose gate was closed
 picks up the current coefficients in its first enabled cycle.
 
@@ -416,7 +416,7 @@ clocking.
    ===========  ===================================================  ======================
    Reset        Synchronizer and what it must clear                  Minimum
    ===========  ===================================================  ======================
-   core_rst_n   3 to assert, 13 to flush P1 to P13 (E0 to E9 and     3 + 13 = 16 core_clk
+   core_rst_n   3 to assert, 13 to flush P1 to P13 (E0 to E10 and    3 + 13 = 16 core_clk
                 the core side of the register port need less)        cycles
    lane_rst_n   core side as for core_rst_n, lane side 3 to assert   16 cycles of every
                 and 3 to clear capture, retime and write             lane_clk
@@ -469,29 +469,44 @@ The loop is counted in edges from E0, the edge that captures ``err_valid``.
 
 .. table:: Coefficient loop
 
-   =====  ==============================================================
+   =====  ======================================================================
    Edge   Work done before the edge
-   =====  ==============================================================
+   =====  ======================================================================
    E0     ``err_data`` and ``err_valid`` port registers
-   E1     tag check, history read address into the SRAM
+   E1     tag check, history read address into the SRAM, one-hot sample index
    E2     SRAM read, selection of the four samples
-   E3     projection, eI rounded to 10 bits
-   E4     gradient products, first half
-   E5     gradient products, second half
-   E6     sum of four, step shift
-   E7     coefficient register, saturating update
-   E8     broadcast register
-   E9     partition coefficient register, in use from this edge
-   =====  ==============================================================
+   E3     s(x) and power table reads
+   E4     projection, eI in 10 bits with its rounding bit apart
+   E5     gradient products in carry-save form
+   E6     sum of four products, low half of the carry-propagate add
+   E7     high half of the add, step shift
+   E8     coefficient register, saturating update
+   E9     broadcast register
+   E10    partition coefficient register, in use from this edge
+   =====  ======================================================================
 
-This is 9 cycles against the limit of 10. The critical step is E1 to E2. The
+This is 10 cycles against the limit of 10, so no stage can be added to the
+loop without taking one out elsewhere. The critical step is E1 to E2. The
 macro's typical clock-to-output of 218 ps, derated by 10% because it has a
 typical view only, is 240 ps, which leaves
 
    941 − 240 − 28 = 673 ps
 
-for the wire from the macro, the 64-to-1 selection and the register setup.
-This figure rests on the typical-only SRAM model and is an estimate.
+for the wire from the macro, the bank select, the sample selection and the
+register setup. This figure rests on the typical-only SRAM model and is an
+estimate. Each sample index is decoded to 64 one-hot bits at E1, so the
+selection after the macro is one AND-OR level of 64 terms rather than a mux
+tree.
+
+The s(x) and power tables are read in E3 from the registered sample. Their
+outputs are registered together with the sample and the radial error, because
+the table read and the projection did not fit one cycle at SS after
+placement. The projection keeps its rounding bit (bit 12) apart and passes it
+to E5 and E6 as a row of its own, which saves E4 one carry-save level. The
+truncated value is at most 252 in magnitude, so adding the rounding bit never
+wraps. Each gradient product leaves E5 as a carry-save pair, and the sum of
+four in E6 takes the pairs as its rows, so no carry-propagate add remains in
+E5.
 
 7. Floorplan
 ============
@@ -672,6 +687,6 @@ run in the run table of the repository, and those still open.
    static IR drop per rail             0.5% partition, 2.5% top        to be measured
    longest scan chain                  1,000 flops or less             900 (P2)
    converter to field (bench)          18.4 cycles planned             17 (F1)
-   coefficient loop (bench)            9 cycles planned                9 (F1)
+   coefficient loop (bench)            10 cycles planned               9 (F1)
    samples per cycle (bench)           64                              64 (F1)
    ==================================  ==============================  ==========================================

@@ -75,7 +75,8 @@ module detmold_kkr (
   logic                 e4_valid;
   logic                 e5_valid;
   logic                 e6_valid;
-  logic [67:0]          e6_step;
+  logic                 e7_valid;
+  logic [67:0]          e7_step;
   logic                 freeze;
   logic [3:0]           mu;
   logic                 adapt_blocked;
@@ -216,14 +217,15 @@ module detmold_kkr (
     .e4_valid         (e4_valid),
     .e5_valid         (e5_valid),
     .e6_valid         (e6_valid),
-    .e6_step          (e6_step)
+    .e7_valid         (e7_valid),
+    .e7_step          (e7_step)
   );
 
   kkr_freeze u_freeze (
     .clk               (top_clk),
     .core_rst          (core_rst_q),
     .freeze            (freeze),
-    .pipeline_busy     (e1_valid | e2_valid | e3_valid | e4_valid | e5_valid | e6_valid),
+    .pipeline_busy     (e1_valid | e2_valid | e3_valid | e4_valid | e5_valid | e6_valid | e7_valid),
     .adapt_gate_enable (adapt_gate_enable),
     .adapt_blocked     (adapt_blocked),
     .frozen            (frozen),
@@ -233,8 +235,8 @@ module detmold_kkr (
   kkr_coef u_coef (
     .clk            (top_clk),
     .core_rst       (core_rst_q),
-    .update_valid   (e6_valid),
-    .update_step    (e6_step),
+    .update_valid   (e7_valid),
+    .update_step    (e7_step),
     .write_enable   (coef_write),
     .write_data     (coef_write_data),
     .coefficients   (coefficients),

@@ -20,7 +20,7 @@ module kkr_coef (
   logic signed [17:0] sum [4];
   logic signed [15:0] saturated [4];
 
-  // E7 saturating update
+  // E8 saturating update
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       step[k] = update_step[17*k +: 17];
@@ -52,7 +52,7 @@ module kkr_coef (
     assign coefficients[16*k +: 16] = coef_q[k];
   end
 
-  // E8 broadcast to every partition
+  // E9 broadcast to every partition
   always_ff @(posedge clk) begin
     coef_broadcast <= coefficients;
   end

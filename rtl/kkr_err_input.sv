@@ -36,9 +36,11 @@ module kkr_err_input (
   logic [3:0]       cause;
   logic             accept;
   logic             e1_bank;
-  logic [23:0]      e1_index;
+  logic [63:0]      e1_select [4];
   logic [63:0]      e1_radial;
-  logic [63:0][5:0] row_samples;
+  logic [383:0]     row;
+  logic [63:0]      row_terms [4][6];
+  logic [5:0]       sample [4];
   logic [17:0]      radial_wide [4];
 
   // E0 port registers
@@ -93,16 +95,29 @@ module kkr_err_input (
     end
   end
 
+  // The sample index is decoded here, one-hot, so that the select after the
+  // SRAM read is a single AND-OR level and the macro output has most of E2.
   always_ff @(posedge adapt_clk) begin
     e1_bank <= tag[0][0];
     for (int n = 0; n < 4; n++) begin
-      e1_index[6*n +: 6]    <= err_data_q[30*n+16 +: 6];
+      e1_select[n]          <= 64'd1 << err_data_q[30*n+16 +: 6];
       e1_radial[16*n +: 16] <= err_data_q[30*n +: 16];
     end
   end
 
   // E2 sample select
-  assign row_samples = e1_bank ? read_row_bank1 : read_row_bank0;
+  assign row = e1_bank ? read_row_bank1 : read_row_bank0;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int b = 0; b < 6; b++) begin
+        for (int i = 0; i < 64; i++) begin
+          row_terms[n][b][i] = e1_select[n][i] & row[6*i+b];
+        end
+        sample[n][b] = |row_terms[n][b];
+      end
+    end
+  end
 
   always_ff @(posedge adapt_clk) begin
     if (core_rst) begin
@@ -122,7 +137,7 @@ module kkr_err_input (
 
   always_ff @(posedge adapt_clk) begin
     for (int n = 0; n < 4; n++) begin
-      e2_sample[6*n +: 6]          <= row_samples[e1_index[6*n +: 6]];
+      e2_sample[6*n +: 6]          <= sample[n];
       e2_radial_triple[18*n +: 18] <= radial_wide[n] + {radial_wide[n][16:0], 1'b0};
     end
     e2_radial <= e1_radial;

@@ -972,7 +972,7 @@
           reg_write(ADDR_COEF0 + 12'h8, VALUE);
         end
         begin
-          while (core_cycle < update - 9)
+          while (core_cycle < update - 10)
             after_monitor();
           error_slot();
           word = random_error_word(tag_of_age(3), 12000);
@@ -980,7 +980,7 @@
           error_slot();
         end
       join
-      check(error_log_capture[error_log_count - 1] == update - 7, "error captured in its planned cycle");
+      check(error_log_capture[error_log_count - 1] == update - 8, "error captured in its planned cycle");
       core_cycles(30);
       after_monitor();
       table_now = TABLE_NONE;
