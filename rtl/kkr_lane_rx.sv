@@ -59,7 +59,17 @@ module kkr_lane_rx (
 
     always_ff @(posedge lane_clock) begin
       if (write_enable[word]) begin
-        ring[word] <= {capture_valid, capture_data};
+        ring[word][47:0] <= capture_data;
+      end
+    end
+
+    // The valid bit is cleared by the lane reset, so that a word never
+    // written reads as not valid on the core side
+    always_ff @(posedge lane_clock) begin
+      if (lane_rst) begin
+        ring[word][48] <= 1'b0;
+      end else if (write_enable[word]) begin
+        ring[word][48] <= capture_valid;
       end
     end
   end
