@@ -173,6 +173,7 @@ module detmold_kkr_tb;
       "lms"          : test_lms();
       "registers"    : test_registers();
       "phase"        : test_phase();
+      "counters"     : test_counters();
       default        : fail($sformatf("unknown test %s", test_name));
     endcase
     check(latency_worst <= 20, $sformatf("field latency %0d cycles within 20", latency_worst));

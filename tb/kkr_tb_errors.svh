@@ -55,6 +55,19 @@
     error_slot();
   endtask
 
+  // One word in every cycle, kept out of the log, for streams longer than it
+  task automatic stream_words(input int count, input int age_low, input int age_high, input int radial_limit);
+    for (int index = 0; index < count; index++) begin
+      @(posedge core_clk);
+      delay_ps(100);
+      err_data = random_error_word(tag_of_age(random_range(age_low, age_high)), radial_limit);
+      err_valid = 1'b1;
+    end
+    error_slot();
+    core_cycles(4);
+    after_monitor();
+  endtask
+
   // Counter values in the cycle after the capture, as the check sees them
   function automatic int tag_count_at_check();
     return int'((valid_count + (fld_valid ? 1 : 0)) % 256);

@@ -1164,3 +1164,53 @@
     check(runs_seen == 1, "one run all along");
     check(words_checked > 5000, $sformatf("%0d words checked", words_checked));
   endtask
+
+  // ---------------------------------------------------------------------------
+  // counters
+  // ---------------------------------------------------------------------------
+
+  task automatic test_counters();
+    watchdog_ps = 160_000_000;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+
+    // ERR_DROP saturates at 65,535, with nothing issued every word is dropped
+    check(issued == 0, "no word issued before the first run");
+    stream_words(65534, 0, 255, 20000);
+    reg_expect(ADDR_ERR_DROP, 32'h0000_fffe, "ERR_DROP one below its maximum");
+    stream_words(1, 0, 255, 20000);
+    reg_expect(ADDR_ERR_DROP, 32'h0000_ffff, "ERR_DROP at its maximum");
+    stream_words(40, 0, 255, 20000);
+    model_drop = 65535;
+    model_cause = 4'(CAUSE_NOT_RUNNING | CAUSE_TAG_WINDOW);
+    expect_counters("ERR_DROP held at its maximum");
+    expect_coefficients("after the saturating drops");
+    reg_write(ADDR_ERR_DROP, 32'h0);
+    stream_words(1, 0, 255, 20000);
+    model_drop = 1;
+    expect_counters("ERR_DROP counts again after a clear at its maximum");
+    clear_counters();
+
+    // ERR_ACCEPT saturates at 65,535. With a radial error of at most 65 the
+    // projected error rounds to zero, so every word is accepted and the
+    // output stays on table A.
+    start_workload_a(0, 1'b1);
+    wait_for_run(400, "run");
+    expect_continuous = 1'b1;
+    core_cycles(300);
+    check(issued == 256, "the window is 240 words before the accepted stream");
+    stream_words(65534, 2, 200, 65);
+    reg_expect(ADDR_ERR_ACCEPT, 32'h0000_fffe, "ERR_ACCEPT one below its maximum");
+    stream_words(1, 2, 200, 65);
+    reg_expect(ADDR_ERR_ACCEPT, 32'h0000_ffff, "ERR_ACCEPT at its maximum");
+    stream_words(40, 2, 200, 65);
+    model_accept = 65535;
+    expect_counters("ERR_ACCEPT held at its maximum");
+    expect_coefficients("after words whose update rounds to zero");
+    reg_write(ADDR_ERR_ACCEPT, 32'h0);
+    stream_words(1, 2, 200, 65);
+    model_accept = 1;
+    expect_counters("ERR_ACCEPT counts again after a clear at its maximum");
+    core_cycles(40);
+    check(runs_seen == 1, "one run all along");
+  endtask

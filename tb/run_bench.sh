@@ -10,9 +10,13 @@ build="$root/build/bench"
 mkdir -p "$build/logs"
 cd "$root"
 
+# The counters run saturates both error counters, 131,000 core cycles. It is
+# run here and left out of design.json, because sign-off's coverage build
+# simulates about 60 core cycles a second and would take about 35 minutes over it.
+jobs=${BENCH_JOBS:-4}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload datapath resets_alone resets_min lane_stop lanes_apart tags freeze lms registers phase)
+  runs=(workload datapath resets_alone resets_min lane_stop lanes_apart tags freeze lms registers phase counters)
 fi
 
 # Kit cells of the clock wrappers, as sign-off builds them from Liberty
@@ -51,10 +55,10 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps \
   --Mdir "$build/obj" -Irtl -Itb \
   "${packages[@]}" tb/macros/fakeregfile_128x64.sv "$build/cells.sv" "${sources[@]}" tb/detmold_kkr_tb.sv \
   > "$build/logs/verilator.log" 2>&1 || { tail -20 "$build/logs/verilator.log"; exit 1; }
-make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$build/logs/make.log" 2>&1 \
+make -s -C "$build/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$build/logs/make.log" 2>&1 \
   || { tail -20 "$build/logs/make.log"; exit 1; }
 
-# Runs, four at a time
+# Runs, BENCH_JOBS at a time
 run_one() {
   local name=$1
   local log="$build/logs/$name.log"
@@ -70,7 +74,7 @@ run_one() {
 
 for name in "${runs[@]}"; do
   run_one "$name" &
-  while [ "$(jobs -r | wc -l)" -ge 4 ]; do
+  while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
 done
