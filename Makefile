@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test ci model vectors tables function mutants early floorplan place clean
+.PHONY: all test ci model vectors tables function mutants early floorplan place signoff handoff clean
 
 all: place
 
@@ -42,6 +42,8 @@ mutants:
 
 include flow/lane.mk
 include flow/top.mk
+include scripts/checks_sim.mk
+include scripts/checks_reports.mk
 
 floorplan: lane-floorplan top-floorplan
 
@@ -51,5 +53,57 @@ early: lane-gpl top-synth
 	signoff run signoff/kkr_lane.toml --early build/kkr_lane/3_place_gp.odb --out build/signoff/kkr_lane.early
 	signoff run signoff/detmold_kkr.toml --early build/detmold_kkr/1_synth.v --out build/signoff/detmold_kkr.early
 
+# -----------------------------------------------------------------------------
+# Sign-off and hand-off
+# -----------------------------------------------------------------------------
+
+# Both levels from the committed files to GDS, the sign-off command at both
+# levels, the own checks and the hand-off views. It takes hours.
+signoff:
+	bash scripts/signoff.sh
+
+HANDOFF_DIR := build/handoff
+HANDOFF_ENV = FLOW_DIR=flow THREADS=2 MACROS=fakeregfile_128x64 TOP_BUILD=$(TOP_BUILD) \
+  TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR)
+
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/, \
+  detmold_kkr.gds detmold_kkr.lef detmold_kkr_ss.lib detmold_kkr_tt.lib detmold_kkr_ff.lib \
+  detmold_kkr.v detmold_kkr.spef detmold_kkr.func.sdc detmold_kkr.shift.sdc \
+  kkr_lane.gds kkr_lane.lef kkr_lane_ss.lib kkr_lane_tt.lib kkr_lane_ff.lib \
+  kkr_lane.v kkr_lane.spef kkr_lane.func.sdc kkr_lane.shift.sdc)
+
+handoff: $(HANDOFF_FILES)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+
+# Timing model of the top, one corner a session; the slow one also writes
+# the abstract
+$(HANDOFF_DIR)/detmold_kkr_%.lib: flow/handoff/top_views.tcl $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
+    $(LANE_VIEWS)/kkr_lane_%.lib $(TOP_SDC)
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) CORNERS=$(shell echo $* | tr a-z A-Z) openroad -no_init -exit $< \
+	  > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -n 40 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/detmold_kkr.lef: $(HANDOFF_DIR)/detmold_kkr_ss.lib
+
+$(HANDOFF_DIR)/detmold_kkr.%: $(TOP_BUILD)/6_final.%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/kkr_lane.%: $(LANE_BUILD)/6_final.%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/kkr_lane.lef: $(LANE_BUILD)/kkr_lane.lef
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/kkr_lane_%.lib: $(LANE_BUILD)/kkr_lane_%.lib
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
 clean:
-	rm -rf build/kkr_lane build/detmold_kkr build/kkr_lane_taps* build/signoff build/ci
+	rm -rf build/kkr_lane build/detmold_kkr build/kkr_lane_taps* build/signoff build/ci build/handoff build/signoff_logs

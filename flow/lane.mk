@@ -1,5 +1,5 @@
 # =============================================================================
-# lane.mk : kkr_lane synthesis through detailed placement
+# lane.mk : kkr_lane synthesis to GDS and views for the top
 # =============================================================================
 
 LANE_BUILD     := build/kkr_lane
@@ -33,7 +33,14 @@ lane-image: $(LANE_BUILD)/kkr_lane_placed.png
 # Synthesis
 # -----------------------------------------------------------------------------
 
-$(LANE_BUILD)/1_synth.v: flow/common/synth.tcl $(wildcard rtl/*.sv)
+# Only the partition's own sources, so that a top-level change never redoes
+# the partition's layout
+LANE_SOURCES := $(addprefix rtl/,kkr_pkg.sv kkr_tables_pkg.sv kkr_sync2.sv kkr_rst_sync.sv \
+  kkr_clk_mux.sv kkr_lookup.sv kkr_prefix_adder.sv kkr_booth_rows.sv kkr_carry_save_tree.sv \
+  kkr_lane_rx.sv kkr_lane_read.sv kkr_linearizer.sv kkr_log_sqrt.sv kkr_hilbert.sv \
+  kkr_phase.sv kkr_field.sv kkr_lane.sv)
+
+$(LANE_BUILD)/1_synth.v: flow/common/synth.tcl $(LANE_SOURCES)
 	mkdir -p $(LANE_BUILD)
 	DESIGN=kkr_lane BUILD_DIR=$(LANE_BUILD) RTL_FILES="$(LANE_RTL)" RTL_DIRS=rtl THREADS=$(LANE_THREADS) \
 	  CLOCK_PERIOD_PS=941 yosys -c $< $(call lane_log,$(LANE_BUILD)/1_synth.log)
@@ -100,18 +107,77 @@ $(LANE_BUILD)/3_place_dp.odb: flow/lane/detailed_place.tcl $(LANE_BUILD)/3_place
 	$(LANE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/3_place_dp.log)
 
 $(LANE_BUILD)/kkr_lane_placed.png: flow/lane/image.tcl $(LANE_BUILD)/3_place_dp.odb
-	$(LANE_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $< $(call lane_log,$(LANE_BUILD)/image.log)
+	$(LANE_ENV) IMAGE_STAGE=3_place_dp IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $< $(call lane_log,$(LANE_BUILD)/image.log)
+
+# -----------------------------------------------------------------------------
+# Clock trees and routing
+# -----------------------------------------------------------------------------
+
+# Repair after the tree sees setup at SS and hold at FF in one session
+LANE_ROUTE_ENV = $(LANE_ENV) THREADS=$(LANE_ROUTE_THREADS) CORNERS="SS FF"
+LANE_ROUTE_THREADS := 8
+
+.PHONY: lane-cts lane-grt lane-route lane-repair lane-final lane-gds lane-routed-image lane-signoff
+lane-cts: $(LANE_BUILD)/4_cts.odb
+lane-grt: $(LANE_BUILD)/5_1_grt.odb
+lane-route: $(LANE_BUILD)/5_2_route.odb
+lane-repair: $(LANE_BUILD)/5_3_repair.odb
+lane-final: $(LANE_BUILD)/6_final.odb
+lane-gds: $(LANE_BUILD)/6_final.gds
+lane-routed-image: $(LANE_BUILD)/kkr_lane_routed.png
+
+$(LANE_BUILD)/4_cts.odb: flow/lane/cts.tcl flow/lane/report.tcl $(LANE_BUILD)/3_place_dp.odb
+	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/4_cts.log)
+
+$(LANE_BUILD)/5_1_grt.odb: flow/lane/global_route.tcl flow/lane/report.tcl $(LANE_BUILD)/4_cts.odb
+	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/5_1_grt.log)
+
+$(LANE_BUILD)/5_2_route.odb: flow/lane/detailed_route.tcl $(LANE_BUILD)/5_1_grt.odb
+	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/5_2_route.log)
+
+# Setup is repaired on the routed wires, from a SPEF of their own
+$(LANE_BUILD)/5_3_repair.odb: flow/lane/extract.tcl flow/lane/route_repair.tcl flow/lane/report.tcl $(LANE_BUILD)/5_2_route.odb
+	$(LANE_ROUTE_ENV) EXTRACT_STAGE=5_2_route $(LANE_OPENROAD) flow/lane/extract.tcl $(call lane_log,$(LANE_BUILD)/5_2_route_extract.log)
+	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) flow/lane/route_repair.tcl $(call lane_log,$(LANE_BUILD)/5_3_repair.log)
+
+# The final database, DEF, netlist and SPEF are written together
+$(LANE_BUILD)/6_final.odb: flow/lane/finish.tcl flow/lane/report.tcl $(LANE_BUILD)/5_3_repair.odb
+	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/6_final.log)
+
+$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb
+
+$(LANE_BUILD)/6_final.gds: flow/common/stream_gds.sh $(LANE_BUILD)/6_final.def
+	bash $< kkr_lane $(LANE_BUILD)/6_final.def $@ $(call lane_log,$(LANE_BUILD)/6_final_gds.log)
+
+$(LANE_BUILD)/kkr_lane_routed.png: flow/lane/image.tcl $(LANE_BUILD)/6_final.odb
+	$(LANE_ENV) IMAGE_STAGE=6_final IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $< $(call lane_log,$(LANE_BUILD)/image_routed.log)
 
 # -----------------------------------------------------------------------------
 # Views for the top level
 # -----------------------------------------------------------------------------
 
+# Views come from the final database and its SPEF. LANE_VIEW_STAGE=5_1_grt
+# gives earlier ones from the global route, with estimated wires.
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_INPUTS = $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_BUILD)/6_final.spef)
+LANE_VIEW_ENV = $(LANE_ENV) THREADS=2 VIEW_STAGE=$(LANE_VIEW_STAGE)
+
 .PHONY: lane-views
-lane-views: $(LANE_BUILD)/kkr_lane.lef $(LANE_BUILD)/kkr_lane_ss.lib
+lane-views: $(LANE_BUILD)/kkr_lane.lef $(foreach corner,ss tt ff,$(LANE_BUILD)/kkr_lane_$(corner).lib)
 
-$(LANE_BUILD)/kkr_lane.lef: flow/lane/abstract.tcl $(LANE_BUILD)/3_place_dp.odb
-	$(LANE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/abstract.log)
+$(LANE_BUILD)/kkr_lane.lef: flow/lane/abstract.tcl $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb
+	$(LANE_VIEW_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/abstract.log)
 
-# Budget model until the partition has a clock tree
-$(LANE_BUILD)/kkr_lane_ss.lib: flow/lane/budget_views.py $(LANE_BUILD)/kkr_lane.lef
-	python3 $< $(LANE_BUILD)/kkr_lane.lef $@
+# One corner a session, because with several loaded every view gets the
+# slow corner's clock-to-output
+$(LANE_BUILD)/kkr_lane_%.lib: flow/lane/views.tcl $(LANE_VIEW_INPUTS) $(LANE_SDC)
+	$(LANE_VIEW_ENV) CORNERS=$(shell echo $* | tr a-z A-Z) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/views_$*.log)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+lane-signoff: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.odb
+	signoff run signoff/kkr_lane.toml -j $(LANE_ROUTE_THREADS) --out build/signoff/kkr_lane

@@ -69,3 +69,68 @@ check-floorplan-bad: tests/cases/floorplan_bad.tcl $(LANE_GLOBAL)
 	grep "FAIL  pins west overlap " $(TOP_BUILD)/check_floorplan_bad.log
 	grep "FAIL  partition routing layers" $(TOP_BUILD)/check_floorplan_bad.log
 	grep "FAIL  scan chain 0 " $(TOP_BUILD)/check_floorplan_bad.log
+
+# -----------------------------------------------------------------------------
+# Clock trunk, leaf trees and routing
+# -----------------------------------------------------------------------------
+
+# After placement every stage times setup at SS and hold at FF in one session
+TOP_VIEWS = $(LANE_VIEWS)/kkr_lane.lef $(LANE_VIEWS)/kkr_lane_ss.lib $(wildcard $(LANE_VIEWS)/kkr_lane_ff.lib)
+TOP_CORNER_TCL = flow/top/corners.tcl flow/common/platform.tcl flow/top/clock_report.tcl
+
+# The run time of each stage goes beside its log
+define top_stage
+$(TOP_ENV) /usr/bin/time -f "%e s" -o $(1).time $(TOP_OPENROAD) $(2) $(call top_log,$(1).log)
+endef
+
+.PHONY: top-trunk top-cts top-grt top-route top-final top-gds top-routed-image top-signoff
+
+top-trunk: $(TOP_BUILD)/4_1_trunk.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-routed-image: $(TOP_BUILD)/detmold_kkr_routed.png
+
+$(TOP_BUILD)/4_1_trunk.odb: flow/top/trunk.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/3_place_dp.odb $(TOP_SDC) $(TOP_VIEWS)
+	$(call top_stage,$(TOP_BUILD)/4_1_trunk,$<)
+
+$(TOP_BUILD)/4_2_tree.odb: flow/top/cts.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/4_1_trunk.odb
+	$(call top_stage,$(TOP_BUILD)/4_2_tree,$<)
+
+$(TOP_BUILD)/4_cts.odb: flow/top/repair.tcl flow/top/stage_report.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/4_2_tree.odb
+	$(call top_stage,$(TOP_BUILD)/4_cts,$<)
+
+$(TOP_BUILD)/5_1_grt.odb: flow/top/global_route.tcl flow/top/stage_report.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/4_cts.odb
+	$(call top_stage,$(TOP_BUILD)/5_1_grt,$<)
+
+$(TOP_BUILD)/5_2_route.odb: flow/top/detailed_route.tcl $(TOP_BUILD)/5_1_grt.odb
+	$(call top_stage,$(TOP_BUILD)/5_2_route,$<)
+
+# The final database, DEF, netlist and SPEF are written together
+$(TOP_BUILD)/6_final.odb: flow/top/finish.tcl flow/top/stage_report.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/5_2_route.odb
+	$(call top_stage,$(TOP_BUILD)/6_final,$<)
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+
+# The history SRAM has no layout, so its cell stays empty in the GDS. The
+# partition's own GDS is merged once it exists.
+TOP_LANE_GDS = $(wildcard $(LANE_VIEWS)/6_final.gds)
+TOP_EMPTY_CELLS = fakeregfile_128x64$(if $(TOP_LANE_GDS),,|kkr_lane)
+
+$(TOP_BUILD)/6_final.gds: flow/common/stream_gds.sh $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS)
+	EXTRA_LEFS="$$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef $(LANE_VIEWS)/kkr_lane.lef" \
+	EXTRA_GDS="$(TOP_LANE_GDS)" GDS_ALLOW_EMPTY="$(TOP_EMPTY_CELLS)" \
+	  bash $< detmold_kkr $(TOP_BUILD)/6_final.def $@ $(call top_log,$(TOP_BUILD)/6_final_gds.log)
+
+$(TOP_BUILD)/detmold_kkr_routed.png: flow/top/image.tcl $(TOP_BUILD)/6_final.odb
+	$(TOP_ENV) IMAGE_STAGE=6_final IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) $< $(call top_log,$(TOP_BUILD)/image_routed.log)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+top-signoff: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/detmold_kkr.toml --out build/signoff/detmold_kkr

@@ -32,19 +32,27 @@ flow_steps() {
   step top_early signoff run signoff/detmold_kkr.toml -j 4 --early build/detmold_kkr/1_synth.v --out build/ci/signoff_top_early
 }
 
-# Model, bench and mutants
+# Model, reset simulation, bench, coverage and mutants
 function_steps() {
   step model_selfcheck python3 -m unittest -v model.test_model
   step lock signoff lock
-  step lane_function signoff run signoff/kkr_lane.toml -j 6 --only lock,design,bench --out build/ci/signoff_lane_function
-  step top_function signoff run signoff/detmold_kkr.toml -j 6 --only lock,design,bench,mutants --out build/ci/signoff_top_function
+  step reset_four_state make reset-sim-lane
+  step top_function signoff run signoff/detmold_kkr.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 }
 
-# The flow runs on four threads beside the function checks
+# The partition's bench and coverage, on four threads of their own
+lane_steps() {
+  step lane_function signoff run signoff/kkr_lane.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff_lane_function
+}
+
+# The flow and the partition's checks run on four threads each beside the
+# top's function checks
 flow_steps &
 flow_pid=$!
+lane_steps &
+lane_pid=$!
 function_steps
-wait "$flow_pid"
+wait "$flow_pid" "$lane_pid"
 
 for log in "$log_dir"/*.log; do
   echo "=== $(basename "$log" .log)"
@@ -55,4 +63,4 @@ cat "$log_dir/results"
 passed=$(grep -c '^PASS' "$log_dir/results")
 failed=$(grep -c '^FAIL' "$log_dir/results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]

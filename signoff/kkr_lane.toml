@@ -23,6 +23,14 @@ sdc  = ["constraints/kkr_lane.shift.sdc"]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# Scan flops are swapped in after the floorplan and stitched after global
+# placement, so the synthesized netlist has none
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into chains after global placement"
+
 # =============================================================================
 # Crossings and port budgets
 # =============================================================================

@@ -5,6 +5,10 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/3_place_dp.odb
+read_db $build_dir/$::env(VIEW_STAGE).odb
 
-write_abstract_lef -bloat_occupied_layers $build_dir/kkr_lane.lef
+# M1 to M5 are blocked whole, because the partition routes on all of them.
+# The M5 supply straps stay pins, for the top's grid to join from M6. The
+# file is renamed into place, so that the top never reads a part of it.
+write_abstract_lef -bloat_occupied_layers $build_dir/kkr_lane.lef.partial
+file rename -force $build_dir/kkr_lane.lef.partial $build_dir/kkr_lane.lef

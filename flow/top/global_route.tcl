@@ -1,0 +1,62 @@
+# =============================================================================
+# global_route.tcl : global route of M2 to M7 and timing on its wires
+# =============================================================================
+
+source $::env(FLOW_DIR)/top/corners.tcl
+read_db $::env(TOP_BUILD)/4_cts.odb
+
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# M8 and M9 carry the supply mesh alone. The partitions' LEF blocks M1 to M5,
+# so only M6 and M7 cross them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The raw sample, coefficient and wrap buses all run along the south strip
+# west of the spine, which a flat 25% reserve left with 1,800 overflows. M6
+# and M7 hold no cell pins and need no reserve, and M4 and M5 little.
+set_global_routing_layer_adjustment M2    0.25
+set_global_routing_layer_adjustment M3    0.20
+set_global_routing_layer_adjustment M4-M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.00
+global_route \
+  -congestion_report_file $::env(TOP_BUILD)/5_1_grt_congestion.rpt \
+  -verbose
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/top/stage_report.tcl
+stage_report $::env(TOP_BUILD)/5_1_grt
+source $::env(FLOW_DIR)/top/clock_report.tcl
+report_clocks $::env(TOP_BUILD)/5_1_grt_clock.rpt
+
+write_db $::env(TOP_BUILD)/5_1_grt.odb

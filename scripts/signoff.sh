@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# =============================================================================
+# signoff.sh : both levels to GDS, sign-off and own checks
+# =============================================================================
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_logs
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+results=$log_dir/results
+
+# Each step leaves its log and a PASS or FAIL line; a failed step never
+# stops the later ones, so that every miss of a run is known
+step() {
+  local name="$1"
+  shift
+  local start
+  start=$(date +%s)
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "PASS  $name ($(( $(date +%s) - start )) s)" | tee -a "$results"
+  else
+    echo "FAIL  $name ($(( $(date +%s) - start )) s)" | tee -a "$results"
+  fi
+}
+
+# Layout of both levels
+step lane_layout make lane-gds lane-views lane-routed-image
+step top_layout make top-gds top-routed-image
+
+# Sign-off command, partition first
+step lane_signoff signoff run signoff/kkr_lane.toml --out build/signoff/kkr_lane
+step top_signoff signoff run signoff/detmold_kkr.toml --out build/signoff/detmold_kkr
+
+# Own checks
+step floorplan_check make check-floorplan
+step scan_shift make scan-sim
+step reset_four_state make reset-sim
+step bench_counters env BENCH_JOBS=2 tb/run_bench.sh counters
+step flat_timing make flat-timing
+step clock_report make clock-report
+step design_report make design-report
+
+# Hand-off views
+step handoff make handoff
+
+echo "=== results"
+cat "$results"
+grep -h "^SIGNOFF" "$log_dir"/lane_signoff.log "$log_dir"/top_signoff.log
+failed=$(grep -c '^FAIL' "$results")
+echo "$(grep -c '^PASS' "$results") passed, $failed failed"
+[ "$failed" -eq 0 ]
