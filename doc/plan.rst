@@ -536,6 +536,27 @@ partitions and one on each side of the spine), the spine and the two end
 gaps. The height counts the partitions, the south strip and a north pin strip
 of 4 µm. The ratio is 2.0 with the long side north.
 
+The RTL is frozen at the lane reset of the FIFO valid bits, which the
+four-state reset simulation called for. Any later RTL change needs a reason
+from a report, a review or a failing test. The outline that the first
+synthesis and the utilization targets give is fixed with it, as measured on
+the placed and routed top (runs T1 and T3) and held by two goals of the
+top's sign-off configuration.
+
+.. table:: Outline at RTL freeze
+
+   ==========================  ===========================================
+   Item                        Value
+   ==========================  ===========================================
+   die width (north edge)      447.840 µm
+   die height                  229.536 µm
+   aspect                      1.95 to 1, long side north
+   partition die               46.494 × 218.700 µm (core 46.062 × 218.160)
+   ==========================  ===========================================
+
+The outline is larger than the 385 × 192 µm of the estimate because a
+partition holds 45,456 cells where 27,000 were estimated.
+
 7.2 Partitions and channels
 ---------------------------
 
@@ -672,21 +693,22 @@ run in the run table of the repository, and those still open.
    ==================================  ==============================  ==========================================
    HILBERT_TAPS                        15 planned, 11 to 17 accepted   11 (run S2: 45,846 / 49,297 / 49,544 /
                                                                        48,657 cells at 11 / 13 / 15 / 17)
-   kkr_lane cells                      about 27,000                    45,456 synthesized, 46,389 placed (P2)
-   detmold_kkr top cells               about 15,000                    17,450 synthesized (T1)
-   cells in all                        about 231,000                   about 389,000 placed, estimate
+   kkr_lane cells                      about 27,000                    45,456 synthesized, 47,879 routed (L1)
+   detmold_kkr top cells               about 15,000                    18,089 synthesized (T2)
+   cells in all                        about 231,000                   about 400,000 routed, estimate
    placed utilization                  58% partition, 52% top          62.2% partition (P2), 48.5% top (T1)
-   die size                            385 × 192 µm planned            447.8 × 229.5 µm (T1), not frozen
-   WNS at SS, placed                   −47 ps or better                −26.4 ps partition (P2), −95.5 ps top (T1)
-   hold WNS at FF, both levels         0 or better                     to be measured
-   core_clk insertion and skew         520 ps planned                  to be measured
-   trunk arrival spread, SS and FF     25 ps or less                   to be measured
-   gating check slack, SS and FF       about 370 ps planned at SS      to be measured
-   lane_clk insertion and skew         200 ps planned                  to be measured
-   SLVT share                          25% or less                     8.9% partition placed (P2)
-   static IR drop per rail             0.5% partition, 2.5% top        to be measured
-   longest scan chain                  1,000 flops or less             900 (P2)
+   die size                            385 × 192 µm planned            447.84 × 229.536 µm, fixed (T1, T3)
+   setup WNS at SS, routed             0 or better                     +10.1 ps partition (L1), −234.8 ps top (T3)
+   hold WNS at FF, routed              0 or better                     +5.0 ps partition (L1), −3.7 ps top (T3)
+   core_clk insertion, largest         595 ps or less                  545.8 ps at SS (T3)
+   core_clk skew                       100 ps block, 80 ps partition   84.6 ps block (T3), 68 ps partition (L1)
+   trunk arrival spread, SS and FF     25 ps or less                   6.2 ps SS, 4.5 ps FF (T3)
+   gating check slack at SS            about 370 ps planned            336.8 ps setup, 208.2 ps hold, worst (T3)
+   lane_clk insertion and skew         350 ps, 80 ps                   141 ps mean insertion (L1)
+   SLVT share                          25% or less                     14.1% partition (L1)
+   static IR drop per rail             0.5% partition, 2.5% top        0.34% partition (L1), top not measured
+   longest scan chain                  1,000 flops or less             900 (P2), every chain shifts (C1)
    converter to field (bench)          18.4 cycles planned             17 (F1)
-   coefficient loop (bench)            10 cycles planned               9 (F1)
+   coefficient loop (bench)            10 cycles planned               10 (bench at RTL freeze)
    samples per cycle (bench)           64                              64 (F1)
    ==================================  ==============================  ==========================================

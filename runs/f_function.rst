@@ -46,5 +46,29 @@ that one cycle, which no register read can reach, because a read starts
 only after the unfreeze write has been acknowledged. No port test can catch
 it, so it stays listed here as a survivor.
 
-The counters' saturation at 65,535 is not exercised by any run, because it
-needs more cycles than the bench allows.
+At RTL freeze (the error path with its E3 table stage and the lane reset of
+the FIFO valid bits) the bench gives the figures below, with the coefficient
+loop at 10 cycles against the limit of 10.
+
+.. code-block:: text
+
+   PASS  bench        24 of 24 items passed, 100 s
+   figures: bench_samples_per_cycle=64 bench_field_latency_cycles=17 bench_coef_loop_cycles=10
+
+Coverage passes at both levels. The partition reaches 100% of 97 lines and
+38 branches, the top 99.1% of 441 lines and 98.7% of 159 branches. The only
+code not reached is in rtl/kkr_freeze.sv, an unfreeze while FREEZING and a
+freeze while REOPENING. FREEZING lasts at most the eight cycles of the update
+pipeline and REOPENING two cycles, and two register accesses reach the core
+at least about 12 core cycles apart through the four-phase handshake, so the
+interface makes both unreachable. The mutant check on that commit caught 30
+of 30 mutants and 19 of 20 in control logic, with the same freeze survivor.
+
+The counters' saturation at 65,535 is checked by the bench run ``counters``
+(tb/run_bench.sh counters, 8 s in Verilator, 66,349 checks). It drives
+65,536 words into ERR_DROP with no run in progress and into ERR_ACCEPT in a
+run, with radial errors that round to no coefficient change, and checks
+each counter at 65,534, at 65,535, held there and cleared. It fails on a
+copy of the RTL with broken saturation (4 checks). Under the sign-off
+coverage build it would take about 35 minutes, so it is not one of the
+sign-off bench runs. It runs in ``make signoff`` and is not exercised by CI.

@@ -7,10 +7,11 @@ Detmold-KKR runs
 ==================
 
 Each deciding run is listed below with the stage it reached and its main
-figures. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
-the 28 ps setup uncertainty, before clock tree synthesis, so clocks are ideal.
-Area is the standard-cell area. Overflow and DRC counts need routing and are
-not available yet (n/a).
+figures. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the
+fast one (FF), with 5% derates and the 28 ps setup and 8 ps hold
+uncertainty. Runs before L1 are placed with ideal clocks. Area is the
+standard-cell area. Figures of routed runs come from the sign-off command on
+extracted parasitics, and n/a marks a figure that the run did not reach.
 
 .. table:: Runs
 
@@ -23,4 +24,8 @@ not available yet (n/a).
    P2   kkr_lane, 11 taps, P1 LUT   detailed placement  −26.4     −1.36      n/a     n/a       n/a    6,249          p_lane_placement.rst
    T1   detmold_kkr, budget view    detailed placement  −95.5     −28.32     n/a     n/a       n/a    2,237 + SRAM   t_top_placement.rst
    F1   detmold_kkr, bench          RTL simulation      n/a       n/a        n/a     n/a       n/a    n/a            f_function.rst
+   L1   kkr_lane, to GDS            sign-off, FAIL      +10.1     0          +5.0    0         0      6,443          l_lane_routing.rst
+   T2   detmold_kkr, error path     detailed placement  −22.6     −23.46     n/a     n/a       n/a    n/a            t_top_routing.rst
+   T3   detmold_kkr, routed         sign-off groups     −234.8    −3.66      −333.3  0         n/a    n/a            t_top_routing.rst
+   C1   both levels, own checks     simulation, STA     n/a       n/a        n/a     n/a       n/a    n/a            c_own_checks.rst
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

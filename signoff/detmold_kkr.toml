@@ -228,3 +228,17 @@ load_ff = 4.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# =============================================================================
+# Outline fixed at RTL freeze
+# =============================================================================
+
+[[goal]]
+figure = "die_width_um"
+min = 447.84
+max = 447.84
+
+[[goal]]
+figure = "die_height_um"
+min = 229.536
+max = 229.536

@@ -1,0 +1,71 @@
+.. ===========================================================================
+.. l_lane_routing.rst : partition clock tree, routing and first sign-off
+.. ===========================================================================
+
+=============================================
+Run L1: kkr_lane to GDS and full sign-off
+=============================================
+
+Run L1 took the placed partition of run P2 through the clock trees of
+core_clk and lane_clk, repair at SS and FF, global and detailed routing on
+M2 to M5, fill, extraction, GDS and the three timing views, with the stage
+scripts of flow/lane (8 threads). It is made from the RTL before the lane
+reset clears the FIFO valid bits (section "Not covered"). The full
+``signoff run signoff/kkr_lane.toml`` on its GDS gave this verdict:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 365 outputs differ from the synthesised netlist: scan_out[0] ...
+                      4045 of 4047 registers' next states differ from the synthesised netlist
+   FAIL  rtl          14 of 365 outputs differ from the RTL: scan_out[0] ...
+   FAIL  electrical   slew/func/SS 27 pins over; worst output602/A 0.3739 ns (at most 0.32)
+   ERROR record       runs/signoff.csv has no row for kkr_lane
+   PASS  lock design bench coverage mutants gatesim size structure crossings
+         placement grid routing power ir drc lvs corners parasitics slack
+         clocks sdc constrained exceptions
+
+The main figures of the run are listed below.
+
+.. table:: Run L1 figures
+
+   ==================================  ===================================
+   Figure                              L1
+   ==================================  ===================================
+   setup slack, func, SS               +10.1 ps
+   hold slack, func, FF                +5.0 ps
+   setup and hold, shift, SS and FF    +742.7 ps, +5.0 ps
+   router violations                   0
+   DRC violations (kit deck)           0
+   static IR drop                      0.34% (limit 0.5%)
+   cells placed, cell area             47,879, 6,442.6 µm²
+   utilization (signoff, with taps)    64.7%
+   SLVT share                          14.1%
+   core_clk insertion, mean at SS      263 ps
+   core_clk skew                       68 ps (target 80 ps)
+   lane_clk insertion, mean at SS      141 ps (target 350 ps)
+   clock slew at TT                    21.9 ps (limit 60 ps)
+   coverage, lines and branches        100%, 100%
+   mutants                             90%, control 95%
+   power on the workload               23.4 mW
+   detailed route                      14 min 24 s elapsed
+   ==================================  ===================================
+
+The falling-edge converter capture, which missed by 26 ps with an ideal
+clock in run P2, meets once the lane tree is built (141 ps of insertion
+moves the capture edge into the data window).
+
+Equivalence and the RTL match fail on the scan ports and on every scan flop.
+The synthesized netlist has no scan flops and ties scan_out low, so the
+stitched chains read as changed logic. The scan ports and the swap are now
+declared under ``[[inserted]]`` in signoff/kkr_lane.toml with scan_en held
+at 0. The slew misses are 27 output port buffers and long nets left by the
+last timing repair. The global route stage now repairs slew again after
+timing repair, with a margin of a fifth for the nets that legalization
+moves.
+
+Not covered by this run: the RTL change that clears the FIFO valid bits
+under lane_rst_n, which the four-state reset simulation called for. The
+partition is being rebuilt on that RTL, and its first global route after the
+second slew repair overflowed (GRT-0116) when routed again in full, so the
+repair margins are still open. The record of runs/signoff.csv was not
+written.

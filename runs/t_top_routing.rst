@@ -1,0 +1,100 @@
+.. ===========================================================================
+.. t_top_routing.rst : top error path, trunk, routing and first sign-off
+.. ===========================================================================
+
+=============================================
+Runs T2 and T3: detmold_kkr error path and routing
+=============================================
+
+Run T2: error path at placement
+-------------------------------
+
+Run T1 missed by 95 ps on the history read and by 84 ps on the gradient
+multiply. Synthesis had turned the s(x) case into a ROM and moved the E2
+register behind it, so the table sat in the SRAM read cycle. The sample
+index is now decoded one-hot at E1, so the select after the macro is one
+AND-OR level, and the gradient products leave their stage in carry-save
+form. Placed again, the table read and the projection then missed in E3:
+
+.. code-block:: text
+
+   u_err_input.e2_sample[0]$_DFF_P_  ->  u_lms.e3_error[0][8]$_DFF_P_   -93.1 (VIOLATED)
+
+A change of the synthesis delay target left the netlist's cell count and
+area as they were, so the spare cycle of the loop was spent. The tables now
+have a stage of their own (E3), and the loop is 10 cycles against the limit
+of 10. The interface states the update 8 cycles after the error capture and
+the bench follows it. Run T2 is that RTL placed with the committed scripts
+(4 threads), with the partition's view of run L1.
+
+.. table:: Error path at placement, slack at SS (ps)
+
+   ===========================================  =========  =========  =========
+   Stage (endpoint)                              T1         first fix  T2
+   ===========================================  =========  =========  =========
+   E2 sample select (``e2_sample``)              −95.5      −5.5       +0.2
+   E3 table read                                 n/a        −93.1      +280.0
+   E4 projection (``e4_error``)                  n/a        n/a        −3.4
+   E5 products                                   −83.5      +37.5      +44.4
+   E6 sums                                       n/a        +9.6       −3.0
+   placed WNS, all paths                         −95.5      −93.1      −22.6
+   ===========================================  =========  =========  =========
+
+The remaining −22.6 ps of T2 is the fld_data outputs, whose arcs in the
+partition's view already use 443 ps of the 941 ps path.
+
+Run T3: trunk, trees and routing
+--------------------------------
+
+Run T3 took the top through flow/top/trunk.tcl (root mux at the core_clk
+pin, a balanced buffer tree along the south strip to the eight partition
+gates, the adaptation gate and the matched buffer of the ungated tree), leaf
+trees balanced to the partitions' insertion, repair at SS and FF, global and
+detailed routing on M2 to M7, fill, GDS and the routed picture
+(runs/detmold_kkr_routed.png). Detailed routing took 36 minutes on 4 threads
+and ended with no violation. Run T3 was made from a netlist synthesized
+during the error-path work, before the E3 table stage, with the partition
+views of run L1, so it is not the frozen RTL.
+
+The clock figures of T3, from the flow's own report on the final database,
+are listed below.
+
+.. table:: Clock structure of run T3 (ps)
+
+   ==================================  ======  ======  ==========
+   Figure                              SS      FF      Target
+   ==================================  ======  ======  ==========
+   trunk arrival spread, 10 endpoints  6.2     4.5     25
+   largest core_clk insertion          545.8   341.8   595 at SS
+   block skew                          84.6    56.7    100
+   partition internal insertion        197.0 to 253.7 (SS)
+   gating setup slack, worst of nine   336.8   n/a     0 or more
+   gating hold slack, worst of nine    208.2   n/a     0 or more
+   ==================================  ======  ======  ==========
+
+``signoff run signoff/detmold_kkr.toml --only`` on the layout and timing
+groups of T3 gave:
+
+.. code-block:: text
+
+   FAIL  grid         18 supply pins are on no net of their kind: trunk_stem/VDD ...
+   ERROR ir           the current of trunk_stem, trunk_west, trunk_centre and 6 more cannot be counted
+   FAIL  slack        setup/func/SS -0.23484 ns, scan_in[43] to u_reg_port.hold_addr[2]$_DFFE_PP_/SI
+                      output_setup/func/SS -0.036917 ns, u_lane3/scan_out[4] to scan_out[19]
+                      hold/func/FF -0.003689 ns, u_history.write_data_q1[196] to write_data_q1[258]/SI
+                      hold/shift/SS -0.33333 ns, u_reg_port.request to u_reg_file.u_request_sync/stage1
+   FAIL  clocks       slew/func/TT 62.196 ps (at most 60), u_history.write_data_q1[194]/CLK
+   FAIL  electrical   slew/func/SS 576 pins over; worst u_clock.u_gate_lane0/u_icg/SE 2.438 ns
+   PASS  placement macros routing power corners parasitics sdc constrained exceptions
+
+The trunk buffers were created after the power connection and have no
+supply net, which also stops the IR drop. The test_mode net to the nine
+gates' SE pins and the cfg reset are unbuffered (2.4 ns of slew). In
+functional mode scan_in[43] enters the cfg_clk chain, and its input budget
+is counted on core_clk. In shift mode the register request crosses into its
+synchronizer on scan_clk without hold margin. Flat timing on both final
+netlists (scripts/flat_timing.tcl) adds the coefficient broadcast into
+partitions 6 and 7, which misses by 193 ps at SS. The top's Liberty view of
+the partition gives that path 470 ps outside, and the broadcast register in
+the south strip is 170 µm away from partition 7. DRC, LVS and the function
+groups were not run on T3.

@@ -10,55 +10,72 @@ implemented in ASAP7 at 1.0625 GHz (941 ps) as the top level `detmold_kkr`
 holding eight hardened lane partitions `kkr_lane` and twelve
 fakeregfile_128x64 history SRAMs.
 
-<img src="runs/detmold_kkr_placed.png" width="560" alt="detmold_kkr placed">
+<img src="runs/detmold_kkr_routed.png" width="560" alt="detmold_kkr routed">
 
-The picture is the placed top level (run T1 in runs/runs.rst): eight lane
+The picture is the routed top level (run T3 in runs/runs.rst): eight lane
 partitions in lane order along the north band, the SRAM spine between lanes 3
-and 4 and the south strip.
+and 4, and the south strip with the clock trunk.
 
 ## Status
 
-The design is not signed off. The RTL of both levels is complete at full size,
-the testbench passes on it, and both levels are placed on the designed
-floorplan. Clock trees, routing, GDS and a full `signoff run` have not been
-made yet. The figures below come from the runs named in the table, on the
-RTL of commit `d67d6c2`; runs/runs.rst lists each run and its record.
+The design is not signed off. The RTL is frozen, and the outline is fixed at
+447.84 × 229.536 µm (doc/plan.rst, section 7.1). Both levels have been
+taken to GDS by the committed scripts. The partition's full `signoff run`
+(run L1) fails only on equivalence and RTL match (scan insertion, now
+declared), port slew and the missing record, and it was made from the RTL
+one change before the freeze. The routed top (run T3) was made from a
+netlist before the last error-path stage, and its layout and timing groups
+fail on supply pins of the trunk buffers, IR drop, slew, one scan-input
+budget and hold in shift mode. DRC, LVS and the levels check have not been
+run on the top. `make signoff` has not yet run from a clean checkout. Every
+miss stands in signoff/pending with its figure.
 
 The targets are listed below against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 samples per cycle | 64 | F1 |
-| Converter sample to field output | ≤ 20 cycles | 17 | F1 |
-| Error return to new coefficients | ≤ 10 cycles | 9 | F1 |
-| Partition cells (estimate 27,000) | about 27,000 | 45,456 synthesized, 46,389 placed | S2, P2 |
-| Top cells (estimate 15,000) | about 15,000 | 17,450 synthesized | T1 |
-| Partition utilization | 58% at start | 58.0% floorplan, 62.2% placed | P2 |
+| Throughput | 64 samples per cycle | 64 | F1, bench at freeze |
+| Converter sample to field output | ≤ 20 cycles | 17 | F1, bench at freeze |
+| Error return to new coefficients | ≤ 10 cycles | 10 | bench at freeze |
+| Partition cells (estimate 27,000) | about 27,000 | 45,456 synthesized, 47,879 routed | S2, L1 |
+| Top cells (estimate 15,000) | about 15,000 | 18,089 synthesized | T2 |
+| Partition utilization | 58% at start | 58.0% floorplan, 64.1% routed | P2, L1 |
 | Top utilization | 52% at start | 43.9% floorplan, 48.5% placed (open) | T1 |
-| Outline | about 2:1, long side north | 447.8 × 229.5 µm (1.95:1), not yet frozen | T1 |
+| Outline | about 2:1, long side north | 447.84 × 229.536 µm (1.95:1), fixed | T1, T3 |
 | Plain channels | ≤ 12 µm | 3.0 µm, 6.0 µm end gaps | T1 |
-| Placed WNS at SS, partition | ≥ −47 ps | −26.4 ps (converter capture, ideal clock), −12.6 ps core | P2 |
-| Placed WNS at SS, top | ≥ −47 ps | −95.5 ps (open: SRAM read to E2, gradient multiply to E4) | T1 |
-| SLVT share | ≤ 25% | 8.9% partition placed, 7.6% top synthesized | P2, S2 |
-| Scan chains | ≤ 1,000 flops, no mixed clocks | 900 largest, 44 chains | P2, T1 |
-| Clock insertion, skew, trunk spread | 595 ps, 100/80 ps, 25 ps | not built yet | |
-| lane_clk insertion and skew | 350 ps, 80 ps | not built yet | |
-| Static IR drop | 0.5% partition, 2.5% top | not run yet | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench pass; rest not run | F1 |
+| Setup at SS, routed | ≥ 0 | +10.1 ps partition, −234.8 ps top (open) | L1, T3 |
+| Hold at FF, routed | ≥ 0 | +5.0 ps partition, −3.7 ps top (open) | L1, T3 |
+| core_clk insertion | ≤ 595 ps | 545.8 ps largest at SS | T3 |
+| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 84.6 ps block, 68 ps partition | T3, L1 |
+| Trunk arrival spread | ≤ 25 ps at SS and FF | 6.2 ps SS, 4.5 ps FF | T3 |
+| Gating checks of the nine gates | met at SS and FF | 336.8 ps setup, 208.2 ps hold worst at SS; FF not reported | T3 |
+| lane_clk insertion and skew | 350 ps, 80 ps | 141 ps mean insertion, port skew 7.7 ps | L1 |
+| SLVT share | ≤ 25% | 14.1% partition | L1 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.34% partition, top not measured | L1 |
+| Scan chains | ≤ 1,000 flops, no mixed clocks | 900 largest, 44 chains, all shift | P2, C1 |
+| Flat timing across the hierarchy | met | −238.5 ps setup SS, −3.7 ps hold FF (open) | C1 |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (4 items), top groups FAIL | L1, T3 |
+
+The figures of the top rest on the partition's Liberty views and on the
+typical-only SRAM model derated by 10%, and are estimates in that sense.
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off of this project; only
 SIGNOFF PASS is signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
-Verilator, Python 3 and the OpenROAD flow scripts' ASAP7 platform in
-`$FLOW_HOME/platforms/asap7`, which the flow reads in place.
+Verilator, Icarus Verilog, KLayout, Python 3 and the OpenROAD flow scripts'
+ASAP7 platform in `$FLOW_HOME/platforms/asap7`, which the flow reads in
+place. The project's own scripts cover only what the command does not
+measure: the scan shift simulation, the four-state reset simulation, flat
+timing across the hierarchy, and the clock, SLVT and IR-split reports.
 
 ## Test command
 
     bash .ci/run
 
 It runs `make ci` (scripts/ci.sh): the model's self-checks, `signoff lock`,
-`signoff run --only lock,design,bench` at both levels with mutants at the top,
+the partition's four-state reset simulation, `signoff run --only
+lock,design,bench,coverage` on the partition and with mutants on the top,
 the flow of `kkr_lane` through global placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, `signoff run --early` at both levels, and the floorplan check on the
@@ -72,12 +89,18 @@ placed partition and on a deliberately spoiled copy. It ends with a line
 | rtl/ | SystemVerilog of both levels, one module per file |
 | tb/ | testbench and the SRAM simulation model |
 | model/ | bit-exact Python model, table and vector generators |
-| tests/cases/ | generated vectors and the spoiled-floorplan input |
+| tests/cases/ | generated vectors and the generators of spoiled inputs for the own checks |
 | constraints/ | SDC by level and mode (func, shift), in ps and fF |
-| flow/ | Yosys and OpenROAD scripts by stage, make fragments |
+| flow/ | Yosys, OpenROAD and KLayout scripts by stage, make fragments |
+| scripts/ | CI and sign-off drivers, floorplan check, own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | plan (datasheet), interface, integration notes, design review |
 | runs/ | table of runs, run records and layout pictures |
 
 `make place` builds both levels through detailed placement from the committed
-files. `make function` runs the sign-off function checks of both levels.
+files, and `make lane-gds top-gds` through GDS. `make function` runs the
+sign-off function checks of both levels. `make signoff` rebuilds both levels
+to GDS, runs `signoff run` at both levels, the own checks and the counter
+saturation run of the bench, and builds the hand-off views; it takes hours.
+`make handoff` collects GDS, LEF, Liberty for SS, TT and FF, netlists, SPEF
+and SDC of both levels in build/handoff.
