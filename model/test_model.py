@@ -321,8 +321,9 @@ class Vectors(unittest.TestCase):
         with tempfile.TemporaryDirectory() as directory:
             gen_cases.generate(directory)
             names = sorted(os.listdir(directory))
-            # Hand-written inputs (Tcl) share the folder with the vectors
-            vectors = [name for name in os.listdir(committed) if not name.endswith(".tcl")]
+            # Generators of spoiled inputs share the folder with the vectors
+            scripts = (".tcl", ".py", ".sh")
+            vectors = [name for name in os.listdir(committed) if not name.endswith(scripts)]
             self.assertEqual(names, sorted(vectors))
             _, different, missing = filecmp.cmpfiles(directory, committed, names, shallow=False)
             self.assertEqual(different + missing, [])
