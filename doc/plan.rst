@@ -700,12 +700,12 @@ run in the run table of the repository, and those still open.
    die size                            385 × 192 µm planned            447.84 × 229.536 µm, fixed (T1, T3)
    setup WNS at SS, routed             0 or better                     +10.1 ps partition (L1), −234.8 ps top (T3)
    hold WNS at FF, routed              0 or better                     +5.0 ps partition (L1), −3.7 ps top (T3)
-   core_clk insertion, largest         595 ps or less                  545.8 ps at SS (T3)
-   core_clk skew                       100 ps block, 80 ps partition   84.6 ps block (T3), 68 ps partition (L1)
-   trunk arrival spread, SS and FF     25 ps or less                   6.2 ps SS, 4.5 ps FF (T3)
-   gating check slack at SS            about 370 ps planned            336.8 ps setup, 208.2 ps hold, worst (T3)
-   lane_clk insertion and skew         350 ps, 80 ps                   141 ps mean insertion (L1)
-   SLVT share                          25% or less                     14.1% partition (L1)
+   core_clk insertion, largest         595 ps or less                  504.8 ps flops, 524.4 ps SRAMs, SS (C1)
+   core_clk skew                       100 ps block, 80 ps partition   77.6 ps block, 47.5 ps partition (C1)
+   trunk arrival spread, SS and FF     25 ps or less                   5.5 ps SS, 3.9 ps FF (C1)
+   gating check slack, SS and FF       about 370 ps planned at SS      336.8 ps setup SS, 208.2 ps hold FF (C1)
+   lane_clk insertion and skew         350 ps, 80 ps                   149.8 ps, 12.9 ps at SS (C1)
+   SLVT share                          25% or less                     14.1% partition, 12.6% top (C1)
    static IR drop per rail             0.5% partition, 2.5% top        0.34% partition (L1), top not measured
    longest scan chain                  1,000 flops or less             900 (P2), every chain shifts (C1)
    converter to field (bench)          18.4 cycles planned             17 (F1)

@@ -70,22 +70,66 @@ sign-off runs of L1 and T3 extracted, one corner a session.
 
 .. table:: Flat timing of L1 and T3
 
-   ============  ======  ========  =========  ==========  =====================================
-   Mode          Corner  Worst     TNS        Violations  Worst endpoint
-   ============  ======  ========  =========  ==========  =====================================
-   func, setup   SS      −238.5    −7.666 ns  131         u_reg_port.hold_addr[2] from scan_in[43]
-   func, hold    FF      −3.7      −0.008 ns  3           u_history.write_data_q1[258]
-   shift, setup  SS      +448.9    0          0           u_lane0/u_lane_rst_sync stage 1
-   ============  ======  ========  =========  ==========  =====================================
+   ============  ======  ========  ==========  ==========  ========================================
+   Mode          Corner  Worst     TNS         Violations  Worst endpoint
+   ============  ======  ========  ==========  ==========  ========================================
+   func, setup   SS      −238.5    −7.666 ns   131         u_reg_port.hold_addr[2] from scan_in[43]
+   func, hold    FF      −3.7      −0.008 ns   3           u_history.write_data_q1[258]
+   shift, setup  SS      +448.9    0           0           u_lane0/u_lane_rst_sync stage 1
+   shift, hold   FF      −197.4    −31.855 ns  746         u_reg_file.u_request_sync stage 1
+   ============  ======  ========  ==========  ==========  ========================================
 
-Apart from the scan input, the worst functional paths are the coefficient
-broadcast into partitions 6 and 7 (−193 ps), which the hierarchical run
-does not see, because the partition's view gives that input 470 ps outside.
+The worst endpoints and slacks agree with the top's own sign-off items
+(−234.8, −3.7 and −196.7 ps). Apart from the scan input, the worst functional paths are the coefficient
+broadcast into partitions 4 to 7, down to −193.2 ps at
+u_lane7/u_linearizer.coef_q[11], which the hierarchical run does not see.
+One top inverter drives 111 fF of broadcast wire (1,504 ps of slew), and the
+partition's view gives that input 470 ps outside. The top's SPEF must be read
+before the partitions' own, because in the other order the tool drops the
+top half of every net that crosses a partition edge.
+
+Clock report
+------------
+
+``make clock-report`` is the hand-off report of the clock structure. It
+times the flat netlists of L1 and T3 with their extracted parasitics and
+propagated clocks, one corner a session, and takes each latency as the
+midpoint of the early and late arrival. Every item passes at both corners
+(runs/reports/clock_report.txt).
+
+.. table:: Clock report of L1 and T3 (ps)
+
+   ========================================  ===============  ===============  =========
+   Item                                      SS               FF               Target
+   ========================================  ===============  ===============  =========
+   trunk spread, nine gates / ten endpoints  5.2 / 5.5        3.9 / 3.9        25
+   worst gating slack, setup / hold          336.8 / 362.4    593.6 / 208.2    0 or more
+   core_clk insertion, flops / SRAM pins     504.8 / 524.4    319.0 / 337.1    595 at SS
+   block skew / worst partition skew         77.6 / 47.5      53.8 / 40.1      100 / 80
+   lane_clk insertion / skew                 149.8 / 12.9     83.1 / 5.9       350 / 80
+   ========================================  ===============  ===============  =========
+
+Six buffers added ahead of one gate in a copy of the database make it fail:
+
+.. code-block:: text
+
+   FAIL  trunk spread, nine gates  147.4 ps (at most 25), u_gate_lane7 175.6 to u_gate_lane3 323.0 ps
+
+SLVT share and IR split
+-----------------------
+
+``make design-report`` counts SLVT cells at each level and over the block,
+and reads the IR drop of both levels from their sign-off reports
+(runs/reports/design_report.txt). The SLVT share is 14.1% in the partition,
+12.6% at the top and 14.0% over the 407,032 cells of the block, against 25%.
+The partition drops 0.300% on VDD and 0.342% on VSS against 0.5%. The top
+has no IR figure, because the sign-off ir check stopped on the trunk buffers
+without supply, so the split fails. A copy with half the partition's cells
+on SLVT and a report with an IR figure over the limit fails on both.
 
 Not covered
 -----------
 
-The own checks have not yet run on a top routed from the frozen RTL, and the
-clock report of the hand-off (trunk arrivals, gating, insertion and skew at
-SS and FF) comes from the top flow's report on the T3 database
-(runs/t_top_routing.rst), not yet from the flat netlists.
+The own checks have not yet run on a top routed from the frozen RTL. Hold is
+judged at FF, and the sign-off run shows the worst shift-mode hold at SS.
+ASAP7 has one extraction rule set, so the SS and FF parasitics are the same.

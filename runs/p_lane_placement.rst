@@ -67,14 +67,14 @@ repository.
 
 .. table:: Flow checks on spoiled inputs
 
-   ====================================================  ===========================================
-   Spoiled input                                         Result
-   ====================================================  ===========================================
-   SDC plus a false path from a port that does not exist  fails: 2 SDC warnings (STA-0366, STA-0471)
-   fld_data removed from the output-delay list            fails: 128 unconstrained endpoints
-   an SRAM instance added at x = −5 µm                    fails: macro outside the core, supply off grid
-   one cell's VDD disconnected                            fails: pin not on VDD
-   ====================================================  ===========================================
+   ======================================================  ==============================================
+   Spoiled input                                           Result
+   ======================================================  ==============================================
+   SDC plus a false path from a port that does not exist   fails: 2 SDC warnings (STA-0366, STA-0471)
+   fld_data removed from the output-delay list             fails: 128 unconstrained endpoints
+   an SRAM instance added at x = −5 µm                     fails: macro outside the core, supply off grid
+   one cell's VDD disconnected                             fails: pin not on VDD
+   ======================================================  ==============================================
 
 The floorplan check (scripts/check_floorplan.tcl) runs in CI on the placed
 partition and on a copy spoiled by tests/cases/floorplan_bad.tcl (an overlap

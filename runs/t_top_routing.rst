@@ -2,9 +2,9 @@
 .. t_top_routing.rst : top error path, trunk, routing and first sign-off
 .. ===========================================================================
 
-=============================================
+==================================================
 Runs T2 and T3: detmold_kkr error path and routing
-=============================================
+==================================================
 
 Run T2: error path at placement
 -------------------------------
@@ -29,16 +29,16 @@ the bench follows it. Run T2 is that RTL placed with the committed scripts
 
 .. table:: Error path at placement, slack at SS (ps)
 
-   ===========================================  =========  =========  =========
-   Stage (endpoint)                              T1         first fix  T2
-   ===========================================  =========  =========  =========
-   E2 sample select (``e2_sample``)              −95.5      −5.5       +0.2
-   E3 table read                                 n/a        −93.1      +280.0
-   E4 projection (``e4_error``)                  n/a        n/a        −3.4
-   E5 products                                   −83.5      +37.5      +44.4
-   E6 sums                                       n/a        +9.6       −3.0
-   placed WNS, all paths                         −95.5      −93.1      −22.6
-   ===========================================  =========  =========  =========
+   ===============================  =========  =========  =========
+   Stage (endpoint)                 T1         first fix  T2
+   ===============================  =========  =========  =========
+   E2 sample select (e2_sample)     −95.5      −5.5       +0.2
+   E3 table read                    n/a        −93.1      +280.0
+   E4 projection (e4_error)         n/a        n/a        −3.4
+   E5 products                      −83.5      +37.5      +44.4
+   E6 sums                          n/a        +9.6       −3.0
+   placed WNS, all paths            −95.5      −93.1      −22.6
+   ===============================  =========  =========  =========
 
 The remaining −22.6 ps of T2 is the fld_data outputs, whose arcs in the
 partition's view already use 443 ps of the 941 ps path.
@@ -59,18 +59,21 @@ views of run L1, so it is not the frozen RTL.
 The clock figures of T3, from the flow's own report on the final database,
 are listed below.
 
-.. table:: Clock structure of run T3 (ps)
+.. table:: Clock structure of run T3, flow report (ps)
 
-   ==================================  ======  ======  ==========
-   Figure                              SS      FF      Target
-   ==================================  ======  ======  ==========
-   trunk arrival spread, 10 endpoints  6.2     4.5     25
-   largest core_clk insertion          545.8   341.8   595 at SS
-   block skew                          84.6    56.7    100
-   partition internal insertion        197.0 to 253.7 (SS)
-   gating setup slack, worst of nine   336.8   n/a     0 or more
-   gating hold slack, worst of nine    208.2   n/a     0 or more
-   ==================================  ======  ======  ==========
+   ==================================  ==============  ======  ==========
+   Figure                              SS              FF      Target
+   ==================================  ==============  ======  ==========
+   trunk arrival spread, 10 endpoints  6.2             4.5     25
+   largest core_clk insertion          545.8           341.8   595 at SS
+   block skew                          84.6            56.7    100
+   partition internal insertion        197.0 to 253.7  n/a     n/a
+   gating setup slack, worst of nine   336.8           n/a     0 or more
+   gating hold slack, worst of nine    208.2           n/a     0 or more
+   ==================================  ==============  ======  ==========
+
+These are the flow's own estimate on the final database. The hand-off figures
+come from the project's clock report on the flat netlists (run C1).
 
 ``signoff run signoff/detmold_kkr.toml --only`` on the layout and timing
 groups of T3 gave:

@@ -144,7 +144,9 @@ proc level_drops {path level} {
     }
   }
   if {[dict size $drops] == 0} {
-    error "no supply net has a drop figure in $path"
+    set items [dict get $report checks ir items]
+    set reason [expr {[llength $items] > 0 ? [dict get [lindex $items 0] text] : "no items"}]
+    error "no supply net has a drop figure in $path, the check ir is [dict get $report checks ir status]: $reason"
   }
   return $drops
 }

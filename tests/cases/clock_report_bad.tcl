@@ -16,9 +16,12 @@ if {$gate eq ""} {
   error "no clock gate of partition 3 in $::env(GOOD_DB)"
 }
 
-# Six buffers between the trunk and the gate's clock pin, placed on the gate
+# Six buffers between the trunk and the gate's clock pin, placed on the gate.
+# The built trunk is dont_touch, so the hold is released first.
 set clock_pin [$gate findITerm CLK]
 set net [$clock_pin getNet]
+$net setDoNotTouch 0
+$gate setDoNotTouch 0
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 lassign [$gate getLocation] x y
 for {set index 0} {$index < 6} {incr index} {

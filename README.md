@@ -45,15 +45,15 @@ The targets are listed below against the measured results.
 | Plain channels | ≤ 12 µm | 3.0 µm, 6.0 µm end gaps | T1 |
 | Setup at SS, routed | ≥ 0 | +10.1 ps partition, −234.8 ps top (open) | L1, T3 |
 | Hold at FF, routed | ≥ 0 | +5.0 ps partition, −3.7 ps top (open) | L1, T3 |
-| core_clk insertion | ≤ 595 ps | 545.8 ps largest at SS | T3 |
-| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 84.6 ps block, 68 ps partition | T3, L1 |
-| Trunk arrival spread | ≤ 25 ps at SS and FF | 6.2 ps SS, 4.5 ps FF | T3 |
-| Gating checks of the nine gates | met at SS and FF | 336.8 ps setup, 208.2 ps hold worst at SS; FF not reported | T3 |
-| lane_clk insertion and skew | 350 ps, 80 ps | 141 ps mean insertion, port skew 7.7 ps | L1 |
-| SLVT share | ≤ 25% | 14.1% partition | L1 |
+| core_clk insertion | ≤ 595 ps | 504.8 ps at flops, 524.4 ps at SRAM pins, largest at SS | C1 |
+| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 77.6 ps block, 47.5 ps worst partition at SS | C1 |
+| Trunk arrival spread | ≤ 25 ps at SS and FF | 5.5 ps SS, 3.9 ps FF (ten endpoints) | C1 |
+| Gating checks of the nine gates | met at SS and FF | worst setup 336.8 ps SS, worst hold 208.2 ps FF | C1 |
+| lane_clk insertion and skew | 350 ps, 80 ps | 149.8 ps, 12.9 ps at SS | C1 |
+| SLVT share | ≤ 25% | 14.1% partition, 12.6% top, 14.0% block | C1 |
 | Static IR drop | 0.5% partition, 2.5% top | 0.34% partition, top not measured | L1 |
 | Scan chains | ≤ 1,000 flops, no mixed clocks | 900 largest, 44 chains, all shift | P2, C1 |
-| Flat timing across the hierarchy | met | −238.5 ps setup SS, −3.7 ps hold FF (open) | C1 |
+| Flat timing across the hierarchy | met | −238.5 ps setup SS, −3.7 ps hold FF, −197.4 ps shift hold (open) | C1 |
 | Sign-off | SIGNOFF PASS at both levels | partition FAIL (4 items), top groups FAIL | L1, T3 |
 
 The figures of the top rest on the partition's Liberty views and on the
