@@ -4,6 +4,11 @@
 
 SHELL := /bin/bash
 
+# Sources whose content is unchanged get their recorded dates back before
+# make compares dates, so that a checkout alone never redoes the layout. To
+# force a stage, delete its output rather than touching an input.
+RESTAMP := $(shell python3 scripts/restamp.py build/content_stamps.json)
+
 .PHONY: all test ci model vectors tables function mutants early floorplan place signoff handoff clean
 
 all: place
