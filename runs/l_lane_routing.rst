@@ -65,7 +65,10 @@ moves.
 
 Not covered by this run: the RTL change that clears the FIFO valid bits
 under lane_rst_n, which the four-state reset simulation called for. The
-partition is being rebuilt on that RTL, and its first global route after the
-second slew repair overflowed (GRT-0116) when routed again in full, so the
-repair margins are still open. The record of runs/signoff.csv was not
+partition is being rebuilt on that RTL. With a setup margin of 40 ps the
+repair at global route resized over 4,000 cells, and the legalized cells then
+overflowed M3 when routed again in full (GRT-0116) or took over twenty
+minutes of incremental maze routing. The stage script now repairs with a
+margin of 5 ps and leaves the rest to repair on extracted wires after
+detailed routing, and no run has finished with it yet. The record of runs/signoff.csv was not
 written.

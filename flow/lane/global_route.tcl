@@ -31,14 +31,15 @@ global_route \
 # -----------------------------------------------------------------------------
 
 # The coefficient fan-out trees of the linearizer are longer on their routes
-# than the placement estimate, so they are repaired again here. Legalizing
-# the repair and routing its nets again cost about 35 ps of setup, and a
-# second repair after that only moved the loss elsewhere, so setup is
-# repaired once with a margin that covers it.
+# than the placement estimate, so they are repaired again here. The repair
+# is kept small on purpose. A margin of 40 ps resized over 4,000 cells, and
+# the legalized cells then no longer routed in the crowded M3 (overflow, or
+# over twenty minutes of incremental maze routing). What is left of setup is
+# repaired after detailed routing, on extracted wires.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 40
+repair_design
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 
 # Timing repair left long nets over the slew limit (381 ps at a port buffer
@@ -46,13 +47,11 @@ repair_timing -hold -hold_margin 10
 # nets that legalizing moves
 repair_design -slew_margin 20 -cap_margin 20
 
-# The nets of legalized cells are routed again from scratch. Routed
-# incrementally, in this crowded M3 they took over twenty minutes of maze
-# routing, where the whole partition routes in two.
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
-global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt
 
 # -----------------------------------------------------------------------------
 # Reports

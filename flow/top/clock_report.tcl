@@ -2,13 +2,14 @@
 # clock_report.tcl : trunk spread, insertion, skew and gating slack
 # =============================================================================
 
-# Latest rising arrival of core_clk at a pin at one corner, in ps
-proc clock_arrival {pin corner} {
+# Latest rising arrival of a clock at a pin at one corner, in ps
+proc clock_arrival {pin corner {clock core_clk}} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ (\S+) \^max core_clk \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+    if {[regexp {^\S+ (\S+) \^max (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock] \
+        && $path_corner eq $corner && $path_clock eq $clock} {
       set time [expr {[$path arrival] * 1e12}]
       if {$latest eq "" || $time > $latest} {
         set latest $time

@@ -151,6 +151,16 @@ foreach source [list $top_net $adapt_net] prefix {top adapt} {
   }
 }
 
+# In shift mode scan_clk reaches the register port through its own root mux,
+# so that tree is balanced to the others too. Its paths into the core domain
+# are then timed for hold, and were 330 ps short against a bare tree.
+foreach iterm [$cfg_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend tree_loads register_port $iterm
+  }
+}
+dict set tree_source register_port $cfg_net
+
 set driver_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set tree_nets [dict create]
 dict for {tree loads} $tree_loads {
@@ -175,7 +185,7 @@ dict for {tree loads} $tree_loads {
 # -----------------------------------------------------------------------------
 
 clock_tree_synthesis \
-  -clk_nets [lmap net [concat [dict values $tree_nets] [list $cfg_net]] {$net getName}] \
+  -clk_nets [lmap net [dict values $tree_nets] {$net getName}] \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
@@ -304,12 +314,16 @@ foreach inst [$block getInsts] {
 }
 set lane_pins [lsort -dictionary $lane_pins]
 
-proc mean_arrival {pins corner} {
+proc mean_arrival {pins corner {clock core_clk}} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [clock_arrival $pin $corner]}]
+    set total [expr {$total + [clock_arrival $pin $corner $clock]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+proc tree_clock {tree} {
+  return [expr {$tree eq "register_port" ? "cfg_clk" : "core_clk"}]
 }
 
 proc tree_flop_pins {root} {
@@ -332,7 +346,7 @@ puts [format "partition flops at SS: %.1f ps" $target]
 set tree_pins [dict create]
 dict for {tree net} $tree_nets {
   dict set tree_pins $tree [tree_flop_pins $net]
-  set mean [mean_arrival [dict get $tree_pins $tree] SS]
+  set mean [mean_arrival [dict get $tree_pins $tree] SS [tree_clock $tree]]
   puts [format "%s: %d flops, mean arrival %.1f ps at SS" $tree [llength [dict get $tree_pins $tree]] $mean]
   set target [expr {max($target, $mean)}]
 }
@@ -348,7 +362,7 @@ dict for {tree net} $tree_nets {
   set stage 0.0
   for {set count 1} {$count < 40} {incr count} {
     report_worst_slack -max > /dev/null
-    set mean [mean_arrival $flop_pins SS]
+    set mean [mean_arrival $flop_pins SS [tree_clock $tree]]
     if {$target - $mean <= $stage / 2} {
       break
     }
@@ -357,7 +371,7 @@ dict for {tree net} $tree_nets {
       -buffer_name chain_${tree}_$count -net_name chain_${tree}_${count}_clk
     estimate_parasitics -placement
     report_worst_slack -max > /dev/null
-    set stage [expr {[mean_arrival $flop_pins SS] - $mean}]
+    set stage [expr {[mean_arrival $flop_pins SS [tree_clock $tree]] - $mean}]
   }
   puts [format "%s: %d chain buffers, mean flop arrival %.1f ps against %.1f" $tree [expr {$count - 1}] $mean $target]
 }

@@ -33,14 +33,15 @@ global_route \
   -verbose
 
 # -----------------------------------------------------------------------------
-# Timing repair
+# Design repair
 # -----------------------------------------------------------------------------
 
+# Design rules only, with the margin for extracted wires. Timing repair here
+# took out hold buffers for setup, put 1,400 hold misses back, and left the
+# incremental route stalled, so setup and hold are repaired after the tree.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental

@@ -19,16 +19,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Repair
 # -----------------------------------------------------------------------------
 
-# scan_en is held by case analysis in the constraints, which leaves its net of
-# 2,700 pins unbuffered and the shift paths without hold repair. It is freed
-# for the repair.
+# scan_en and test_mode are held by case analysis in the constraints, which
+# leaves their nets unbuffered (scan_en has 2,700 pins) and the shift paths
+# without hold repair. Both are freed to buffer them, and scan_en stays free
+# for the timing repair. The slew margin covers the step from the placement
+# estimate to extracted wires, which turned 88 slew misses into 576.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 
-# Setup binds at SS and hold at FF. The margin covers the step from the
-# placement estimate to extracted wires.
-set hold_margin 10
+# Setup binds at SS and hold at FF. The hold margin covers the same step.
+set hold_margin 15
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

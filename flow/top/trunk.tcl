@@ -289,11 +289,12 @@ foreach net $trunk_nets {
   assign_ndr -ndr trunk_2s -net [$net getName]
 }
 
-# Supplies first, because global_connect skips a dont_touch cell. The enable
-# registers stay free of dont_touch, so that the tree builder can connect
-# their clock pins.
+# The trunk buffers and nets are dont_touch, after their supplies, because
+# global_connect skips a dont_touch cell. The mux, gates and top buffer stay
+# free, because repair must buffer test_mode into them, and so do the enable
+# registers, whose clock pins the tree builder connects. All are fixed in
+# place.
 global_connect
-set trunk_cells [concat $trunk_cells [list $root_mux $adapt_gate $top_buffer] [dict values $gates]]
 foreach object [concat $trunk_cells $trunk_nets] {
   $object setDoNotTouch 1
 }
