@@ -58,7 +58,15 @@ Equivalence and the RTL match fail on the scan ports and on every scan flop.
 The synthesized netlist has no scan flops and ties scan_out low, so the
 stitched chains read as changed logic. The scan ports and the swap are now
 declared under ``[[inserted]]`` in signoff/kkr_lane.toml with scan_en held
-at 0. The slew misses are 27 output port buffers and long nets left by the
+at 0, and a rerun of the logic group then passes equivalence. The RTL match
+still differs on the eight FIFO valid bits (u_lane_rx.ring[48], [97] and so
+on), because L1 was laid out from the netlist before their reset was added.
+
+After detailed routing the extracted setup was −49.5 ps. Timing repair
+crashes on the routed database, so flow/lane/route_repair.tcl swaps the
+cells of paths under +10 ps one threshold voltage faster. The flavours
+share one layout, so nothing is routed again, and one round of 686 swaps
+gave +10.1 ps. The slew misses are 27 output port buffers and long nets left by the
 last timing repair. The global route stage now repairs slew again after
 timing repair, with a margin of a fifth for the nets that legalization
 moves.
