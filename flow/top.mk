@@ -119,7 +119,8 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP
 TOP_LANE_GDS = $(wildcard $(LANE_VIEWS)/6_final.gds)
 TOP_EMPTY_CELLS = fakeregfile_128x64$(if $(TOP_LANE_GDS),,|kkr_lane)
 
-$(TOP_BUILD)/6_final.gds: flow/common/stream_gds.sh $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS)
+# The DEF is written with the final database, so the database stands for it
+$(TOP_BUILD)/6_final.gds: flow/common/stream_gds.sh $(TOP_BUILD)/6_final.odb $(TOP_LANE_GDS)
 	EXTRA_LEFS="$$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef $(LANE_VIEWS)/kkr_lane.lef" \
 	EXTRA_GDS="$(TOP_LANE_GDS)" GDS_ALLOW_EMPTY="$(TOP_EMPTY_CELLS)" \
 	  bash $< detmold_kkr $(TOP_BUILD)/6_final.def $@ $(call top_log,$(TOP_BUILD)/6_final_gds.log)

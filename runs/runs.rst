@@ -27,5 +27,6 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
    L1   kkr_lane, to GDS            sign-off, FAIL      +10.1     0          +5.0    0         0      6,443          l_lane_routing.rst
    T2   detmold_kkr, error path     detailed placement  −22.6     −23.46     n/a     n/a       n/a    n/a            t_top_routing.rst
    T3   detmold_kkr, routed         sign-off groups     −234.8    −3.66      −333.3  0         n/a    n/a            t_top_routing.rst
+   T4   detmold_kkr, final views    sign-off, stopped   −240.0    n/a        −53.0   0         n/a    n/a            t_top_routing.rst
    C1   both levels, own checks     simulation, STA     n/a       n/a        n/a     n/a       n/a    n/a            c_own_checks.rst
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

@@ -101,3 +101,53 @@ partitions 6 and 7, which misses by 193 ps at SS. The top's Liberty view of
 the partition gives that path 470 ps outside, and the broadcast register in
 the south strip is 170 µm away from partition 7. DRC, LVS and the function
 groups were not run on T3.
+
+Run T4: routed on the partition's final views
+---------------------------------------------
+
+Run T4 repeated T3 with the revised stage scripts and the partition views of
+run L1, from the same netlist as T3. The ungated tree is split four ways and
+the adaptation tree three ways, each with a delay chain to the partitions'
+mean flop arrival, and the partition gates are ICGx5, because ICGx2 took
+106 ps to drive the 23.7 fF core_clk pin of a partition. The trunk's
+non-default rule is double spacing only, because double width breaks the
+deck's width rules on M4 to M7. Global route ended with no overflow, and
+detailed route took 40 minutes with no marker.
+
+.. table:: Clock structure of run T4, flow report (ps)
+
+   ==================================  ==========  ======  ==========
+   Figure                              SS          FF      Target
+   ==================================  ==========  ======  ==========
+   trunk arrival spread, 10 endpoints  18.7        16.6    25
+   largest core_clk insertion          567         373     595 at SS
+   block skew                          117.7       91.9    100
+   gating setup slack, nine gates      310 to 418  n/a     0 or more
+   gating hold slack, nine gates       n/a         208     0 or more
+   ==================================  ==========  ======  ==========
+
+The block skew misses because the two south-strip trees arrive late after
+routing (547 and 533 ps against about 492 ps for the spine trees). Their
+delay chains were tuned on placement estimates, which undercount the
+detours of the long strip runs. The same skew causes the hold misses at FF.
+
+The full ``signoff run`` of T4 was stopped in drc, so it has no verdict. The
+checks it finished passed (placement, routing, grid, lvs, equiv, crossings,
+power at 319.7 mW, coverage, mutants, sdc, constrained, exceptions) or
+failed as below.
+
+.. code-block:: text
+
+   FAIL  rtl           111 of 2,222 registers differ (netlist before the E3 table stage)
+   FAIL  gatesim       test=registers on both netlists (the same stale netlist)
+   FAIL  slack         setup -240 ps (scan_in[43]), 144 endpoints with E3 at about -90 ps,
+                       scan_out[5k+4] -37 ps, hold -24 ps at FF, shift hold -53 ps
+   FAIL  electrical    slew 108 pins over at SS, worst 0.48 ns
+                       port_buffers 1,466 ports meet partition pins with no buffer
+   FAIL  clocks        slew 64.6 ps at TT on three history write-data clock pins
+   FAIL  ir            VDD 6.42%, VSS 6.52% (44.9 mV at u_lane7) against 2.5%
+   FAIL  structure     16 unread inputs reg_wdata[31:16], now allowed with a reason
+
+The north pin strip of 2.16 µm has no rows, so no port buffer can stand
+between a north pin and its partition. The IR drop sits at the partitions'
+M5 pins, at 3.1 W/mm², with bumps only over the SRAM rows.

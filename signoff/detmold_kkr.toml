@@ -40,6 +40,13 @@ ports = ["scan_in[40]", "scan_in[41]", "scan_in[42]", "scan_in[43]",
 stage = "layout"
 reason = "scan chains of the top's own flops are stitched by flow/common/scan_stitch.tcl after synthesis"
 
+# No writable field of the register map lies above bit 15, so the register
+# port takes reg_wdata[15:0] and the upper half of the bus reaches no flop
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field of the Detmold-KKR interface register map (section 5.2) lies above bit 15, so writes ignore reg_wdata[31:16]"
+
 # =============================================================================
 # Supply feed
 # =============================================================================

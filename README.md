@@ -26,7 +26,9 @@ declared), port slew and the missing record, and it was made from the RTL
 one change before the freeze. The routed top (run T3) was made from a
 netlist before the last error-path stage, and its layout and timing groups
 fail on supply pins of the trunk buffers, IR drop, slew, one scan-input
-budget and hold in shift mode. DRC, LVS and the levels check have not been
+budget and hold in shift mode. Run T4 repeated it on the partition's final
+views, with the trunk supplies connected, and adds an IR drop of 6.4% against
+2.5%, 1,466 ports without a buffer and a block skew of 117.7 ps. DRC, LVS and the levels check have not been
 run on the top. `make signoff` has not yet run from a clean checkout. Every
 miss stands in signoff/pending with its figure.
 
@@ -54,7 +56,7 @@ The targets are listed below against the measured results.
 | Static IR drop | 0.5% partition, 2.5% top | 0.34% partition, top not measured | L1 |
 | Scan chains | ≤ 1,000 flops, no mixed clocks | 900 largest, 44 chains, all shift | P2, C1 |
 | Flat timing across the hierarchy | met | −238.5 ps setup SS, −3.7 ps hold FF, −197.4 ps shift hold (open) | C1 |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (4 items), top groups FAIL | L1, T3 |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (4 items), top FAIL in its groups, full run stopped in drc | L1, T3, T4 |
 
 The figures of the top rest on the partition's Liberty views and on the
 typical-only SRAM model derated by 10%, and are estimates in that sense.
