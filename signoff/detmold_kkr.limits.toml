@@ -80,3 +80,7 @@ max = 20
 [[goal]]
 figure = "bench_coef_loop_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 102796
