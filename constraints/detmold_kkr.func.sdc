@@ -133,17 +133,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # flop to scan_out, so the scan ports keep a budget on the clock of their
 # chain. Bits 5k to 5k+3 serve the core chains of partition k and bit 5k+4 its
 # lane chain, which counts from the lane_clk pin like the converter data. The
-# top's chains 40 to 42 take the core budget. Chain 43 holds the cfg_clk
+# top's chains 40 to 43 take the core budget. Chain 44 holds the cfg_clk
 # flops, so its ports take the register port's budget on cfg_clk, because a
-# core_clk budget put scan_in[43] under the 900 ps crossing bound.
-set_input_delay  {*}$cfg_outside -max 2000 [get_ports "scan_in\[43\]"]
-set_input_delay  {*}$cfg_outside -min 0    [get_ports "scan_in\[43\]"]
-set_output_delay {*}$cfg_outside -max 2000 [get_ports "scan_out\[43\]"]
-set_output_delay {*}$cfg_outside -min 0    [get_ports "scan_out\[43\]"]
+# core_clk budget put that scan_in under the 900 ps crossing bound.
+set_input_delay  {*}$cfg_outside -max 2000 [get_ports "scan_in\[44\]"]
+set_input_delay  {*}$cfg_outside -min 0    [get_ports "scan_in\[44\]"]
+set_output_delay {*}$cfg_outside -max 2000 [get_ports "scan_out\[44\]"]
+set_output_delay {*}$cfg_outside -min 0    [get_ports "scan_out\[44\]"]
 
 set core_scan_inputs  {}
 set core_scan_outputs {}
-for {set bit 0} {$bit < 43} {incr bit} {
+for {set bit 0} {$bit < 44} {incr bit} {
   if {$bit < 40 && $bit % 5 == 4} {
     set lane [expr {$bit / 5}]
     # Lane chains start on falling-edge flops, so their inputs launch on the fall

@@ -1,18 +1,38 @@
 .. ===========================================================================
-.. integration.rst : what Detmold-KKR needs from its neighbours
+.. integration.rst : what the chip must provide to Detmold-KKR
 .. ===========================================================================
 
 ==============================
 Detmold-KKR integration notes
 ==============================
 
-Detmold-KKR sits between the converter, which drives eight sample lanes with
-their forwarded clocks, and the equalizer, which takes the rebuilt field and
-returns tagged errors. Both neighbours abut the north edge. The register
-master reaches the block on the south part of the west edge, and ``core_clk``
-comes from the chip spine at mid-south. The ports are defined in the
-Detmold-KKR interface, section 1, and the conditions below are what the
-neighbours must guarantee for that behaviour to hold.
+Detmold-KKR is the receive front end of one wavelength. The chip holds four
+instances, one per wavelength, which share the same views and differ only in
+their connections. Each instance sits between its converter, which drives
+eight sample lanes with their forwarded clocks, and its equalizer, which
+takes the rebuilt field and returns tagged errors. Both neighbours abut the
+north edge. The register master reaches the block on the south part of the
+west edge, and ``core_clk`` comes from the chip spine at mid-south. The
+ports are defined in the Detmold-KKR interface, section 1.
+
+Every measured figure and every pin or bump position in this document comes
+from run R1, which rebuilt both levels from a clean checkout and ran the
+sign-off on both. The block is not signed off (section 11). The main facts of one
+instance are listed below.
+
+.. table:: One instance (run R1)
+
+   ==========================  ==================================================
+   Item                        Value
+   ==========================  ==================================================
+   outline                     447.840 × 229.536 µm, long side north
+   signal pins                 1,562 north, 81 south, 80 west, none east
+   signal layers inside        M1 to M7 (M1 to M5 inside each partition)
+   supply layers               M8 and M9 mesh over the whole outline
+   supply pins                 VDD and VSS on M9 straps, 34.56 µm pitch per rail
+   core_clk                    941 ps
+   power on the workload       323.3 mW at TT (run R1)
+   ==========================  ==================================================
 
 1. Converter
 ============
@@ -20,39 +40,44 @@ neighbours must guarantee for that behaviour to hold.
 Each lane launches its eight samples and ``adc_valid[k]`` on the rising edge
 of ``lane_clk[k]`` and forwards ``lane_clk[k]`` beside the data. At the pins,
 data and valid must be stable from 420 ps after that edge until 60 ps after
-the next one. The block times these ports against the ``lane_clk`` pin, not
-against its internal clock arrival (Detmold-KKR plan, section 4.5). Every
-``lane_clk`` must come from the same reference as ``core_clk``, at any phase,
-because the FIFOs and the lane health check rely on equal rates.
+the next one. The block times these ports against the ``lane_clk`` pin and
+captures them on the falling edge of its own lane clock (Detmold-KKR plan,
+section 4.5). Every ``lane_clk`` must come from the same reference as
+``core_clk``, at any phase, because the FIFOs and the lane health check rely
+on equal rates.
 
-The converter must raise ``adc_valid`` on all eight lanes in the same sample
-cycle, so that equal write positions in the eight FIFOs hold the same sample
-cycle. It must hold ``adc_valid`` low on every lane from the assertion of
-``lane_rst_n`` until 16 ``lane_clk`` cycles after its release (Detmold-KKR
-interface, section 3.1).
+After the release of ``lane_rst_n`` the converter must hold ``adc_valid`` low
+on every lane for at least 16 ``lane_clk`` cycles, and then raise it on all
+eight lanes in the same sample cycle. It must also hold ``adc_valid`` low for
+the whole time that ``lane_rst_n`` is asserted. Each lane starts its FIFO
+write ring only on a low-to-high change of ``adc_valid`` seen after the
+release, so equal write positions in the eight FIFOs hold the same sample
+cycle (Detmold-KKR interface, section 3.1).
 
-Once a run has started, ``adc_valid`` should stay high. A low bit read during
+Once a run has started, ``adc_valid`` must stay high. A low bit read during
 a run ends the run and latches a lane fault, and so does a stopped or
 restarted ``lane_clk``. The block then waits for ``lane_rst_n`` (or
-``core_rst_n``) before it starts another run.
+``core_rst_n``) before it starts another run, so the converter recovers a
+lane by the sequence above.
 
 2. Equalizer
 ============
 
-The field leaves on ``fld_data`` with ``fld_valid`` on ``core_clk``. The
+The field leaves on ``fld_data`` with ``fld_valid`` on ``core_clk``. Field
+sample ``j`` lies in ``fld_data[16j+15:16j]`` as ``{Q[7:0], I[7:0]}``. The
 equalizer must count ``fld_valid`` words modulo 256 from the release of
 ``core_rst_n`` to derive the tag of each word, so the first valid word after
-that reset has tag 0. The count runs on across runs and is cleared only by
-``core_rst_n`` (Detmold-KKR interface, section 3.5).
+that reset has tag 0. The count runs on across runs, and neither
+``lane_rst_n`` nor the end of a run clears it. Only ``core_rst_n`` does
+(Detmold-KKR interface, section 3.5).
 
 Each word on ``err_data`` with ``err_valid`` carries four errors of one
 sample cycle, so all four tags must be equal. The radial error is the target
 amplitude minus the received amplitude. At most one error word may arrive per
-cycle. The equalizer must not return errors older than 240 words, counted as
-in the Detmold-KKR interface, section 4.1. Words that break these rules, or
-arrive while adaptation is frozen or no run is in progress, are dropped and
-counted rather than used. Words that arrive during ``core_rst_n`` are
-ignored.
+cycle, and no error may be older than 240 words, counted as in the
+Detmold-KKR interface, section 4.1. Words that break these rules, or arrive
+while adaptation is frozen or no run is in progress, are dropped and counted.
+Words that arrive during ``core_rst_n`` are ignored.
 
 3. Register master
 ==================
@@ -69,83 +94,327 @@ performed.
 4. Resets
 =========
 
-The three resets are independent. They may be asserted and released in any
-order and together, and all three must be asserted at power-up. Each must stay
-low for at least its minimum length while its clocks run. These lengths are
-16 ``core_clk`` cycles for ``core_rst_n``, 16 cycles of every ``lane_clk``
-for ``lane_rst_n`` and 8 ``cfg_clk`` cycles for ``cfg_rst_n`` (Detmold-KKR
-interface, section 6). ``test_mode`` and ``scan_en`` must be low in
-functional operation. After ``test_mode`` falls, all three resets must be
-applied before functional use, because scan shift leaves every register in an
-arbitrary state.
+The three resets are asserted asynchronously and released through a
+two-flop synchronizer in every domain that they reach. Each must stay low
+for at least the length below while every clock that it reaches runs.
+
+.. table:: Minimum reset lengths
+
+   ===========  ================================  =================================================
+   Reset        Minimum length                    Clears
+   ===========  ================================  =================================================
+   core_rst_n   16 ``core_clk`` cycles            run, lane fault, tag counter, history position,
+                                                  update pipeline, coefficients, registers
+   lane_rst_n   16 cycles of every ``lane_clk``   every lane's write ring, run, lane fault
+   cfg_rst_n    8 ``cfg_clk`` cycles              cfg side of the register port
+   ===========  ================================  =================================================
+
+The resets may be asserted and released in any order and together, and all
+three must be asserted at power-up. ``test_mode`` and ``scan_en`` must be low
+in functional operation. A start from power-up or from scan runs as below.
+
+1. Hold ``test_mode`` and ``scan_en`` low and start every clock.
+2. Assert all three resets for at least their minimum lengths. The converter
+   holds ``adc_valid`` low on every lane.
+3. Release the resets in any order. The equalizer starts its tag count at
+   the release of ``core_rst_n``.
+4. At least 16 ``lane_clk`` cycles after the release of ``lane_rst_n``, the
+   converter raises ``adc_valid`` on all lanes in the same sample cycle.
+5. A run starts once every lane has been healthy for 8 cycles, and
+   ``fld_valid`` rises with the second word of the run.
 
 5. Port timing
 ==============
 
-The port budgets are listed below. Every data port is timed with a
-``BUFx4_ASAP7_75t_R`` driver and a load of 4 fF.
+The port budgets of functional mode are listed below, from the
+``func`` constraints. Every port is timed with a ``BUFx4_ASAP7_75t_R``
+driver and a load of 4 fF, with 28 ps of setup and 8 ps of hold uncertainty.
+Budgets on ``core_clk`` and ``cfg_clk`` count from the block's mean clock
+arrival at its registers (section 7.1), and those on ``lane_clk[k]`` from the
+pin.
 
-.. table:: Port budgets
+.. table:: Functional mode
 
-   ==========  ==============  ==============================================================
-   Ports       Clock           Budget at the pin
-   ==========  ==============  ==============================================================
-   adc_*       lane_clk[k]     input delay 60 ps minimum, 420 ps maximum, from the lane_clk pin
-   err_*       core_clk        input delay 500 ps maximum
-   fld_*       core_clk        output delay 470 ps
-   reg_*       cfg_clk         input and output delay 2.0 ns
-   ==========  ==============  ==============================================================
+   =================================  ====================  ========================  =============
+   Ports                              Clock                 Input delay, min and max  Output delay
+   =================================  ====================  ========================  =============
+   ``adc_data``, ``adc_valid``        ``lane_clk[k]`` rise  60 ps, 420 ps
+   ``err_data``, ``err_valid``        ``core_clk``          0, 500 ps
+   ``fld_data``, ``fld_valid``        ``core_clk``                                    0, 470 ps
+   ``reg_req``, ``reg_we``,           ``cfg_clk``           0, 2.0 ns
+   ``reg_addr``, ``reg_wdata``
+   ``reg_rdata``, ``reg_ack``         ``cfg_clk``                                     0, 2.0 ns
+   ``scan_in[5k]`` to ``[5k+3]``,     ``core_clk``          0, 470 ps                 0, 470 ps
+   ``scan_in[40]`` to ``[42]``
+   and their ``scan_out``
+   ``scan_in[5k+4]``                  ``lane_clk[k]`` fall  0, 470 ps
+   ``scan_out[5k+4]``                 ``lane_clk[k]`` rise                            0, 470 ps
+   ``scan_in[43]``, ``scan_out[43]``  ``cfg_clk``           0, 2.0 ns                 0, 2.0 ns
+   =================================  ====================  ========================  =============
+
+The reset pins enter the reset synchronizers only. Their paths are bounded to
+900 ps from the pin without clock latency, and hold is not checked there.
+``test_mode`` and ``scan_en`` are static in each mode.
+
+The port budgets of scan shift are listed below, from the ``shift``
+constraints. ``scan_clk`` has a period of 10 ns, and the tester takes 30% of
+it on each side.
+
+.. table:: Scan shift mode
+
+   ====================================================  ==========  =========================  =============
+   Ports                                                 Clock       Input delay, min and max   Output delay
+   ====================================================  ==========  =========================  =============
+   ``scan_in``, ``adc_*``, ``err_*``, ``reg_req``,       scan_clk    0, 3.0 ns
+   ``reg_we``, ``reg_addr``, ``reg_wdata``
+   every output                                          scan_clk                               0, 3.0 ns
+   ====================================================  ==========  =========================  =============
 
 6. Pins
 =======
 
-The wide buses sit on the north edge in the converter's lane order and the
-equalizer's sample order. The pins are listed below by edge, west to east
-on the north and south edges and south to north on the west edge. Bits of a
-bus run in ascending order.
+6.1 North edge
+--------------
 
-.. table:: Pin order
+The north edge carries 1,562 pins in the converter's lane order and the
+equalizer's sample order. From west to east it holds the groups of lanes 0
+to 3, the error group above the spine and the groups of lanes 4 to 7. Every
+bus runs in ascending bit order from west to east. The groups are listed
+below with their positions in run R1.
 
-   =====  =========================================  ======  ==========================================
-   Edge   Pins, in order                             Count   Place
-   =====  =========================================  ======  ==========================================
-   north  group k for k = 0 to 3                     712     above partitions 0 to 3
-   north  ``err_data[0]`` to ``err_data[119]``,      122     above the spine
-          ``err_valid``, ``fld_valid``
-   north  group k for k = 4 to 7                     712     above partitions 4 to 7
-   west   ``cfg_clk``, ``cfg_rst_n``, ``reg_req``,   81      south part of the west edge
-          ``reg_we``, ``reg_addr``, ``reg_wdata``,
-          ``reg_rdata``, ``reg_ack``
-   south  ``scan_clk``, ``scan_en``, ``test_mode``,  47      west of ``core_clk``
-          ``scan_in``
-   south  ``core_clk``                               1       middle of the south edge
-   south  ``core_rst_n``, ``lane_rst_n``,            46      east of ``core_clk``
-          ``scan_out``
-   =====  =========================================  ======  ==========================================
+.. table:: North edge, west to east (run R1)
 
-Group k holds the 178 pins of lane k, which are ``adc_data[48k]`` to
-``adc_data[48k+47]``, ``adc_valid[k]``, ``lane_clk[k]`` and
-``fld_data[128k]`` to ``fld_data[128k+127]``. The north edge carries 1,546
-pins in all. North and south pins are on M5 and M7, and west pins on M4 and
-M6. The east edge has no pins. M8 and M9 carry the block's power mesh over
-the whole outline and must not be used for routing across it.
+   =========  ================================================  =====  =====  ==================
+   Group      Pins, in order                                    Count  Layer  x (µm)
+   =========  ================================================  =====  =====  ==================
+   lane k     ``lane_clk[k]``, ``adc_valid[k]``,                178    M5     x_k + 1.020 to
+   (0 to 3)   ``adc_data[48k]`` to ``[48k+47]``,                              x_k + 45.516
+              ``fld_data[128k]`` to ``[128k+127]``
+   error      ``err_data[0]`` to ``[119]``, ``err_valid``,      122    M7     201.424 to 224.656
+              ``fld_valid``
+   lane k     as lanes 0 to 3                                   178    M5     x_k + 1.020 to
+   (4 to 7)                                                                   x_k + 45.516
+   =========  ================================================  =====  =====  ==================
 
-7. Power
+A lane group sits straight above partition k, whose west edge is at x_k.
+Sample ``8k+i`` of a sample cycle lies in ``adc_data[48k+6i+5:48k+6i]`` and
+leaves as field sample ``8k+i`` in ``fld_data[128k+16i+15:128k+16i]``. The
+positions inside a group are listed below, and the pitch is about 0.25 µm.
+The error pins are at a pitch of 0.192 µm.
+
+.. table:: Lane group k (run R1)
+
+   ======================================  ============================
+   Pins                                    x (µm)
+   ======================================  ============================
+   ``lane_clk[k]``                         x_k + 1.020
+   ``adc_valid[k]``                        x_k + 1.260
+   ``adc_data[48k]`` to ``[48k+47]``       x_k + 1.500 to x_k + 13.308
+   ``fld_data[128k]`` to ``[128k+127]``    x_k + 13.596 to x_k + 45.516
+   ======================================  ============================
+
+The west edges x_k of the partitions are listed below.
+
+.. table:: Partition positions (run R1)
+
+   =========  ========  ========  ========  ========  ========  ========  ========  ========
+   k          0         1         2         3         4         5         6         7
+   =========  ========  ========  ========  ========  ========  ========  ========  ========
+   x_k (µm)   6.048     55.584    105.120   154.656   246.672   296.208   345.744   395.280
+   =========  ========  ========  ========  ========  ========  ========  ========  ========
+
+6.2 South edge
+--------------
+
+The south edge carries 81 pins. The partitions' core-chain scan ports sit
+straight below each partition's own pins, and the shared clock, reset and
+test pins below the spine, in the order below from west to east. A port
+that meets one partition pin always lies at that pin's x.
+
+.. table:: South edge, west to east
+
+   ==========================================================  =====  ======
+   Pins                                                        Count  Layer
+   ==========================================================  =====  ======
+   ``cfg_rst_n``                                               1      M5
+   below partition k (0 to 3): ``scan_in[5k]`` to ``[5k+3]``,  8      M5
+   ``scan_out[5k]`` to ``[5k+3]``
+   ``core_rst_n``, ``lane_rst_n``, ``scan_clk``, ``scan_en``,  16     M5
+   ``scan_in[40]`` to ``[44]``, ``scan_out[40]`` to ``[44]``,
+   ``test_mode``, in name order around ``core_clk``
+   ``core_clk``, at the middle of the die                      1      M7
+   below partition k (4 to 7), as for 0 to 3                   8      M5
+   ==========================================================  =====  ======
+
+6.3 West edge
+-------------
+
+The west edge carries 80 pins from y = 3.084 µm to 63.760 µm, south to
+north, at a pitch of about 0.77 µm. They alternate between M4 and M6,
+starting with ``cfg_clk`` on M4. The order is ``cfg_clk``, ``reg_ack``,
+``reg_addr[0]`` to ``[11]``, ``reg_rdata[0]`` to ``[31]``, ``reg_req``,
+``reg_wdata[0]`` to ``[31]`` and ``reg_we``. The east edge has no pins.
+
+Every signal pin touches the die edge and is 0.384 µm deep. It is 0.024 µm
+wide on M4 and M5 and 0.032 µm wide on M6 and M7.
+
+6.4 Lane-chain scan ports
+-------------------------
+
+The ports of each partition's ``lane_clk`` chain sit on the north edge
+above partition k, at the two ends of its lane group, beside the chain's
+flops. The partition pins lie 1.017 µm and 45.516 µm from the partition's
+west edge, and each top port straight above its pin.
+
+.. table:: Lane-chain scan ports
+
+   ==================  ======  ======  ============
+   Pin                 Edge    Layer   x (µm)
+   ==================  ======  ======  ============
+   ``scan_in[5k+4]``   north   M5      x_k + 1.017
+   ``scan_out[5k+4]``  north   M5      x_k + 45.516
+   ==================  ======  ======  ============
+
+7. Clocks
+=========
+
+7.1 core_clk
+------------
+
+``core_clk`` enters at x = 223.952 µm on the south edge (M7), at the middle
+of the die, where the chip spine must deliver it. It feeds the root mux and
+the trunk of the south strip. The insertion delays from the pin are listed
+below (run R1).
+
+.. table:: core_clk insertion from the pin (run R1)
+
+   =======================================  =================  =================
+   Figure                                   SS                 FF
+   =======================================  =================  =================
+   mean arrival at the top's registers      446.2 ps           286.5 ps
+   flops, earliest to latest                412.2 to 492.4 ps  260.9 to 336.1 ps
+   SRAM clock pins, latest                  508.4 ps           334.1 ps
+   Liberty clock tree path, min and max     393.9, 515.3 ps    252.7, 340.1 ps
+   =======================================  =================  =================
+
+The ``err_*`` and ``fld_*`` budgets count from the mean arrival. The chip
+must therefore clock the equalizer's interface registers so that they see
+``core_clk`` as late as the block's registers do, which is the chip's delay
+to the ``core_clk`` pin plus 446.2 ps at SS, 344.2 ps at TT and 286.5 ps at
+FF (run R1). Any difference comes out of the 500 ps and 470 ps budgets of
+section 5.
+
+7.2 lane_clk, cfg_clk and scan_clk
+----------------------------------
+
+``lane_clk[k]`` enters on the north edge above partition k (section 6.1),
+on M5. The converter budgets count from that pin, so the chip need not match
+the internal lane tree, which is 172.2 ps to 192.1 ps at SS (run R1).
+
+``cfg_clk`` enters at y = 3.084 µm on the west edge (M4), beside the
+register port. Its mean arrival at the block's registers is 439.2 ps at SS
+(run R1), and the 2.0 ns budgets of section 5 count from it.
+
+``scan_clk`` enters at x = 210.444 µm on the south edge (M5) and is used in
+scan shift only.
+
+8. Power
 ========
 
-The IR analysis assumes bumps of both rails over the four SRAM rows of the
-spine, at a pitch of 35 µm or less. With the plan outline and its origin at
-the south-west corner, the spine runs from about x = 170 µm to 215 µm and the
-SRAM rows from about y = 38 µm to 172 µm, 33.6 µm apart (Detmold-KKR plan,
-section 7). The chip must place its bumps on these sites or closer together.
+8.1 Bumps and current
+---------------------
 
-The analysis takes 4 mW for each of the twelve SRAM macros, 48 mW in all,
-with the standard-cell power taken from the workload simulation. The block
-keeps its static drop within 3% of the supply per rail from the bumps,
-split as 2.5% at the top and 0.5% inside a partition.
+The block is fed from bumps of both rails in seven rows across the die, one
+bump of each rail on every M9 strap pair. Four rows lie over the SRAM rows
+and three more continue at their 33.6 µm pitch. The sites below are those
+that flow/top/pdn.tcl writes into the sign-off configuration.
 
-8. Hand-off views
-=================
+.. table:: Bump sites
+
+   =====  ==============================  ==============================  =====
+   Rail   x of the M9 straps (µm)         y of the rows (µm)              Bumps
+   =====  ==============================  ==============================  =====
+   VDD    31.328 + 34.56·n, n = 0 to 11   8.832 + 33.6·m, m = 0 to 6      84
+   VSS    14.048 + 34.56·n, n = 0 to 12   8.832 + 33.6·m, m = 0 to 6      91
+   =====  ==============================  ==============================  =====
+
+Each bump is modelled in the IR analysis as five feed points on its strap,
+2 µm apart and centred on the row. The power on the workload is listed below with the
+current that it draws (run R1, TT at 0.7 V).
+
+.. table:: Power and current (run R1)
+
+   ======================================  ===========
+   Item                                    Value
+   ======================================  ===========
+   eight partitions, 23.6 mW each          189.2 mW
+   twelve SRAMs, 9.85 mW each              118.2 mW
+   top-level standard cells                16.0 mW
+   total                                   323.3 mW
+   current of each rail                    462 mA
+   average per VDD bump (84 bumps)         5.5 mA
+   average per VSS bump (91 bumps)         5.1 mA
+   ======================================  ===========
+
+8.2 IR drop
+-----------
+
+The static IR drop limit of 3% per rail belongs to the block. It is split
+as 0.5% inside a partition and 2.5% at the top, counted from the bumps, so
+no part of it is left for the chip. The chip must deliver the nominal supply
+at the bump sites, and its own package and bump drop must be budgeted outside
+the block's 3%.
+
+In run R1 the partition meets its share, with 0.20% on VDD and 0.37% on VSS.
+The top does not, with 6.48% on VDD and 6.57% on VSS (46 mV at partition 3),
+and the two levels together reach 6.68% and 6.94% (section 11).
+
+9. Scan shift
+=============
+
+Shift mode is entered by holding ``test_mode`` and ``scan_en`` at 1. Every
+clock root mux then selects ``scan_clk``, every regional clock gate is held
+open and every synchronized reset is held inactive. The tester drives the
+pins below.
+
+.. table:: Tester pins in shift mode
+
+   ====================  ===========================================================
+   Pins                  Drive
+   ====================  ===========================================================
+   ``test_mode``         1, static
+   ``scan_en``           1, static
+   ``scan_clk``          10 ns clock
+   ``scan_in[43:0]``     shift data, budgets of section 5
+   ``scan_out[43:0]``    observed, budgets of section 5
+   ``lane_clk[7:0]``     held low, as the shift constraints time them
+   ====================  ===========================================================
+
+``core_clk``, ``cfg_clk`` and the reset pins are not used in shift. The 44
+chains are listed below with their lengths and their inversion parity (run
+R1). The scan flops have only an inverted output, so a chain of odd parity
+inverts its data.
+
+.. table:: Scan chains (run R1)
+
+   ==================  =========================  ========  ======
+   Bits                Flops                      Length    Parity
+   ==================  =========================  ========  ======
+   5k to 5k+2          partition k, ``core_clk``  900       even
+   5k+3                partition k, ``core_clk``  897       odd
+   5k+4                partition k, ``lane_clk``  448       even
+   40, 41              top, ``core_clk``          947       odd
+   42                  top, ``core_clk``          946       even
+   43                  top, ``cfg_clk``           80        even
+   ==================  =========================  ========  ======
+
+A lane chain starts with 49 falling-edge flops, so its first bit reaches
+``scan_out[5k+4]`` after 447 ``scan_clk`` cycles. Shift leaves every register
+in an arbitrary state, so all three resets must be applied after
+``test_mode`` falls and before functional use.
+
+10. Hand-off views
+==================
 
 The views below are built by the Makefile from the final database.
 
@@ -154,26 +423,54 @@ The views below are built by the Makefile from the final database.
    ============  =========================  ==========================  ==========================================
    View          Levels                     Corners or modes            Content
    ============  =========================  ==========================  ==========================================
-   GDS           detmold_kkr                                            layout with partitions and SRAMs merged
-   LEF           detmold_kkr                                            abstract with pins, blockages and supply
-   Liberty       detmold_kkr                SS, TT and FF               timing model of the ports
+   GDS           detmold_kkr, kkr_lane                                  layout, partitions and SRAMs merged at top
+   LEF           detmold_kkr, kkr_lane                                  abstract with pins, blockages and supply
+   Liberty       detmold_kkr, kkr_lane      SS, TT and FF               timing model of the ports
    netlist       detmold_kkr, kkr_lane                                  Verilog, scan inserted
    SPEF          detmold_kkr, kkr_lane                                  extracted parasitics
-   SDC           detmold_kkr                ``func``, ``shift``         constraints by mode
-   scan report   detmold_kkr                ``shift``                   chains, lengths and inversion parity
+   SDC           detmold_kkr, kkr_lane      ``func``, ``shift``         constraints by mode
    ============  =========================  ==========================  ==========================================
 
 The corners are SS (0.63 V, 100 °C), TT (0.7 V, 25 °C) and FF (0.77 V,
-0 °C). In the Liberty view the ``adc_*`` arcs are related to the
-``lane_clk`` pins.
+0 °C). The trunk-latency and clock-gating reports are handed over at SS and
+FF.
 
-The clock reports below are handed over at SS and FF.
+The abstracts leave out what is listed below, so the chip must take these
+items from this document or from the full views.
 
-.. table:: Clock reports
+.. table:: What the abstracts do not model
 
-   ===============  ==============================================================  ===============
-   Report           Content                                                         Limit
-   ===============  ==============================================================  ===============
-   trunk latency    ``core_clk`` arrival at the ten trunk endpoints, and spread     25 ps spread
-   clock gating     setup and hold slack of the enable at each of the nine gates    0 ps or better
-   ===============  ==============================================================  ===============
+   ========  ==============================================================================
+   View      Not modelled
+   ========  ==============================================================================
+   LEF       routing over the block: M1 to M9 are blocked over the whole outline
+   LEF       bump sites and the supply current (section 8)
+   LEF       antenna data of the pins
+   LEF       resistance of the supply mesh, so the IR drop cannot be analysed from it
+   Liberty   scan shift: written in ``func`` only, so ``scan_clk``, ``scan_en`` and
+             ``test_mode`` have no arcs
+   Liberty   power and leakage
+   Liberty   the reset pins' 900 ps bound without clock latency: they appear only as
+             setup arcs to their clocks
+   Liberty   the partitions' lane trees: the ``lane_clk`` tree paths end at the
+             partitions (34.4 ps at SS, run R1)
+   Liberty   the crossings between clocks, which are bounded to 900 ps inside the block
+   ========  ==============================================================================
+
+11. Open items of run R1
+========================
+
+The block is not signed off. The open items that concern the chip are
+listed below.
+
+.. table:: Open items (run R1)
+
+   ====================  ===========================================================================
+   Item                  Figure
+   ====================  ===========================================================================
+   static IR drop        top 6.48% on VDD and 6.57% on VSS against 2.5%
+   setup at SS           −135.7 ps inside, on the coefficient broadcast into partitions 4 to 7
+   lane-chain scan out   ``scan_out[5k+4]`` −103.6 ps against its 470 ps output delay
+   shift hold            −53.6 ps at SS and −35.7 ps at FF on the register port
+   slew                  77 pins over the 320 ps limit at SS inside the top
+   ====================  ===========================================================================

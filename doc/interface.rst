@@ -33,8 +33,8 @@ significant bit of every bus.
    cfg_rst_n           in     1      async         register port reset, active low
    test_mode           in     1      static        1 selects scan_clk at every clock root
    scan_en             in     1      scan_clk      1 shifts every scan chain
-   scan_in             in     44     scan_clk      one bit per chain
-   scan_out            out    44     scan_clk      one bit per chain
+   scan_in             in     45     scan_clk      one bit per chain
+   scan_out            out    45     scan_clk      one bit per chain
    adc_data            in     384    lane_clk[k]   48 bits per lane
    adc_valid           in     8      lane_clk[k]   one bit per lane
    fld_data            out    1024   core_clk      64 field samples
@@ -58,7 +58,7 @@ complement. Error ``n`` (``n = 0..3``) lies in ``err_data[30n+29 : 30n]`` as
 complement.
 
 The scan buses hold 40 partition chains (five for each lane, bits ``5k`` to
-``5k+4``) and four top chains (bits 40 to 43). Scan flip-flops have inverting
+``5k+4``) and five top chains (bits 40 to 44). Scan flip-flops have inverting
 outputs, so each chain inverts its data an odd or even number of times as
 given in the hand-off scan report.
 

@@ -623,6 +623,151 @@ the ``adc_*`` pins. The linearizer and log stages sit toward the south near
 the coefficient pins, the overlap pins sit in the southern third, and the
 Hilbert, phase and field stages return north to the ``fld_data`` pins.
 
+7.7 Partition size
+------------------
+
+The planned partition size is corrected to its synthesis at 11 Hilbert
+taps, 45,520 cells and 5,832.5 µm² with 4,047 flip-flops (run R1), against
+the early estimate of about 27,000 cells. The Hilbert length moves the size
+little (run S2 gave 45,846 to 49,544 cells over 11 to 17 taps), so no
+accepted length brings the partition near the estimate. The block then
+synthesizes to 8 × 45,520 + 18,089 = 382,249 cells (run R1).
+
+The synthesis is flat and keeps a unit's name only in its register names.
+Each combinational cell is therefore counted with the unit whose registers
+its output reaches, and the 716 cells that reach registers of two units are
+shared between them by their loads. The breakdown by unit is listed below.
+
+.. table:: Partition size by unit at 11 taps (run R1)
+
+   ===============  =====================================  ======  ==========  ==========  =====
+   Unit             Stages                                 Cells   Flip-flops  Area (µm²)  Share
+   ===============  =====================================  ======  ==========  ==========  =====
+   u_linearizer     P2, P3, coefficient register           23,789  1,377       3,074.3     52.3%
+   u_hilbert        P6 to P10, overlap and filter          6,387   784         881.4       14.0%
+   u_field          P12, P13                               5,357   480         676.1       11.8%
+   u_log_sqrt       P4, P5                                 4,449   464         513.1       9.8%
+   u_phase          P11                                    3,259   128         335.1       7.2%
+   u_lane_rx        capture, retime, FIFO ring             1,486   448         225.0       3.3%
+   amplitude delay  P6 to P11                              640     320         107.3       1.4%
+   u_lane_read      read pointer, P1                       139     43          18.7        0.3%
+   other            clock mux, reset synchronizer and      14      3           1.5         0.0%
+                    register, scan tie-offs
+   total                                                   45,520  4,047       5,832.5     100%
+   ===============  =====================================  ======  ==========  ==========  =====
+
+The linearizer alone holds 23,789 cells, 88% of the estimate for the whole
+partition, because it forms c1·x, c2·x² and c3·x³ with adapted 16-bit
+coefficients for eight samples a cycle as carry-save partial products. The
+partition footprint of section 7.1 holds the corrected size at 58%:
+5,832.5 µm² over a core of 46.062 × 218.160 µm (10,048.9 µm²) is 58.0%
+(run R1). Placement, the clock tree and repair bring the partition
+to 48,907 cells, which is 62.2% placed and 65.1% routed (run R1).
+
+7.8 Top utilization
+-------------------
+
+Top utilization is the top's standard cells (without taps) and SRAMs over
+the core less the partition footprints and plain channels. The floorplan
+script sizes the spine and the south strip for 52%, but the floorplan check
+measures 48.6% on the placed top (run R1). The areas behind both figures are
+listed below.
+
+.. table:: Top areas (run R1)
+
+   =====================================  ==========================  ==========
+   Item                                   Size (µm)                   Area (µm²)
+   =====================================  ==========================  ==========
+   die                                    447.840 × 229.536           102,795.4
+   core                                   435.726 × 226.800           98,822.7
+   eight partition footprints             8 × 46.494 × 218.700        81,345.9
+   six plain channels                     6 × 3.042 × 218.700         3,991.7
+   top area (core less the above)                                     13,485.0
+   of which the spine                     45.522 × 218.700            9,955.7
+   of which the south strip               435.726 × 6.480             2,823.5
+   of which rows in the north pin strip   435.726 × 1.620             705.9
+   twelve SRAMs                           12 × 8.36 × 33.6            3,370.8
+   top cells, synthesized                 18,089 cells                2,388.5
+   top cells, placed                      22,462 cells                3,187.0
+   top cells, routed                      26,812 cells                3,635.7
+   =====================================  ==========================  ==========
+
+The end gaps and the 2.160 µm margin below the core lie outside the core and
+are not counted.
+
+The floorplan script solves for the spine width S and the strip height T at
+a 2:1 die. With the synthesized cells the top needs (2,388.5 + 3,370.8) /
+0.52 = 11,075.5 µm². The aspect gives S = 41.688 + 2T, and the top area is
+S·h + T·(band + S), with h = 218.7 µm and a band of eight partitions and six
+channels 390.096 µm wide. This gives S = 46.171 µm and T = 2.241 µm. The
+script then holds S to its floor of 45.384 µm (three SRAM columns of
+8.36 µm, two logic channels of 8.64 µm and two row halos of 1.512 µm) and T
+to its floor of 6.480 µm.
+
+The strip floor binds. With T at 6.480 µm, 52% would need a spine of only
+37.96 µm, so the spine also stays at its floor (45.522 µm on the grid). The
+spine is fixed by the SRAM columns, and it runs the full partition height
+of 218.7 µm although the SRAM stack is 134.4 µm tall. At 9,955.7 µm² it
+takes 90% of the area that 52% allows, so the strip has almost nothing left.
+The script also counts neither the rows that run on through the north pin
+strip for the port buffers nor the cells that placement adds, and the
+outline is frozen. The steps from the derivation to the measurement are
+listed below.
+
+.. table:: From the derivation to the measurement (run R1)
+
+   ================================================  ===============  ===============  ============
+   Step                                              Top area (µm²)   Cells and SRAMs  Utilization
+   ================================================  ===============  ===============  ============
+   solved for 52% at 2:1                             11,075           5,759            52.0%
+   spine on its floor, 45.522 µm                     10,932           5,759            52.7%
+   south strip on its floor, 6.480 µm                12,779           5,759            45.1%
+   rows in the north pin strip, 1.620 µm             13,485           5,759            42.7%
+   cells after placement (port and repair buffers)   13,485           6,558            48.6%
+   cells after routing                               13,485           7,006            52.0%
+   ================================================  ===============  ===============  ============
+
+The floorplan script itself prints 42.7% for the outline that it builds
+(run R1). The floorplan check measures the placed top, where placement has
+added 4,373 cells and 798.5 µm², 1,687 of them port buffers, and finds
+48.6%. The free area is in the
+strips, as the placed density by region below shows.
+
+.. table:: Placed density by region (run R1)
+
+   =================  ==========  ================  ===========
+   Region             Area (µm²)  Placed (µm²)      Utilization
+   =================  ==========  ================  ===========
+   spine              9,955.7     2,048.3 + SRAMs   54.4%
+   south strip        2,823.5     1,002.1           35.5%
+   north pin strip    705.9       136.6             19.4%
+   =================  ==========  ================  ===========
+
+At placement the top's cells and SRAMs take 6,557.8 µm² (run R1), so 52%
+needs a top area of at most 12,611 µm², 874 µm² less than now. No cells are
+added to reach the figure, and the frozen outline cannot shrink, so the area
+must come from inside the core. The spine is on its floor and already above
+52%. The changes that remain are listed below with the placed cells of run R1.
+
+.. table:: Changes toward 52% (placed cells of run R1)
+
+   ==========================================================  ===============  ===========
+   Change                                                      Top area (µm²)   Utilization
+   ==========================================================  ===============  ===========
+   none                                                        13,485.0         48.6%
+   no rows in the north pin strip                              12,779.2         51.3%
+   partitions 2.16 µm taller, south strip 4.32 µm              12,642.2         51.9%
+   south strip 4.32 µm, 2.16 µm more margin below the core     12,543.9         52.3%
+   ==========================================================  ===============  ===========
+
+Only the last change reaches 52%. It lowers the strip floor from 6.48 µm to
+4.32 µm (16 rows), and the strip's cells of run R1 would then fill it to
+53.2% placed and 62.2% routed, against 35.5% and 41.5% now, with the trunk,
+the gates and the broadcast registers in it. The taller partitions would
+also drop the partition to 57.4%, below its own 58%, and the north rows hold
+the port buffers. None of these changes is made, and the top utilization
+stays an open item at 48.6% (run R1).
+
 8. Power
 ========
 
@@ -630,28 +775,83 @@ The grid layers are listed below. M8 and M9 carry power only.
 
 .. table:: Power grid
 
-   ===========  ==========  =========================================================
-   Level        Layers      Use
-   ===========  ==========  =========================================================
-   kkr_lane     M1, M2      standard-cell rails
-   kkr_lane     M5          straps, which are the partition's supply pins
-   detmold_kkr  M1, M2, M5  rails and straps in the spine and the south strip
-   detmold_kkr  M5          straps over each SRAM, tied to its M4 supply pins
-   detmold_kkr  M8, M9      mesh over the die, fed from the bumps
-   ===========  ==========  =========================================================
-
-The M8 and M9 mesh reaches the partitions' M5 straps and the SRAM straps
-through via stacks. The bumps of both rails sit over the SRAM rows at a pitch
-of 35 µm or less. The SRAM rows are 33.6 µm apart, so one bump row per SRAM
-row meets that pitch.
+   ===========  ==========  ========================  =========================================
+   Level        Layer       Width and pitch (µm)      Use
+   ===========  ==========  ========================  =========================================
+   kkr_lane     M1, M2      0.018 at 0.54             standard-cell rails
+   kkr_lane     M5          0.408 at 5.4, both rails  straps, which are the partition's supply pins
+   detmold_kkr  M1, M2      0.018 at 0.54             rails in the spine and the south strip
+   detmold_kkr  M5          0.12 at 5.4 and 2.16      straps in the spine and strip, and over each SRAM
+   detmold_kkr  M6          0.288 at 5.4              one pair centred on the partitions' middle row
+   detmold_kkr  M7          0.544 at 5.4              straps over the die
+   detmold_kkr  M8          2.0 at 8.64               mesh over the die
+   detmold_kkr  M9          4.0 at 34.56              mesh over the die, under the bump columns
+   ===========  ==========  ========================  =========================================
 
 The static IR drop limit of 3% per rail is split as 0.5% inside a partition
-and 2.5% at the top, because the drops of the two levels add. The top
-carries the current of the whole block, and the SRAM array is its hot spot.
-At 4 mW for each macro, the array draws 48 mW over the 45 × 134.4 µm of
-spine that it occupies, about 8 W/mm². A partition draws its current
-through short paths from its M5 straps and needs only a small part of
-the total.
+and 2.5% (17.5 mV) at the top, because the drops of the two levels add. The
+top carries the current of the whole block, and the SRAM array is its hot
+spot. At 9.85 mW for each macro (its typical model plus the 4 mW that the
+requirements add), the array draws 118 mW over the 45 × 134.4 µm of spine
+that it occupies.
+
+8.1 Bumps
+---------
+
+The bump rows lie over the four SRAM rows and continue at the same pitch of
+33.6 µm across the die, seven rows in all. Each row has one bump of each
+rail on every M9 strap pair, at 34.56 µm, which gives 84 VDD and 91 VSS
+bumps. The sign-off analysis feeds each bump at five points 2 µm apart
+along its strap. The three outer rows were added after run R1, whose four
+rows over the SRAMs alone fed the north and south parts of the die only
+along M8 and M9 from the middle rows.
+
+8.2 Partition current into the top grid
+---------------------------------------
+
+The top's analysis takes each partition as one current, which enters the
+grid at the middle of each of its M5 supply pins (y = 117.99 µm, the
+partitions' middle row). With 23.65 mW at 0.7 V, a partition draws 33.8 mA
+on each rail, or 3.75 mA on each of its nine straps of a rail. In run R1
+the straps were 0.12 µm wide and the nearest M6 strap was 1.53 µm away, so
+the current first crossed 12.8 squares of M5 and then a via of two cuts.
+The table below compares that path with the present one, at 0.463 Ω a
+square for M5 and 11.8 Ω a cut for V5.
+
+.. table:: Drop from a partition strap's middle to the top's M6
+
+   ======================  ===================  ====================
+   Segment                 Run R1               Present grid
+   ======================  ===================  ====================
+   M5 to the nearest M6    1.53 µm, 5.9 Ω       0.19 µm, 0.22 Ω
+   V5 at that crossing     2 cuts, 5.9 Ω        6 cuts, 2.0 Ω
+   Share of 3.75 mA taken  about 60%            about 65%
+   Local drop              about 24 mV          about 5.3 mV (0.76%)
+   ======================  ===================  ====================
+
+The R1 figures agree with its current file (2.4 mA on the M5 segment and
+1.6 to 2.2 mA on the via). The rest of the present strap's current reaches
+M6 at the crossings 5.4 µm above and below, through 13.2 squares of the
+wider strap. An M6 pair centred on the middle row puts the crossing of
+either rail 0.192 µm from the feed point. The 0.408 µm strap holds six of
+the kit's bar cuts (24 nm at a 58 nm pitch inside 19 nm of enclosure)
+under the 0.288 µm M6 strap. The pair of straps takes 16% of the
+partition's M5 tracks, against 6% in run R1, so the partition's global
+route keeps a smaller reserve on M5. A 0.504 µm strap (eight cuts) left
+the partition's global route with 330 overflows on M5.
+
+8.3 Mesh
+--------
+
+From M6 the current spreads through V6 into the M7 straps, which were
+doubled in number to a 5.4 µm pitch, then into M8 at 8.64 µm (twice the
+R1 density, at the layer's maximum width of 2.0 µm) and M9 straps of
+4.0 µm under the bump columns. The budget of 17.5 mV is then shared as
+about 5 mV in the partition's feed, as above, and about 7 mV across the
+mesh from the partition's middle row to a bump 17 µm away in y, which
+leaves 5 mV of margin for the SRAM array, where the spine's current adds
+to the mesh drop. The sign-off figures of the present grid are in
+section 10.
 
 9. Test
 =======

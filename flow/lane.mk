@@ -133,11 +133,16 @@ $(LANE_BUILD)/4_cts.odb: flow/lane/cts.tcl flow/lane/report.tcl $(LANE_BUILD)/3_
 $(LANE_BUILD)/5_1_grt.odb: flow/lane/global_route.tcl flow/lane/report.tcl $(LANE_BUILD)/4_cts.odb
 	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/5_1_grt.log)
 
-$(LANE_BUILD)/5_2_route.odb: flow/lane/detailed_route.tcl $(LANE_BUILD)/5_1_grt.odb
+# Hold in shift mode as a stage of its own, then functional setup again
+$(LANE_BUILD)/5_1_shift.odb: flow/lane/shift_hold.tcl flow/lane/report.tcl $(LANE_BUILD)/5_1_grt.odb $(LANE_SHIFT_SDC)
+	$(LANE_ROUTE_ENV) SHIFT_SDC_FILE=$(LANE_SHIFT_SDC) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/5_1_shift.log)
+	$(LANE_ROUTE_ENV) CHECK_ONLY=1 $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/5_1_shift_func.log)
+
+$(LANE_BUILD)/5_2_route.odb: flow/lane/detailed_route.tcl $(LANE_BUILD)/5_1_shift.odb
 	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/5_2_route.log)
 
 # Setup is repaired on the routed wires, from a SPEF of their own
-$(LANE_BUILD)/5_3_repair.odb: flow/lane/extract.tcl flow/lane/route_repair.tcl flow/lane/report.tcl $(LANE_BUILD)/5_2_route.odb
+$(LANE_BUILD)/5_3_repair.odb: flow/lane/extract.tcl flow/lane/route_repair.tcl flow/common/vt_swap.tcl flow/lane/report.tcl $(LANE_BUILD)/5_2_route.odb
 	$(LANE_ROUTE_ENV) EXTRACT_STAGE=5_2_route $(LANE_OPENROAD) flow/lane/extract.tcl $(call lane_log,$(LANE_BUILD)/5_2_route_extract.log)
 	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) flow/lane/route_repair.tcl $(call lane_log,$(LANE_BUILD)/5_3_repair.log)
 
@@ -173,7 +178,7 @@ $(LANE_BUILD)/kkr_lane.lef: flow/lane/abstract.tcl $(LANE_BUILD)/$(LANE_VIEW_STA
 
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output
-$(LANE_BUILD)/kkr_lane_%.lib: flow/lane/views.tcl $(LANE_VIEW_INPUTS) $(LANE_SDC)
+$(LANE_BUILD)/kkr_lane_%.lib: flow/lane/views.tcl flow/common/timing_view.tcl $(LANE_VIEW_INPUTS) $(LANE_SDC)
 	$(LANE_VIEW_ENV) CORNERS=$(shell echo $* | tr a-z A-Z) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/views_$*.log)
 
 # -----------------------------------------------------------------------------

@@ -10,7 +10,8 @@ LANE_VIEWS     ?= build/kkr_lane
 LANE_PLACED    ?= build/kkr_lane/3_place_dp.odb
 
 TOP_ENV = FLOW_DIR=flow THREADS=$(TOP_THREADS) MACROS=fakeregfile_128x64 \
-  TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS)
+  TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) \
+  TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 # Each stage logs beside its checkpoint and shows the end of the log on failure
@@ -111,11 +112,24 @@ $(TOP_BUILD)/5_1_grt.odb: flow/top/global_route.tcl flow/top/stage_report.tcl $(
 
 # Detailed routing is most of the run, so it takes eight threads
 TOP_ROUTE_THREADS := 8
-$(TOP_BUILD)/5_2_route.odb: flow/top/detailed_route.tcl $(TOP_BUILD)/5_1_grt.odb
+# Hold in shift mode as a stage of its own, then functional timing again
+TOP_SHIFT_SDC ?= constraints/detmold_kkr.shift.sdc
+$(TOP_BUILD)/5_1_shift.odb: flow/top/shift_hold.tcl flow/top/stage_report.tcl $(TOP_CORNER_TCL) \
+    $(TOP_BUILD)/5_1_grt.odb $(TOP_SHIFT_SDC)
+	$(call top_stage,$(TOP_BUILD)/5_1_shift,$<)
+	$(TOP_ENV) CHECK_ONLY=1 $(TOP_OPENROAD) $< $(call top_log,$(TOP_BUILD)/5_1_shift_func.log)
+
+$(TOP_BUILD)/5_2_route.odb: flow/top/detailed_route.tcl $(TOP_BUILD)/5_1_shift.odb
 	$(call top_stage,$(TOP_BUILD)/5_2_route,$<,$(TOP_ROUTE_THREADS))
 
 # The final database, DEF, netlist and SPEF are written together
-$(TOP_BUILD)/6_final.odb: flow/top/finish.tcl flow/top/stage_report.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/5_2_route.odb
+# Threshold voltage swaps on the routed wires, from a SPEF of their own
+$(TOP_BUILD)/5_3_repair.odb: flow/top/extract.tcl flow/top/route_repair.tcl flow/common/vt_swap.tcl \
+    flow/top/stage_report.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/5_2_route.odb
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top/extract.tcl $(call top_log,$(TOP_BUILD)/5_2_route_extract.log)
+	$(call top_stage,$(TOP_BUILD)/5_3_repair,flow/top/route_repair.tcl)
+
+$(TOP_BUILD)/6_final.odb: flow/top/finish.tcl flow/top/stage_report.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/5_3_repair.odb
 	$(call top_stage,$(TOP_BUILD)/6_final,$<)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb

@@ -46,7 +46,7 @@ module detmold_kkr (
   logic [383:0]         raw_data;
   logic                 rd_load;
   logic [2:0]           rd_start;
-  logic [63:0]          coef_broadcast;
+  logic [7:0][63:0]     coef_broadcast;
   logic [OVERLAP_W-1:0] head_now [8];
   logic [OVERLAP_W-1:0] head_old [8];
   logic [OVERLAP_W-1:0] tail_old [8];
@@ -306,7 +306,7 @@ module detmold_kkr (
   kkr_lane u_lane0 (
     .core_clk   (lane_core_clk[0]),
     .lane_clk   (lane_clk[0]),
-    .scan_clk   (scan_clk),
+    .scan_clk   (lane_core_clk[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[4:0]),
@@ -320,7 +320,7 @@ module detmold_kkr (
     .rd_start   (rd_start),
     .word_ok    (word_ok[0]),
     .raw_data   (raw_data[47:0]),
-    .coef       (coef_broadcast),
+    .coef       (coef_broadcast[0]),
     .head_now   (head_now[0]),
     .head_old   (head_old[0]),
     .tail_old   (tail_old[0]),
@@ -332,7 +332,7 @@ module detmold_kkr (
   kkr_lane u_lane1 (
     .core_clk   (lane_core_clk[1]),
     .lane_clk   (lane_clk[1]),
-    .scan_clk   (scan_clk),
+    .scan_clk   (lane_core_clk[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[9:5]),
@@ -346,7 +346,7 @@ module detmold_kkr (
     .rd_start   (rd_start),
     .word_ok    (word_ok[1]),
     .raw_data   (raw_data[95:48]),
-    .coef       (coef_broadcast),
+    .coef       (coef_broadcast[1]),
     .head_now   (head_now[1]),
     .head_old   (head_old[1]),
     .tail_old   (tail_old[1]),
@@ -358,7 +358,7 @@ module detmold_kkr (
   kkr_lane u_lane2 (
     .core_clk   (lane_core_clk[2]),
     .lane_clk   (lane_clk[2]),
-    .scan_clk   (scan_clk),
+    .scan_clk   (lane_core_clk[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[14:10]),
@@ -372,7 +372,7 @@ module detmold_kkr (
     .rd_start   (rd_start),
     .word_ok    (word_ok[2]),
     .raw_data   (raw_data[143:96]),
-    .coef       (coef_broadcast),
+    .coef       (coef_broadcast[2]),
     .head_now   (head_now[2]),
     .head_old   (head_old[2]),
     .tail_old   (tail_old[2]),
@@ -384,7 +384,7 @@ module detmold_kkr (
   kkr_lane u_lane3 (
     .core_clk   (lane_core_clk[3]),
     .lane_clk   (lane_clk[3]),
-    .scan_clk   (scan_clk),
+    .scan_clk   (lane_core_clk[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[19:15]),
@@ -398,7 +398,7 @@ module detmold_kkr (
     .rd_start   (rd_start),
     .word_ok    (word_ok[3]),
     .raw_data   (raw_data[191:144]),
-    .coef       (coef_broadcast),
+    .coef       (coef_broadcast[3]),
     .head_now   (head_now[3]),
     .head_old   (head_old[3]),
     .tail_old   (tail_old[3]),
@@ -410,7 +410,7 @@ module detmold_kkr (
   kkr_lane u_lane4 (
     .core_clk   (lane_core_clk[4]),
     .lane_clk   (lane_clk[4]),
-    .scan_clk   (scan_clk),
+    .scan_clk   (lane_core_clk[4]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[24:20]),
@@ -424,7 +424,7 @@ module detmold_kkr (
     .rd_start   (rd_start),
     .word_ok    (word_ok[4]),
     .raw_data   (raw_data[239:192]),
-    .coef       (coef_broadcast),
+    .coef       (coef_broadcast[4]),
     .head_now   (head_now[4]),
     .head_old   (head_old[4]),
     .tail_old   (tail_old[4]),
@@ -436,7 +436,7 @@ module detmold_kkr (
   kkr_lane u_lane5 (
     .core_clk   (lane_core_clk[5]),
     .lane_clk   (lane_clk[5]),
-    .scan_clk   (scan_clk),
+    .scan_clk   (lane_core_clk[5]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[29:25]),
@@ -450,7 +450,7 @@ module detmold_kkr (
     .rd_start   (rd_start),
     .word_ok    (word_ok[5]),
     .raw_data   (raw_data[287:240]),
-    .coef       (coef_broadcast),
+    .coef       (coef_broadcast[5]),
     .head_now   (head_now[5]),
     .head_old   (head_old[5]),
     .tail_old   (tail_old[5]),
@@ -462,7 +462,7 @@ module detmold_kkr (
   kkr_lane u_lane6 (
     .core_clk   (lane_core_clk[6]),
     .lane_clk   (lane_clk[6]),
-    .scan_clk   (scan_clk),
+    .scan_clk   (lane_core_clk[6]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[34:30]),
@@ -476,7 +476,7 @@ module detmold_kkr (
     .rd_start   (rd_start),
     .word_ok    (word_ok[6]),
     .raw_data   (raw_data[335:288]),
-    .coef       (coef_broadcast),
+    .coef       (coef_broadcast[6]),
     .head_now   (head_now[6]),
     .head_old   (head_old[6]),
     .tail_old   (tail_old[6]),
@@ -488,7 +488,7 @@ module detmold_kkr (
   kkr_lane u_lane7 (
     .core_clk   (lane_core_clk[7]),
     .lane_clk   (lane_clk[7]),
-    .scan_clk   (scan_clk),
+    .scan_clk   (lane_core_clk[7]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[39:35]),
@@ -502,7 +502,7 @@ module detmold_kkr (
     .rd_start   (rd_start),
     .word_ok    (word_ok[7]),
     .raw_data   (raw_data[383:336]),
-    .coef       (coef_broadcast),
+    .coef       (coef_broadcast[7]),
     .head_now   (head_now[7]),
     .head_old   (head_old[7]),
     .tail_old   (tail_old[7]),

@@ -10,7 +10,7 @@ module kkr_coef (
   input  logic [3:0]  write_enable,
   input  logic [15:0] write_data,
   output logic [63:0] coefficients,
-  output logic [63:0] coef_broadcast
+  output logic [7:0][63:0] coef_broadcast
 );
 
   localparam logic [63:0] COEF_RESET = {16'h0000, 16'h0000, 16'h4000, 16'h0000};
@@ -52,9 +52,12 @@ module kkr_coef (
     assign coefficients[16*k +: 16] = coef_q[k];
   end
 
-  // E9 broadcast to every partition
-  always_ff @(posedge clk) begin
-    coef_broadcast <= coefficients;
+  // E9 broadcast, one register a partition, each placed under its
+  // partition's coefficient pins
+  for (genvar k = 0; k < 8; k++) begin : g_broadcast
+    (* keep *) always_ff @(posedge clk) begin
+      coef_broadcast[k] <= coefficients;
+    end
   end
 
 endmodule

@@ -14,7 +14,7 @@ package kkr_pkg;
   // Scan chains
   localparam int LANE_SCAN_CORE = 4;
   localparam int LANE_SCAN      = LANE_SCAN_CORE + 1;
-  localparam int TOP_SCAN_OWN   = 4;
+  localparam int TOP_SCAN_OWN   = 5;
   localparam int TOP_SCAN       = LANES * LANE_SCAN + TOP_SCAN_OWN;
 
 endpackage

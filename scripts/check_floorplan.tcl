@@ -223,8 +223,11 @@ proc check_orientation {block} {
   check [expr {[llength $bad] == 0}] "macro orientation N or MY" "$count macros [lrange $bad 0 3]"
 }
 
-# No row within a halo of a macro, and a tap in every row
-proc check_rows {block halo} {
+# No row within a halo of a macro, and a tap in every row. Beside a macro the
+# halo leaves room for the SRAMs' M4 pin access. Above and below, the pins are
+# reached on M3 and M5 straight from the ports, and two rows keep the cells'
+# rails clear of the macro edge.
+proc check_rows {block halo_x halo_y} {
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -236,12 +239,12 @@ proc check_rows {block halo} {
     lassign [box_um $block [$row getBBox]] rx0 ry0 rx1 ry1
     foreach macro $macros {
       lassign $macro mx0 my0 mx1 my1
-      if {$rx0 < $mx1 + $halo && $rx1 > $mx0 - $halo && $ry0 < $my1 + $halo && $ry1 > $my0 - $halo} {
+      if {$rx0 < $mx1 + $halo_x && $rx1 > $mx0 - $halo_x && $ry0 < $my1 + $halo_y && $ry1 > $my0 - $halo_y} {
         incr close
       }
     }
   }
-  check [expr {$close == 0}] "rows keep [format %.1f $halo] um from macros" "$close rows too close"
+  check [expr {$close == 0}] "rows keep [format %.1f $halo_x] um beside and [format %.2f $halo_y] um above macros" "$close rows too close"
 
   set taps [dict create]
   foreach inst [$block getInsts] {
@@ -368,7 +371,7 @@ if {[info exists ::env(CHECK_TOP_DB)]} {
   check [expr {$top_util >= 50.0 && $top_util <= 62.0}] "top utilization 52%" [format "%.1f %%" $top_util]
 
   check_orientation $top
-  check_rows $top 1.0
+  check_rows $top 1.0 0.5
 
   # Pins
   check_pins $top "converter lanes"  {adc_*}      {north} {M5 M7}

@@ -16,7 +16,7 @@ CHECKS_STAGE      ?= 3_place_dp
 CHECKS_LANE_STAGE ?= $(CHECKS_STAGE)
 CHECKS_TOP_STAGE  ?= $(CHECKS_STAGE)
 
-.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad design-report design-report-bad
+.PHONY: flat-timing flat-timing-bad boundary-paths clock-report clock-report-bad design-report design-report-bad
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -124,6 +124,39 @@ flat-timing-bad: tests/cases/flat_timing_bad.tcl scripts/flat_timing.tcl scripts
 	grep "FAIL  link .*kkr_lane_spare" $(FLAT_BAD)/unlinked.rpt
 	grep "FAIL  parasitics annotated .* 8 loaded nets without parasitics" $(FLAT_BAD)/spef.rpt
 	grep "FAIL  constraints read .*SDC warnings.*fld_valid_out" $(FLAT_BAD)/sdc.rpt
+
+# -----------------------------------------------------------------------------
+# Boundary paths
+# -----------------------------------------------------------------------------
+
+BOUNDARY_LANE_LIB_SS ?= build/kkr_lane/kkr_lane_ss.lib
+BOUNDARY_LANE_LIB_FF ?= build/kkr_lane/kkr_lane_ff.lib
+
+# $(call boundary_session,corner,step): one step of the comparison in
+# functional mode, with its report and log under boundary_paths_corner_step
+boundary_session = env $(flat_env) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_SDC=$(FLAT_SDC_func) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(1)) \
+  BOUNDARY_LANE_LIB=$(BOUNDARY_LANE_LIB_$(1)) BOUNDARY_STEP=$(2) BOUNDARY_STEM=$(CHECKS_OUT)/boundary_paths_$(1) \
+  REPORT_FILE=$(CHECKS_OUT)/boundary_paths_$(1)_$(2).rpt $(CHECKS_STA) scripts/boundary_paths.tcl \
+  > $(CHECKS_OUT)/boundary_paths_$(1)_$(2).log 2>&1
+
+# The last report of each corner, the table or the step that failed
+boundary_last = for step in compare flat top; do \
+  if [ -f $(CHECKS_OUT)/boundary_paths_$(1)_$$step.rpt ]; then cat $(CHECKS_OUT)/boundary_paths_$(1)_$$step.rpt; break; fi; \
+  done
+
+# Setup at SS and hold at FF, top with the partition views against flat
+boundary-paths: scripts/boundary_paths.tcl scripts/flat_load.tcl $(CHECKS_INPUTS)
+	mkdir -p $(CHECKS_OUT)
+	rm -f $(CHECKS_OUT)/boundary_paths*
+	status=0; \
+	{ $(call boundary_session,SS,top) && $(call boundary_session,SS,flat) && \
+	  $(call boundary_session,SS,compare); } || status=1; \
+	{ $(call boundary_session,FF,top) && $(call boundary_session,FF,flat) && \
+	  $(call boundary_session,FF,compare); } || status=1; \
+	{ $(call boundary_last,SS); $(call boundary_last,FF); } > $(CHECKS_OUT)/boundary_paths.txt; \
+	cat $(CHECKS_OUT)/boundary_paths.txt; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Clock report

@@ -42,6 +42,7 @@ step floorplan_check make check-floorplan
 step scan_shift make scan-sim
 step reset_four_state make reset-sim
 step flat_timing make flat-timing
+step boundary_paths make boundary-paths
 step clock_report make clock-report
 step design_report make design-report
 

@@ -4,7 +4,8 @@
 
 # Expects scan_groups: pairs of clock source pattern and chain count, taken
 # in chain order, and scan_report: the file that lists every chain. Chains
-# take the scan ports from scan_first_chain on, 0 unless it is set.
+# take the scan ports from scan_first_chain on, 0 unless it is set. Groups
+# in scan_north_groups have their ports on the north edge.
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
@@ -73,15 +74,17 @@ foreach inst [$block getInsts] {
 
 # A group is cut into vertical strips, one a chain. Each chain climbs the
 # west half of its strip and returns down the east half, so that both of its
-# ends lie near the south edge, and snakes along the rows in each half.
-proc strip_order {flops row_pitch} {
+# ends lie near the south edge, and snakes along the rows in each half. A
+# chain with its ports on the north edge runs the other way round.
+proc strip_order {flops row_pitch north} {
   set by_x [lsort -real -index 1 [lmap flop $flops {
     set location [$flop getLocation]
     list $flop [lindex $location 0] [lindex $location 1]
   }]]
   set half [expr {([llength $by_x] + 1) / 2}]
   set order {}
-  foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {1 -1} {
+  set directions [expr {$north ? {-1 1} : {1 -1}}]
+  foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction $directions {
     set keyed [lmap entry $side {
       lassign $entry flop x y
       set row [expr {int($y / $row_pitch)}]
@@ -107,7 +110,8 @@ foreach {pattern count} $scan_groups {
     set strip [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
     set falling {}
     set rising {}
-    foreach flop [strip_order $strip $row_pitch] {
+    set north [expr {[info exists scan_north_groups] && $pattern in $scan_north_groups}]
+    foreach flop [strip_order $strip $row_pitch $north] {
       if {[string match SDFL* [[$flop getMaster] getName]]} {
         lappend falling $flop
       } else {

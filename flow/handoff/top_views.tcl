@@ -31,6 +31,8 @@ close $sdc_out
 set ::clock_tree_built 1
 read_constraints $view_sdc
 file delete $view_sdc
+source $::env(FLOW_DIR)/common/timing_view.tcl
+set_view_input_slews {core_clk lane_clk* cfg_clk scan_clk}
 
 # -----------------------------------------------------------------------------
 # Views
@@ -38,6 +40,7 @@ file delete $view_sdc
 
 set view $out_dir/detmold_kkr_$corner.lib
 write_timing_model -library_name detmold_kkr_$corner -cell_name detmold_kkr $view.partial
+limit_view_input_slews $view.partial
 file rename -force $view.partial $view
 
 if {$corner eq "ss"} {

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/5_1_grt.odb
+read_db $build_dir/5_1_shift.odb
 
 # -----------------------------------------------------------------------------
 # Detailed route

@@ -83,13 +83,24 @@ proc bus_bits {name} {
 }
 
 # Pins are spread evenly between the corners and alternate M3 and M5. A
-# location is the pin's centre, half a pin length inside the edge.
+# location is the pin's centre, half a pin length inside the edge. An M5 pin
+# under a supply strap would have no way out on M5, so it goes on M3.
+set strap_centre [expr {$margin_x + 0.3}]
+proc under_strap {x} {
+  set offset [expr {fmod($x - $::strap_centre + 54.0, 5.4)}]
+  return [expr {$offset < 0.79 || $offset > 5.09}]
+}
+
 proc place_vertical_pins {pins y first last} {
   set step [expr {($last - $first) / ([llength $pins] - 1)}]
   set slot 0
   foreach pin $pins {
     set layer [expr {$slot % 2 ? "M5" : "M3"}]
     set x [on_track $layer [expr {$first + $slot * $step}]]
+    if {$layer eq "M5" && [under_strap $x]} {
+      set layer M3
+      set x [on_track M3 $x]
+    }
     if {$pin ne ""} {
       place_pin -pin_name $pin -layer $layer -location [list $x $y] \
         -pin_size $::pin_size($layer) -force_to_die_boundary
@@ -100,19 +111,27 @@ proc place_vertical_pins {pins y first last} {
 
 set corner_gap 1.0
 
-# North edge: converter lane in, field out, west to east in bit order
-set north_pins [concat lane_clk adc_valid [bus_bits adc_data] [bus_bits fld_data]]
+# North edge: converter lane in, field out, west to east in bit order. The
+# lane_clk scan chain starts and ends here, beside its flops.
+set north_pins [concat {scan_in[4]} lane_clk adc_valid [bus_bits adc_data] [bus_bits fld_data] {scan_out[4]}]
 place_vertical_pins $north_pins [expr {$die_height - $pin_length / 2}] $corner_gap [expr {$die_width - $corner_gap}]
 
-# South edge: core_clk at the middle, the rest around it in this order
+# South edge: core_clk at the middle with scan_clk beside it, since the top
+# drives both from the partition's clock gate, the rest around them in
+# this order
+set core_scan_chains [lrange [bus_bits scan_in] 0 3]
+set core_scan_outputs [lrange [bus_bits scan_out] 0 3]
 set south_pins [concat core_rst rd_load [bus_bits rd_start] [bus_bits coef] \
   word_ok [bus_bits raw_data] [bus_bits wr_gray] lane_rst_n test_mode scan_en \
-  scan_clk [bus_bits scan_in] [bus_bits scan_out]]
+  $core_scan_chains $core_scan_outputs]
 set middle [expr {[llength $south_pins] / 2}]
-set south_pins [linsert $south_pins $middle ""]
+set south_pins [linsert $south_pins $middle "" "" ""]
 place_vertical_pins $south_pins [expr {$pin_length / 2}] $corner_gap [expr {$die_width - $corner_gap}]
-place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 [expr {$die_width / 2}]] [expr {$pin_length / 2}]] \
+set clock_x [on_track M5 [expr {$die_width / 2}]]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$pin_length / 2}]] \
   -pin_size $pin_size(M5) -force_to_die_boundary
+place_pin -pin_name scan_clk -layer M3 -location [list [on_track M3 [expr {$clock_x + 0.144}]] [expr {$pin_length / 2}]] \
+  -pin_size $pin_size(M3) -force_to_die_boundary
 
 # West and east edges: overlap buses on M4 in the southern third. Both edges
 # use one slot grid, so tail_old faces the east neighbour's west_tail and

@@ -17,6 +17,10 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M5 -clock M2-M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
+# A fanout limit for the resizer alone, so that the scan enable reaches the
+# flops through a buffer tree (one BUFx16f once drove 50 of them at 344 ps)
+set_max_fanout 24 [current_design]
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
@@ -42,6 +46,7 @@ global_placement -density 0.72 -timing_driven -routability_driven \
 # Chains are stitched after placement, so that the long links to the scan
 # ports don't pull the converter capture flops away from their pins
 set scan_groups {core_clk 4 u_lane_clk_mux/* 1}
+set scan_north_groups {u_lane_clk_mux/*}
 set scan_report $build_dir/scan_chains.rpt
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 

@@ -13,6 +13,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set_max_fanout 24 [current_design]
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -20,8 +21,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Signals stay on M2 to M5 and reach the cells' M1 pins from M2. The top
 # routes above the partition from M6.
+# The wider M5 straps of the supply pins take 16% of M5 themselves, so M5
+# keeps a smaller reserve, and M3 gives some of its own to the detours that
+# the straps cause. At 25% on every layer the router ended with 330
+# overflows on M5 and 280 on M3.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.22
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.12
 global_route \
   -congestion_report_file $build_dir/5_1_grt_congestion.rpt \
   -verbose

@@ -42,6 +42,9 @@ close $sdc_out
 set ::clock_tree_built 1
 read_constraints $view_sdc
 
+source $::env(FLOW_DIR)/common/timing_view.tcl
+set_view_input_slews {core_clk lane_clk scan_clk}
+
 # -----------------------------------------------------------------------------
 # Timing model
 # -----------------------------------------------------------------------------
@@ -50,4 +53,6 @@ read_constraints $view_sdc
 # part of the file
 set view $build_dir/kkr_lane_$corner.lib
 write_timing_model -library_name kkr_lane_$corner -cell_name kkr_lane $view.partial
+
+limit_view_input_slews $view.partial
 file rename -force $view.partial $view

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(TOP_BUILD)/5_1_grt.odb
+read_db $::env(TOP_BUILD)/5_1_shift.odb
 
 # -----------------------------------------------------------------------------
 # Detailed route

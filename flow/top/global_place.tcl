@@ -70,7 +70,7 @@ global_placement -density $density -routability_driven
 # -----------------------------------------------------------------------------
 
 # Chains 0 to 39 belong to the partitions, so the top's own start at 40
-set scan_groups {*u_core_clk_mux/* 3 *u_cfg_clk_mux/* 1}
+set scan_groups {*u_core_clk_mux/* 4 *u_cfg_clk_mux/* 1}
 set scan_first_chain 40
 set scan_report $::env(TOP_BUILD)/scan_chains.rpt
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
@@ -100,6 +100,15 @@ foreach inst [$block getInsts] {
     set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
   }
 }
+proc driving_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 30 "[$net getName] has no driving cell"
+}
+
 set wrap_flops {}
 foreach inst [$block getInsts] {
   set data [$inst findITerm D]
@@ -133,6 +142,43 @@ foreach inst $wrap_flops {
   incr index
 }
 puts "wrap registers: [llength $wrap_flops] moved to the middle of the south strip"
+
+# -----------------------------------------------------------------------------
+# Broadcast registers
+# -----------------------------------------------------------------------------
+
+# Each partition's broadcast register sits under its coefficient pins, with
+# the inverter behind each QN beside it, four rows deep. Wire length alone
+# would pull them towards the coefficient registers in the spine.
+set row [expr {round(0.27 * $dbu)}]
+set broadcast_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kkr_lane"} {
+    continue
+  }
+  set bit 0
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^coef\[} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$strip_top - (2 + 2 * ($bit % 4)) * $row}]
+    set cell [driving_cell [$iterm getNet]]
+    set flop $cell
+    if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y + $row}]
+      set flop [driving_cell [[$cell findITerm A] getNet]]
+    }
+    if {[[$flop getMaster] findMTerm CLK] eq "NULL"} {
+      utl::error FLW 31 "[$iterm getName] is not driven by a register"
+    }
+    $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] $y
+    incr broadcast_flops
+    incr bit
+  }
+}
+puts "broadcast registers: $broadcast_flops moved under the partitions' coefficient pins"
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -44,7 +44,7 @@ fail() {
 
 if [ -n "$top_netlist" ]; then
   level=detmold_kkr
-  chains=44
+  chains=45
 else
   level=kkr_lane
   chains=5

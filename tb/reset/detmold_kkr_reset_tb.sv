@@ -26,7 +26,7 @@ module detmold_kkr_reset_tb;
   logic          core_rst_n;
   logic          lane_rst_n;
   logic          cfg_rst_n;
-  logic [43:0]   scan_out;
+  logic [44:0]   scan_out;
   logic [1023:0] fld_data;
   logic          fld_valid;
   logic          reg_req;

@@ -6,7 +6,7 @@
 
 module detmold_kkr_scan_tb;
 
-  localparam int CHAINS = 44;
+  localparam int CHAINS = 45;
 
   logic              scan_clk;
   logic [CHAINS-1:0] scan_in;

@@ -1,0 +1,48 @@
+# =============================================================================
+# shift_hold.tcl : hold repair of the top in shift mode
+# =============================================================================
+
+source $::env(FLOW_DIR)/top/corners.tcl
+set check_only [expr {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY)}]
+read_db $::env(TOP_BUILD)/[expr {$check_only ? "5_1_shift" : "5_1_grt"}].odb
+
+set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(FLOW_DIR)/top/stage_report.tcl
+
+# -----------------------------------------------------------------------------
+# Functional timing after the repair
+# -----------------------------------------------------------------------------
+
+if {$check_only} {
+  read_constraints $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  stage_report $::env(TOP_BUILD)/5_1_shift_func
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Hold repair on the shift constraints
+# -----------------------------------------------------------------------------
+
+# Run R1 left the register port 53.6 ps short of hold in shift mode, where
+# scan_clk reaches it through its own root mux
+read_constraints $::env(TOP_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+stage_report $::env(TOP_BUILD)/5_1_shift
+
+write_db $::env(TOP_BUILD)/5_1_shift.odb
