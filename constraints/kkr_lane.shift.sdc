@@ -8,14 +8,13 @@
 
 # In shift mode the top's root mux and open gate deliver scan_clk on the
 # core_clk pin, so scan_clk is created on both pins. The top drives both pins
-# from the partition's clock gate, 0.15 um apart, and their arrivals may
-# differ by up to 10 ps either way.
+# from the partition's clock gate, 0.15 um apart. Their arrivals may differ
+# by up to 10 ps either way, which the hold uncertainty carries on top of
+# the usual 8 ps.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
-set_clock_latency -source -clock scan_clk -early 0  [get_ports {scan_clk core_clk}]
-set_clock_latency -source -clock scan_clk -late  10 [get_ports {scan_clk core_clk}]
 
 set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+set_clock_uncertainty -hold  18 [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Mode

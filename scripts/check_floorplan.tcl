@@ -381,7 +381,23 @@ if {[info exists ::env(CHECK_TOP_DB)]} {
   check_pins $top "register port"    {reg_*}      {west}  {M4 M6}
   check_pins $top "cfg clock"        {cfg_clk}    {west}  {M4 M6}
   check_pins $top "core clock"       {core_clk}   {south} {M5 M7}
-  check_pins $top "scan"             {scan_*}     {south} {M5 M7}
+  check_pins $top "scan control"     {scan_[ce]*} {south} {M5 M7}
+
+  # Each partition's lane-chain ports sit above it, every other chain's below
+  set bad {}
+  set count 0
+  foreach bterm [$top getBTerms] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} [plain [$bterm getName]] -> direction index]} {
+      continue
+    }
+    incr count
+    set side [expr {$index < 40 && $index % 5 == 4 ? "north" : "south"}]
+    if {[pin_side $top $bterm] ne $side || [pin_layer $bterm] ni {M5 M7}} {
+      lappend bad "[plain [$bterm getName]] ([pin_side $top $bterm], [pin_layer $bterm])"
+    }
+  }
+  check [expr {$count > 0 && [llength $bad] == 0}] "pins scan chains" \
+    "$count, lane chains north, the others south [lrange $bad 0 3]"
   check_pins $top "test mode"        {test_mode}  {south} {M5 M7}
   check_pins $top "resets"           {*_rst_n}    {south} {M5 M7}
 
@@ -470,7 +486,7 @@ if {[info exists ::env(CHECK_TOP_DB)]} {
       lappend own $index
     }
   }
-  check [expr {[llength $chains] == 44}] "scan chain count" "[llength $chains] scan_in bits"
+  check [expr {[llength $chains] == 45}] "scan chain count" "[llength $chains] scan_in bits"
   check $pass_ok "partition chains pass through" "scan_in 0 to 39"
   check_chains $top $chains $own
 
@@ -525,7 +541,9 @@ if {[info exists ::env(CHECK_LANE_DB)]} {
   check_pins $lane "field output"     {fld_data*}  {north} {M3 M5}
   check_pins $lane "core side"        {coef*}      {south} {M3 M5}
   check_pins $lane "core clock"       {core_clk}   {south} {M3 M5}
-  check_pins $lane "scan"             {scan_*}     {south} {M3 M5}
+  check_pins $lane "scan core chains" {scan_*\[[0-3]\]} {south} {M3 M5}
+  check_pins $lane "scan control"     {scan_[ce]*} {south} {M3 M5}
+  check_pins $lane "scan lane chain"  {scan_*\[4\]} {north} {M3 M5}
   check_pins $lane "west overlap"     {west_tail*} {west}  {M4}
   check_pins $lane "west overlap out" {head_*}     {west}  {M4}
   check_pins $lane "east overlap"     {east_head*} {east}  {M4}
