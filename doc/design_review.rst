@@ -20,8 +20,11 @@ that of the top unless the cell names both levels.
 ==============
 
 The findings of the review are listed below. The last two columns give the
-result of the covering check in each run. Run R1 is the previous full
-``make signoff`` from a clean checkout, and run R2 is the release run. A group
+result of the covering check in each run. Run R1 and run R2 are full runs
+of ``make signoff`` from a clean checkout. Of run R2 only the partition's
+sign-off had finished when this table was filled, and its bench runs are
+those of the top's testbench, so the bench rows have a result and the rest
+are marked not run. A group
 that ``signoff`` prints as OPEN, with every failure on the pending list, is
 given as fail (open).
 
@@ -30,33 +33,33 @@ given as fail (open).
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
    | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R1                 | Run R2  |
    +=====+==========================================+==========+==========================================+==========================+========================+=========+
-   | R1  | The gate enable registers were clocked   | high     | No register is clocked from the trunk.   | ``clock-report`` gating  | ``clock-report`` pass, | pending |
+   | R1  | The gate enable registers were clocked   | high     | No register is clocked from the trunk.   | ``clock-report`` gating  | ``clock-report`` pass, | not run |
    |     | from the trunk (about 180 ps) beside top |          | Each enable comes from a status register | and skew at SS and FF,   | ``clocks`` fail        |         |
    |     | registers at leaf latency (about         |          | on the ungated leaf tree, placed beside  | ``clocks``               |                        |         |
    |     | 520 ps), so the skew among top registers |          | its gate, and the gating check keeps     |                          |                        |         |
    |     | came to over 300 ps against 100 ps.      |          | about 370 ps at SS.                      |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R2  | The ungated top tree tapped the trunk at | high     | The trunk has ten endpoints at equal     | ``clock-report`` trunk   | ``clock-report`` pass, | pending |
+   | R2  | The ungated top tree tapped the trunk at | high     | The trunk has ten endpoints at equal     | ``clock-report`` trunk   | ``clock-report`` pass, | not run |
    |     | its root, so top registers were clocked  |          | depth. The tenth is a buffer matched to  | spread, ``flat-timing``  | ``flat-timing`` fail   |         |
    |     | about 190 ps ahead of the partitions and |          | a gate, which feeds the ungated top      |                          |                        |         |
    |     | every bit from the top into a partition  |          | tree, and the top leaves are balanced to |                          |                        |         |
    |     | needed hold padding.                     |          | the partitions.                          |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R3  | The gradient x³·eI was an 18 × 22        | medium   | eI is rounded to 10 bits and x^k to      | ``slack`` setup at SS,   | ``slack`` fail (open), | pending |
+   | R3  | The gradient x³·eI was an 18 × 22        | medium   | eI is rounded to 10 bits and x^k to      | ``slack`` setup at SS,   | ``slack`` fail (open), | not run |
    |     | multiply in one cycle, close to 1 ns at  |          | 8 bits, and the multiply takes two       | ``bench`` lms, ``goals`` | ``bench`` lms pass,    |         |
    |     | SS.                                      |          | cycles. The loop is 10 cycles against    | bench_coef_loop_cycles   | ``goals`` pass         |         |
    |     |                                          |          | 10.                                      |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R4  | The overlap pins and the reg_* pins were | medium   | East and west pins are on M4 in a        | ``check-floorplan`` pins | ``check-floorplan``    | pending |
+   | R4  | The overlap pins and the reg_* pins were | medium   | East and west pins are on M4 in a        | ``check-floorplan`` pins | ``check-floorplan``    | not run |
    |     | planned on vertical layers only, which   |          | partition and on M4 and M6 at the top.   | and channels,            | fail, ``routing`` pass |         |
    |     | cannot leave an east or west edge, and   |          | End gaps of 6 µm carry the wrap links,   | ``routing`` at both      |                        |         |
    |     | no end gap was kept for the wrap links.  |          | and the inner channels are 3 µm.         | levels                   |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R5  | A single scan_in and scan_out pin could  | medium   | scan_in and scan_out are buses at both   | ``scan-sim``             | pass                   | pending |
+   | R5  | A single scan_in and scan_out pin could  | medium   | scan_in and scan_out are buses at both   | ``scan-sim``             | pass                   | not run |
    |     | not serve the 18 or more chains needed   |          | levels, with 44 chains of at most 1,000  |                          |                        |         |
    |     | to keep the clocks apart.                |          | flops.                                   |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R6  | The FIFO spans the lane and core reset   | high     | Each write ring runs free from the first | ``bench`` resets_alone,  | pass                   | pending |
+   | R6  | The FIFO spans the lane and core reset   | high     | Each write ring runs free from the first | ``bench`` resets_alone,  | pass                   | pass    |
    |     | domains. lane_rst_n alone restarted the  |          | common valid word after lane_rst_n.      | resets_min, lanes_apart  |                        |         |
    |     | writers while gated readers kept old     |          | Every run start loads all read pointers  |                          |                        |         |
    |     | pointers, core_rst_n alone let the       |          | with one position behind the writers.    |                          |                        |         |
@@ -64,37 +67,37 @@ given as fail (open).
    |     | locked far apart overflowed before the   |          | lane_rst_n, and words written outside a  |                          |                        |         |
    |     | common start.                            |          | run are discarded.                       |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R7  | Lock was judged on lane_clk itself, so a | medium   | Health is judged in the ungated top      | ``bench`` lane_stop      | pass                   | pending |
+   | R7  | Lock was judged on lane_clk itself, so a | medium   | Health is judged in the ungated top      | ``bench`` lane_stop      | pass                   | pass    |
    |     | lane whose clock stopped still looked    |          | domain from the synchronized Gray        |                          |                        |         |
    |     | locked and fed stale samples and history |          | pointer. A run ends when any lane is     |                          |                        |         |
    |     | into the common coefficients.            |          | unhealthy, and recovery is by            |                          |                        |         |
    |     |                                          |          | lane_rst_n.                              |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R8  | The tag counter restarted at each run    | high     | The tag counter counts fld_valid words   | ``bench`` tags           | pass                   | pending |
+   | R8  | The tag counter restarted at each run    | high     | The tag counter counts fld_valid words   | ``bench`` tags           | pass                   | pass    |
    |     | while the equalizer kept counting, so    |          | and is cleared only by core_rst_n. The   |                          |                        |         |
    |     | after a run of 1,000 words every error   |          | history row is loaded from it at each    |                          |                        |         |
    |     | was paired with a sample 24 cycles away. |          | run start.                               |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R9  | A freeze stopped the adaptation clock    | medium   | Acceptance stops at once, the gate       | ``bench`` freeze         | pass                   | pending |
+   | R9  | A freeze stopped the adaptation clock    | medium   | Acceptance stops at once, the gate       | ``bench`` freeze         | pass                   | pass    |
    |     | with updates in flight. They landed more |          | closes only when the LMS pipeline is     |                          |                        |         |
    |     | than 10 cycles late, on top of           |          | empty, and on unfreeze it opens before   |                          |                        |         |
    |     | coefficients written during the freeze.  |          | acceptance resumes. The coefficient      |                          |                        |         |
    |     |                                          |          | registers are on the ungated clock.      |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R10 | Falling-edge capture of adc_data fails   | rejected | The budgets count from the lane_clk pin, | ``slack`` of the adc_*   | kkr_lane pass,         | pending |
+   | R10 | Falling-edge capture of adc_data fails   | rejected | The budgets count from the lane_clk pin, | ``slack`` of the adc_*   | kkr_lane pass,         | not run |
    |     | setup if the adc_* budgets count from    |          | because the clock is forwarded with the  | inputs at SS and FF,     | detmold_kkr            |         |
    |     | the mean clock arrival at the registers. |          | data, and pin timing is fixed for adc_*. | both levels              | fail (open)            |         |
    |     |                                          |          | A rising-edge register then misses hold  |                          |                        |         |
    |     |                                          |          | by about 300 ps, and the falling edge    |                          |                        |         |
    |     |                                          |          | sits near the middle of the window.      |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R11 | An outline of 410 × 205 µm left the top  | high     | The outline is sized bottom-up to about  | ``check-floorplan``      | fail                   | pending |
+   | R11 | An outline of 410 × 205 µm left the top  | high     | The outline is sized bottom-up to about  | ``check-floorplan``      | fail                   | not run |
    |     | at about 8% utilization against 52%, and |          | 385 × 192 µm, with a 45 µm spine holding | utilization at both      |                        |         |
    |     | the south strip alone was 2.5 times the  |          | the SRAMs in 3 × 4 and an 8 µm south     | levels                   |                        |         |
    |     | top allowance.                           |          | strip. Utilization is defined for both   |                          |                        |         |
    |     |                                          |          | levels.                                  |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R12 | With 1% in a partition and 2% at the     | medium   | The IR limit is split as 0.5% in a       | ``ir`` at both levels,   | kkr_lane pass,         | pending |
+   | R12 | With 1% in a partition and 2% at the     | medium   | The IR limit is split as 0.5% in a       | ``ir`` at both levels,   | kkr_lane pass,         | not run |
    |     | top, the top was short, because it       |          | partition and 2.5% at the top, with      | ``design-report`` IR     | detmold_kkr            |         |
    |     | carries all the current and the SRAM     |          | bumps of both rails over the SRAM rows   | split                    | fail (open),           |         |
    |     | array at about 8 W/mm², while a          |          | at 35 µm pitch or less.                  |                          | ``design-report`` fail |         |
@@ -120,7 +123,7 @@ result of the covering check in run R1 and run R2.
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
    | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R1                 | Run R2  |
    +=====+==========================================+==========+==========================================+==========================+========================+=========+
-   | F1  | lane_rst_n is released while the         | high     | The converter holds adc_valid low from   | ``bench`` lanes_apart    | pass                   | pending |
+   | F1  | lane_rst_n is released while the         | high     | The converter holds adc_valid low from   | ``bench`` lanes_apart    | pass                   | pass    |
    |     | converter is sending. Each lane leaves   |          | the assertion of lane_rst_n until 16     |                          |                        |         |
    |     | reset through its synchronizer at an     |          | lane cycles after release, and each ring |                          |                        |         |
    |     | unknown phase while adc_valid is already |          | starts only on a low-to-high change of   |                          |                        |         |
@@ -128,31 +131,31 @@ result of the covering check in run R1 and run R2.
    |     | one sample cycle apart and stay that     |          |                                          |                          |                        |         |
    |     | way.                                     |          |                                          |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F2  | A health check that demands a step of    | medium   | The pointer is compared with a reference | ``bench`` phase          | pass                   | pending |
+   | F2  | A health check that demands a step of    | medium   | The pointer is compared with a reference | ``bench`` phase          | pass                   | pass    |
    |     | one word per cycle rejects a sound lane  |          | that advances one word per cycle, and    |                          |                        |         |
    |     | whose edge lies close to the core edge,  |          | one word either way is allowed.          |                          |                        |         |
    |     | because its synchronized pointer steps   |          |                                          |                          |                        |         |
    |     | 1, 0, 2, 1.                              |          |                                          |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F3  | One lane_clk stops for a short time. The | high     | Every lane fault is latched in the       | ``bench`` lane_stop      | pass                   | pending |
+   | F3  | One lane_clk stops for a short time. The | high     | Every lane fault is latched in the       | ``bench`` lane_stop      | pass                   | pass    |
    |     | run then restarts by itself with that    |          | ungated domain and blocks the next run   |                          |                        |         |
    |     | lane one word behind, which the one-word |          | until lane_rst_n or core_rst_n.          |                          |                        |         |
    |     | window still accepts, and the field      |          |                                          |                          |                        |         |
    |     | mixes two sample cycles.                 |          |                                          |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F4  | cfg_rst_n asserted asynchronously clears | high     | The reset synchronizers synchronize      | ``bench`` resets_min,    | pass                   | pending |
+   | F4  | cfg_rst_n asserted asynchronously clears | high     | The reset synchronizers synchronize      | ``bench`` resets_min,    | pass                   | pass    |
    |     | the address and data bits at different   |          | assertion as well as release, gate       | resets_alone             |                        |         |
    |     | times while the core side still sees the |          | enables come only from registers, and    |                          |                        |         |
    |     | request, which can write a wrong         |          | the cfg hold registers have no reset and |                          |                        |         |
    |     | register. lane_rst_n through the OR at a |          | reload only while the core side is idle. |                          |                        |         |
    |     | gate enable can glitch a closed gate.    |          |                                          |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F5  | adc_valid falls during a run and is      | high     | adc_valid is stored with each FIFO word, | ``bench`` lane_stop      | pass                   | pending |
+   | F5  | adc_valid falls during a run and is      | high     | adc_valid is stored with each FIFO word, | ``bench`` lane_stop      | pass                   | pass    |
    |     | ignored, so invalid samples leave as     |          | and a low bit read during a run ends the |                          |                        |         |
    |     | valid field data and train the           |          | run before that word reaches fld_data.   |                          |                        |         |
    |     | coefficients.                            |          |                                          |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F6  | A partition clock stops before fld_valid | medium   | Each gate has one enable register, which | ``bench`` lane_stop,     | pass                   | pending |
+   | F6  | A partition clock stops before fld_valid | medium   | Each gate has one enable register, which | ``bench`` lane_stop,     | pass                   | pass    |
    |     | falls, so a word with eight stale        |          | falls at the same edge as fld_valid and  | workload                 |                        |         |
    |     | samples is sent as valid.                |          | never earlier.                           |                          |                        |         |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+

@@ -10,25 +10,32 @@ implemented in ASAP7 at 1.0625 GHz (941 ps) as the top level `detmold_kkr`
 holding eight hardened lane partitions `kkr_lane` and twelve
 fakeregfile_128x64 history SRAMs.
 
-<img src="runs/detmold_kkr_routed.png" width="560" alt="detmold_kkr routed">
+<img src="runs/detmold_kkr_routed.png" width="560" alt="detmold_kkr floorplan">
 
-The picture is the routed top level (run R1 in runs/runs.rst): eight lane
-partitions in lane order along the north band, the SRAM spine between lanes 3
-and 4, and the south strip with the clock trunk.
+The picture is the top level of run R1, drawn by flow/top/image.tcl: the
+eight lane partitions (purple) in lane order along the north band, the
+twelve SRAMs (teal) in the spine between lanes 3 and 4, the top's standard
+cells (red) in the spine and the south strip, and the core_clk trunk
+(yellow) along the south strip.
 
 ## Status
 
-The design is not signed off. The RTL is frozen, and the outline is fixed at
-447.84 × 229.536 µm (doc/plan.rst, section 7.1). `make signoff` has run from
-a clean checkout (run R1, 7,320 s): both levels were rebuilt to GDS and
-signed off with `signoff run`, and the own checks and hand-off views were
-made. The partition's verdict is SIGNOFF OPEN, with slew on one scan enable
-net as its only open item. The top passes DRC, LVS, equivalence, the RTL
-match and gate-level simulation. It is open on IR drop (6.5% against 2.5%),
-setup on the coefficient broadcast into partitions 4 to 7 and on the lane
-chains' scan outputs, shift-mode hold on the register port and slew, and it
-failed on two configuration items that are now corrected. Every miss stands
-in signoff/pending with its figure.
+The design is not signed off, and release 1.0 has not been made. The RTL
+was reopened once after the freeze for two changes of the top level (one
+broadcast register for each partition, and each partition's scan_clk pin
+driven from its own clock gate). The outline stays at 447.84 × 229.536 µm.
+
+Run R2 (`make signoff` from a clean clone, commit ad570f7, record
+runs/r_closure.rst) carries the closure changes of both levels. The
+partition passes DRC, LVS, routing, equivalence, gate simulation,
+crossings, clocks, coverage and mutants, and fails slack (−59.4 ps on the
+raw_data[6] output, caused by the new fanout limit), slew (7 pins at
+340.7 ps), and power and IR drop, which are not computed because scan_clk
+now toggles at the core period in functional mode. The top of run R2 was
+still being routed when this was written; its clock tree grew from 532 ps
+to 733 ps of insertion at the clock tuning stage, for a cause not yet
+found. The figures of the top below are those of run R1 unless marked.
+Every miss stands in signoff/pending with its figure.
 
 The targets are listed below against the measured results.
 
@@ -37,24 +44,24 @@ The targets are listed below against the measured results.
 | Throughput | 64 samples per cycle | 64 | F1, bench at freeze |
 | Converter sample to field output | ≤ 20 cycles | 17 | F1, bench at freeze |
 | Error return to new coefficients | ≤ 10 cycles | 10 | bench at freeze |
-| Partition cells (estimate 27,000) | about 27,000 | 45,520 synthesized, 48,907 routed | R1 |
+| Partition cells (planned size, the plan, section 7.7) | 45,520 | 45,520 synthesized, 51,003 placed | R2 |
 | Top cells (estimate 15,000) | about 15,000 | 18,089 synthesized | T2 |
-| Partition utilization | 58% at start | 58.0% floorplan, 65.1% routed | P2, R1 |
+| Partition utilization | 58% at start | 58.0% floorplan, 67.1% routed | P2, R2 |
 | Top utilization | 52% at start | 48.6% placed (open) | R1 |
 | Outline | about 2:1, long side north | 447.84 × 229.536 µm (1.95:1), fixed | T1, R1 |
 | Plain channels | ≤ 12 µm | 3.0 µm, 6.0 µm end gaps | T1 |
-| Setup at SS, routed | ≥ 0 | +10.1 ps partition, −135.7 ps top (open) | R1 |
-| Hold, routed | ≥ 0 | +8.3 ps partition, −53.6 ps top in shift mode (open) | R1 |
+| Setup at SS, routed | ≥ 0 | −59.4 ps partition (R2), −135.7 ps top (R1) | R1, R2 |
+| Hold, routed | ≥ 0 | +8.3 ps func, −1.7 ps shift partition (R2), −53.6 ps top shift (R1) | R1, R2 |
 | core_clk insertion | ≤ 595 ps | 492.4 ps at flops, 508.4 ps at SRAM pins, largest at SS | R1 |
 | core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 80.2 ps block, 39.9 ps worst partition at SS | R1 |
 | Trunk arrival spread | ≤ 25 ps at SS and FF | 15.7 ps SS (ten endpoints, flat) | R1 |
 | Gating checks of the nine gates | met at SS and FF | worst setup 358.9 ps, worst hold 330.1 ps | R1 |
 | lane_clk insertion and skew | 350 ps, 80 ps | 192.1 ps, 19.7 ps at SS | R1 |
 | SLVT share | ≤ 25% | 11.1% partition, 9.9% top, 11.0% block | R1 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.37% partition, 6.57% top (open) | R1 |
-| Scan chains | ≤ 1,000 flops, no mixed clocks | 947 largest, 44 chains, all shift | R1 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.37% partition, 6.57% top (R1); partition not computed in R2 | R1, R2 |
+| Scan chains | ≤ 1,000 flops, no mixed clocks | 947 largest, 44 chains, all shift (R1); 45 chains, 900 largest in the partition (R2) | R1, R2 |
 | Flat timing across the hierarchy | met | −429.4 ps setup SS, +0.7 ps hold FF, −99.6 ps shift hold (open) | R1 |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slew), top FAIL (2 configuration items, now corrected) and open on 4 checks | R1 |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (slack, electrical, power, IR); top of R2 not finished; R1 top FAIL | R1, R2 |
 
 The figures of the top rest on the partition's Liberty views and on the
 typical-only SRAM model derated by 10%, and are estimates in that sense.
@@ -67,7 +74,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the OpenROAD flow scripts'
 ASAP7 platform in `$FLOW_HOME/platforms/asap7`, which the flow reads in
 place. The project's own scripts cover only what the command does not
 measure: the scan shift simulation, the four-state reset simulation, flat
-timing across the hierarchy, and the clock, SLVT and IR-split reports.
+timing across the hierarchy with a comparison of the partition views on the
+boundary paths, and the clock, SLVT and IR-split reports.
 
 ## Test command
 
