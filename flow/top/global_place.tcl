@@ -64,29 +64,45 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set density 0.60
 
-# The south strip west of the spine carries the sample, coefficient and wrap
-# buses to the spine, and left to itself the placer filled it to over half
-# with the LMS and coefficient logic, whose routes then detoured (run R3). A
-# density cap over that part of the strip keeps that logic in the spine. The
-# detailed placer reads a capped blockage as a full one, so the cap is removed
-# once global placement is done.
+# The south strip carries the sample, coefficient and wrap buses to the
+# spine and the core_clk trunk to the gates, under a row of partition pins.
+# Left to itself the placer filled its west part to over half with the LMS
+# and coefficient logic, whose routes then detoured (run R3). With only that
+# part capped at 30% (run R6), the logic went to the strip under the spine
+# and under u_lane4 instead (88% and 75% placed), and detailed routing left
+# its markers there: of 5,963 after two passes, four in five lay in the
+# strip between x = 200 and 300 um. So the strip east of the spine is capped
+# too. A 30% cap there, or over the whole strip, made the placer diverge
+# (GPL-0305, at target densities of 0.6 and 0.7); 50% east of the spine
+# converges. The strip under the spine stays uncapped, for the port
+# buffers and the wrap registers placed there below. The detailed placer
+# reads a capped blockage as a full one, so the caps are removed once
+# global placement is done.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set strip_top [[$block getDieArea] yMax]
-set spine_left [[$block getCoreArea] xMin]
+set spine_left [$core xMin]
+set spine_right [$core xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "kkr_lane"} {
     set box [$inst getBBox]
     set strip_top [expr {min($strip_top, [$box yMin])}]
     if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
       set spine_left [expr {max($spine_left, [$box xMax])}]
+    } else {
+      set spine_right [expr {min($spine_right, [$box xMin])}]
     }
   }
 }
-set dbu [$block getDbUnitsPerMicron]
-set west_strip [list [expr {[[$block getCoreArea] xMin] / double($dbu)}] [expr {[[$block getCoreArea] yMin] / double($dbu)}] \
-  [expr {$spine_left / double($dbu)}] [expr {$strip_top / double($dbu)}]]
+set strip_bottom [expr {[$core yMin] / double($dbu)}]
+set strip_ceiling [expr {$strip_top / double($dbu)}]
+set west_strip [list [expr {[$core xMin] / double($dbu)}] $strip_bottom [expr {$spine_left / double($dbu)}] $strip_ceiling]
+set east_strip [list [expr {$spine_right / double($dbu)}] $strip_bottom [expr {[$core xMax] / double($dbu)}] $strip_ceiling]
 set west_strip_density 30
+set east_strip_density 50
 create_blockage -region $west_strip -max_density $west_strip_density
+create_blockage -region $east_strip -max_density $east_strip_density
 
 global_placement -density $density -routability_driven
 
