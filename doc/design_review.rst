@@ -43,6 +43,12 @@ stopped at its shift-mode hold stage, so the rows covered by the top's
 layout groups, ``flat-timing`` and ``clock-report`` have no result in run
 R4.
 
+Run R7 (runs/r_east_strip.rst), ``make signoff`` on a fresh clone of commit
+9722b97, is not in the table either. The partition's sign-off passed every
+group, ``lock`` among them. The top's detailed routing was stopped after
+fifteen passes, before the top's sign-off and the own checks, so the rows
+covered by the top have no result in run R7.
+
 .. table:: Plan review
 
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+

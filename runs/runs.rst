@@ -40,4 +40,7 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
                                     top shift stage
    R5   detmold_kkr, strip cap      global route        −379.6    −6.12      −27.5   0         n/a    n/a            r_strip.rst
    R6   detmold_kkr, registers      global route        −28.5     −0.92      −14.2   0         n/a    n/a            r_strip.rst
+   R7   both, make signoff          partition PASS,     +10.2     0          +13.5   0         0      6,875          r_east_strip.rst
+                                    top route stopped
+   R8   detmold_kkr, east cap       global route        −22.3     −0.14      +1.7    0         n/a    n/a            r_east_strip.rst
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

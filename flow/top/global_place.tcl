@@ -70,8 +70,8 @@ set density 0.60
 # and coefficient logic, whose routes then detoured (run R3). With only that
 # part capped at 30% (run R6), the logic went to the strip under the spine
 # and under u_lane4 instead (88% and 75% placed), and detailed routing left
-# its markers there: of 5,963 after two passes, four in five lay in the
-# strip between x = 200 and 300 um. So the strip east of the spine is capped
+# its markers there: of 5,963 after two passes, 4,488 lay in the strip and
+# 3,964 between x = 200 and 310 um. So the strip east of the spine is capped
 # too. A 30% cap there, or over the whole strip, made the placer diverge
 # (GPL-0305, at target densities of 0.6 and 0.7); 50% east of the spine
 # converges. The strip under the spine stays uncapped, for the port

@@ -25,25 +25,24 @@ was reopened once after the freeze for two changes of the top level (one
 broadcast register for each partition, and each partition's scan_clk pin
 driven from its own clock gate). The outline stays at 447.84 × 229.536 µm.
 
-The partition `kkr_lane` is signed off. Run R4 (`make signoff` on a fresh
-clone of commit 71ebc71, record runs/r_strip.rst) rebuilt it from the RTL
-and gave **SIGNOFF PASS kkr_lane**, as run R3 had (record
-runs/r_partition_pass.rst), and `signoff run --release` passed on run R3's
-build.
+The partition `kkr_lane` is signed off. Run R7 (`make signoff` on a fresh
+clone of commit 9722b97, record runs/r_east_strip.rst) rebuilt it from the
+RTL and gave **SIGNOFF PASS kkr_lane: 26 passed**, as runs R3 and R4 had
+(records runs/r_partition_pass.rst and runs/r_strip.rst), and
+`signoff run --release` passed on run R3's build.
 
-The top is not signed off. In run R4 the top's layout stopped in its
-shift-mode hold stage, where the legalizer could not place 99 buffers
-(DPL-0036), and its clock arrivals at global route were up to 290 ps away
-from those of run R3 on the same files. The top's clock tuning balances
-the trunk and the leaf trees on one global route, and the next stage routes
-again through a full south strip. Pilots R5 and R6 cap the placement
-density of the strip west of the spine, place the history write registers
-under the partitions' raw_data pins and widen the legalizer's reach. At
-global route they remove the trunk's detour and halve the slew misses and
-the setup TNS, and the top's setup, hold and insertion still miss (figures
-in runs/r_strip.rst). The top's figures below are those of run R1, the
-last top that was routed and signed off, unless marked. Every miss stands
-in signoff/pending with its figure.
+The top is not signed off. Run R7's top repeated run R6 to the tenth of a
+picosecond at global route, and its detailed routing was still at 367
+markers after fifteen passes when it was stopped. Those markers lay in the
+south strip under the spine and under `u_lane4`, where the logic pushed
+out of the capped west strip had gone. Commit 1a611f1 caps the strip east
+of the spine at 50% as well; in pilot run R8 the top's flow reports at
+global route gave setup −22.3 ps at SS, hold +1.7 ps at FF, largest
+insertion 565.3 ps and block skew 86.6 ps, and its first routing pass left
+15,363 markers against 18,165. The top has not been routed to the end on
+this flow. The top's figures below are those of run R1, the last top that
+was routed and signed off, unless marked. Every miss stands in
+signoff/pending with its figure.
 
 The targets are listed below against the measured results.
 
@@ -69,7 +68,7 @@ The targets are listed below against the measured results.
 | Static IR drop | 0.5% partition, 2.5% top | 0.25% partition (R4), 6.57% top (R1) | R1, R4 |
 | Scan chains | ≤ 1,000 flops, no mixed clocks | 947 largest, 44 chains, all shift (R1); 45 chains, 900 largest in the partition (R2) | R1, R2 |
 | Flat timing across the hierarchy | met | −429.4 ps setup SS, +0.7 ps hold FF, −99.6 ps shift hold (open) | R1 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (R3, R4); top layout failed in R4; R1 top FAIL | R1, R3, R4 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (R3, R4, R7); top not routed since R1; R1 top FAIL | R1, R3, R4, R7 |
 
 The figures of the top rest on the partition's Liberty views and on the
 typical-only SRAM model derated by 10%, and are estimates in that sense.
