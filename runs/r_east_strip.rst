@@ -110,8 +110,10 @@ are flow figures at global route, not sign-off figures: the limits count
 only when a routed sign-off measures them.
 
 Run R8's detailed routing on 8 threads, from its shift-stage database,
-left 15,363 markers after its first pass (probe, ``-droute_end_iter 3``),
-against 18,165 in runs R6 and R7.
+left 15,363 and 4,490 markers after its first two passes (probe,
+``-droute_end_iter 3``), against 18,165 and 5,963 in runs R6 and R7. Its
+later passes had not ended when this record was written, so whether the
+route converges faster than run R7's is not yet known.
 
 Not run or not finished
 =======================

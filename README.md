@@ -38,8 +38,8 @@ south strip under the spine and under `u_lane4`, where the logic pushed
 out of the capped west strip had gone. Commit 1a611f1 caps the strip east
 of the spine at 50% as well; in pilot run R8 the top's flow reports at
 global route gave setup −22.3 ps at SS, hold +1.7 ps at FF, largest
-insertion 565.3 ps and block skew 86.6 ps, and its first routing pass left
-15,363 markers against 18,165. The top has not been routed to the end on
+insertion 565.3 ps and block skew 86.6 ps, and its first two routing
+passes left 15,363 and 4,490 markers against 18,165 and 5,963. The top has not been routed to the end on
 this flow. The top's figures below are those of run R1, the last top that
 was routed and signed off, unless marked. Every miss stands in
 signoff/pending with its figure.
