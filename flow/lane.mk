@@ -147,7 +147,7 @@ $(LANE_BUILD)/5_3_repair.odb: flow/lane/extract.tcl flow/lane/route_repair.tcl f
 	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) flow/lane/route_repair.tcl $(call lane_log,$(LANE_BUILD)/5_3_repair.log)
 
 # The final database, DEF, netlist and SPEF are written together
-$(LANE_BUILD)/6_final.odb: flow/lane/finish.tcl flow/lane/report.tcl $(LANE_BUILD)/5_3_repair.odb
+$(LANE_BUILD)/6_final.odb: flow/lane/finish.tcl flow/lane/report.tcl flow/common/window_taps.tcl $(LANE_BUILD)/5_3_repair.odb
 	$(LANE_ROUTE_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/6_final.log)
 
 $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb
@@ -173,13 +173,25 @@ LANE_VIEW_ENV = $(LANE_ENV) THREADS=2 VIEW_STAGE=$(LANE_VIEW_STAGE)
 .PHONY: lane-views
 lane-views: $(LANE_BUILD)/kkr_lane.lef $(foreach corner,ss tt ff,$(LANE_BUILD)/kkr_lane_$(corner).lib)
 
-$(LANE_BUILD)/kkr_lane.lef: flow/lane/abstract.tcl $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb
+# A view is replaced only when its content changes, so that a change of the
+# final database that leaves the views as they were (such as extra taps)
+# does not redo the top's layout. The stamp carries the date of the run;
+# the view keeps the date of its content.
+$(LANE_BUILD)/kkr_lane.lef.stamp: flow/lane/abstract.tcl scripts/keep_if_same.sh $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb
 	$(LANE_VIEW_ENV) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/abstract.log)
+	bash scripts/keep_if_same.sh $(LANE_BUILD)/kkr_lane.lef.new $(LANE_BUILD)/kkr_lane.lef
+	touch $@
 
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output
-$(LANE_BUILD)/kkr_lane_%.lib: flow/lane/views.tcl flow/common/timing_view.tcl $(LANE_VIEW_INPUTS) $(LANE_SDC)
+$(LANE_BUILD)/kkr_lane_%.lib.stamp: flow/lane/views.tcl flow/common/timing_view.tcl scripts/keep_if_same.sh \
+    $(LANE_VIEW_INPUTS) $(LANE_SDC)
 	$(LANE_VIEW_ENV) CORNERS=$(shell echo $* | tr a-z A-Z) $(LANE_OPENROAD) $< $(call lane_log,$(LANE_BUILD)/views_$*.log)
+	bash scripts/keep_if_same.sh $(LANE_BUILD)/kkr_lane_$*.lib.new $(LANE_BUILD)/kkr_lane_$*.lib
+	touch $@
+
+$(LANE_BUILD)/kkr_lane.lef: $(LANE_BUILD)/kkr_lane.lef.stamp ;
+$(LANE_BUILD)/kkr_lane_%.lib: $(LANE_BUILD)/kkr_lane_%.lib.stamp ;
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -129,13 +129,24 @@ $(TOP_BUILD)/5_3_repair.odb: flow/top/extract.tcl flow/top/route_repair.tcl flow
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/extract.tcl $(call top_log,$(TOP_BUILD)/5_2_route_extract.log)
 	$(call top_stage,$(TOP_BUILD)/5_3_repair,flow/top/route_repair.tcl)
 
-# Shift-mode hold, slew and clock-pin slew on the routed database, with the
-# touched nets routed again
-$(TOP_BUILD)/5_4_eco.odb: flow/top/eco.tcl flow/common/vt_swap.tcl flow/common/platform.tcl \
-    $(TOP_BUILD)/5_3_repair.odb $(TOP_SHIFT_SDC)
+# Shift-mode and functional hold, slew and clock-pin slew on the routed
+# database, with the touched nets routed again. Functional hold candidates
+# are listed first, in a session of their own.
+$(TOP_BUILD)/5_4_eco.odb: flow/top/eco.tcl flow/top/eco_func_hold.tcl flow/common/vt_swap.tcl \
+    flow/common/platform.tcl $(TOP_BUILD)/5_3_repair.odb $(TOP_SDC) $(TOP_SHIFT_SDC)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top/eco_func_hold.tcl $(call top_log,$(TOP_BUILD)/5_4_eco_func_hold.log)
 	$(call top_stage,$(TOP_BUILD)/5_4_eco,$<,$(TOP_ROUTE_THREADS))
 
-$(TOP_BUILD)/6_final.odb: flow/top/finish.tcl flow/top/stage_report.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/5_4_eco.odb
+# Functional setup and slew on the ECO's own extraction, then shift mode
+# read again
+$(TOP_BUILD)/5_5_swap.odb: flow/top/eco_swap.tcl flow/top/extract.tcl flow/common/vt_swap.tcl \
+    flow/top/stage_report.tcl $(TOP_CORNER_TCL) $(TOP_BUILD)/5_4_eco.odb $(TOP_SHIFT_SDC)
+	$(TOP_ENV) EXTRACT_STAGE=5_4_eco $(TOP_OPENROAD) flow/top/extract.tcl $(call top_log,$(TOP_BUILD)/5_4_eco_extract.log)
+	$(call top_stage,$(TOP_BUILD)/5_5_swap,$<)
+	$(TOP_ENV) CHECK_ONLY=1 $(TOP_OPENROAD) $< $(call top_log,$(TOP_BUILD)/5_5_swap_shift.log)
+
+$(TOP_BUILD)/6_final.odb: flow/top/finish.tcl flow/top/stage_report.tcl flow/common/window_taps.tcl \
+    $(TOP_CORNER_TCL) $(TOP_BUILD)/5_5_swap.odb $(LANE_VIEWS)/6_final.def
 	$(call top_stage,$(TOP_BUILD)/6_final,$<)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb

@@ -9,6 +9,7 @@ read_db $build_dir/$::env(VIEW_STAGE).odb
 
 # M1 to M5 are blocked whole, because the partition routes on all of them.
 # The M5 supply straps stay pins, for the top's grid to join from M6. The
-# file is renamed into place, so that the top never reads a part of it.
+# file is written under a temporary name and handed to make as .new, which
+# puts it in place only when its content changed.
 write_abstract_lef -bloat_occupied_layers $build_dir/kkr_lane.lef.partial
-file rename -force $build_dir/kkr_lane.lef.partial $build_dir/kkr_lane.lef
+file rename -force $build_dir/kkr_lane.lef.partial $build_dir/kkr_lane.lef.new

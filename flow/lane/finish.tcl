@@ -9,6 +9,23 @@ set build_dir $::env(BUILD_DIR)
 read_db $build_dir/5_3_repair.odb
 
 # -----------------------------------------------------------------------------
+# Taps in every window
+# -----------------------------------------------------------------------------
+
+# Sign-off judges the 30 um latch-up rule on clips of about 10 um, and
+# run R10 marked 58 of them in the partition that held no tap (see
+# window_taps.tcl). Extra taps go into free sites before the fill, and no
+# square of 9 um that holds logic may be without one.
+source $::env(FLOW_DIR)/common/window_taps.tcl
+# The count before the extra taps shows the check failing on a layout
+# that lacks them
+check_tap_windows 9
+add_window_taps 6.0 12 1.0 window_tap
+if {[fill_tap_windows 9 window_fill] > 0} {
+  error "squares of 9 um without a tap are left"
+}
+
+# -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
 

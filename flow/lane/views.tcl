@@ -49,10 +49,10 @@ set_view_input_slews {core_clk lane_clk scan_clk}
 # Timing model
 # -----------------------------------------------------------------------------
 
-# Written under a temporary name and renamed, so that the top never reads a
-# part of the file
+# Written under a temporary name and handed to make as .new, which puts it
+# in place only when its content changed; the top never reads a part of it
 set view $build_dir/kkr_lane_$corner.lib
 write_timing_model -library_name kkr_lane_$corner -cell_name kkr_lane $view.partial
 
 limit_view_input_slews $view.partial
-file rename -force $view.partial $view
+file rename -force $view.partial $view.new

@@ -10,7 +10,8 @@
 #     flops, at the end of the cfg_clk branch, are clocked 166 ps after the
 #     mean arrival that the port budgets count from;
 #   - two pins 2.8 ps over the 320 ps slew limit at SS, one of them a
-#     buffer's input driven by a partition's output pin;
+#     buffer's input driven by a partition's output pin (run R10 still had
+#     both, 3.1 and 2.7 ps over, after threshold swaps and a smaller buffer);
 #   - four clock pins of the register port at 64.1 ps at TT, against the
 #     60 ps that sign-off allows for clock pins at the typical corner.
 # Clock slew first, since its buffers move clock arrivals, then hold.
@@ -109,9 +110,32 @@ puts "eco: clock buffers inserted: $clock_index"
 
 # One BUFx2 (about 35 ps at SS) ahead of each register input under the
 # margin, a round at a time, until none is left. The new nets have no
-# extracted wires, so the margin covers them.
-set hold_margin 15
+# extracted wires, so the margin covers them: run R10 used 15 ps, and its
+# extracted shift hold came out at +0.4 ps, so it is 20 ps now. Functional mode comes first,
+# from the list that eco_func_hold.tcl wrote (paths from the partitions get
+# 35 ps there, since the partition views read hold 20 ps too well), then
+# shift mode, this session's own, in rounds.
+proc hold_buffer {name} {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list [expr {[lindex [$inst getLocation] 0] / double($::dbu)}] \
+                    [expr {[lindex [$inst getLocation] 1] / double($::dbu)}]] \
+    -buffer_name eco_hold_$::hold_index -net_name eco_hold_${::hold_index}_net
+  touch_net $net
+  touch_net eco_hold_${::hold_index}_net
+  incr ::hold_index
+}
+set hold_margin 20
 set hold_index 0
+set func_list [open $::env(TOP_BUILD)/5_4_eco_func_hold.txt]
+set func_pins [split [string trim [read $func_list]] "\n"]
+close $func_list
+foreach name $func_pins {
+  hold_buffer $name
+}
+puts "eco: functional hold, [llength $func_pins] register inputs buffered"
 for {set round 0} {$round < 4} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $hold_margin]
@@ -128,18 +152,9 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   foreach name $pins {
-    set pin [get_pins $name]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
-      -location [list [expr {[lindex [$inst getLocation] 0] / double($dbu)}] \
-                      [expr {[lindex [$inst getLocation] 1] / double($dbu)}]] \
-      -buffer_name eco_hold_$hold_index -net_name eco_hold_${hold_index}_net
-    touch_net $net
-    touch_net eco_hold_${hold_index}_net
-    incr hold_index
+    hold_buffer $name
   }
-  puts "eco: hold round $round, [llength $pins] register inputs under $hold_margin ps, buffered"
+  puts "eco: shift hold round $round, [llength $pins] register inputs under $hold_margin ps, buffered"
 }
 puts "eco: hold buffers inserted: $hold_index"
 
@@ -155,10 +170,13 @@ swap_slew_drivers
 
 # A pin still over the limit is driven by a cell without a faster flavour,
 # or by a partition's output pin, whose own driver the top cannot change.
-# Where that pin is a buffer's input, the buffer is made one size smaller,
-# so that its input loads the driver less (run R9: wire4350, a BUFx16f fed
-# by u_lane0's head_now[432]).
-set smaller {BUFx16f BUFx12f BUFx12f BUFx10 BUFx10 BUFx8 BUFx8 BUFx6f BUFx6f BUFx4f}
+# Run R10 left two: wrap_west_tail_q[0]/SI (323.1 ps), 72 um of wire from
+# a history register's QN, and wire4350/A (322.7 ps), a buffer 121 um of
+# wire away from u_lane0's head_now[12] pin. Making wire4350 smaller did
+# not help, since the wire is most of the load. Each such pin gets a buffer
+# of its own beside the driver, which then drives only a short wire and the
+# buffer's input, while the buffer drives the long wire.
+set slew_index 0
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -170,25 +188,34 @@ foreach line [split $report "\n"] {
   if {$pin eq "" || [get_property $pin direction] ne "input"} {
     continue
   }
-  set cell [get_cells -of_objects $pin]
-  if {![regexp {^(BUF[^_]+)_ASAP7_75t_(\S+)$} [get_property $cell ref_name] -> size vt]} {
-    puts "eco: $name is still over the slew limit and is not a buffer's input"
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts "eco: $name is still over the slew limit and its net has no single driver"
     continue
   }
-  if {![dict exists $smaller $size]} {
-    puts "eco: $name is still over the slew limit on the smallest buffer"
+  # The driver pin's own place: a partition's pin or a cell's output
+  set dbnet [sta::sta_to_db_net $net]
+  set location ""
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  if {$location eq ""} {
+    puts "eco: $name is still over the slew limit and its driver has no place"
     continue
   }
-  set master [dict get $smaller $size]_ASAP7_75t_$vt
-  replace_cell $cell $master
-  foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
-    touch_net [get_full_name $net]
-  }
-  set inst [sta::sta_to_db_inst $cell]
-  $inst setPlacementStatus PLACED
-  lappend ::resized_insts $inst
-  puts "eco: [get_full_name $cell] made $master for the slew at $name"
+  insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_L -location $location \
+    -buffer_name eco_slew_$slew_index -net_name eco_slew_${slew_index}_net
+  touch_net [get_full_name $net]
+  touch_net eco_slew_${slew_index}_net
+  puts "eco: eco_slew_$slew_index beside [get_full_name $driver] for the slew at $name"
+  incr slew_index
 }
+puts "eco: slew buffers inserted: $slew_index"
 
 # -----------------------------------------------------------------------------
 # Legalize the new cells and route the touched nets again

@@ -3,7 +3,26 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/top/corners.tcl
-read_db $::env(TOP_BUILD)/5_4_eco.odb
+read_db $::env(TOP_BUILD)/5_5_swap.odb
+
+# -----------------------------------------------------------------------------
+# Taps in every window
+# -----------------------------------------------------------------------------
+
+# Sign-off judges the 30 um latch-up rule on clips of about 10 um, and
+# run R10 marked 58 of them that held no tap (see window_taps.tcl). Extra
+# taps go into free sites before the fill. A square counts the partitions'
+# own taps, from their final DEF, and none of 9 um that holds the top's
+# logic may be without a tap.
+source $::env(FLOW_DIR)/common/window_taps.tcl
+read_partition_taps kkr_lane $::env(LANE_VIEWS)/6_final.def
+# The count before the extra taps shows the check failing on a layout
+# that lacks them
+check_tap_windows 9
+add_window_taps 6.0 12 1.0 window_tap
+if {[fill_tap_windows 9 window_fill] > 0} {
+  error "squares of 9 um without a tap are left"
+}
 
 # -----------------------------------------------------------------------------
 # Fill
