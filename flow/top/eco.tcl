@@ -113,7 +113,8 @@ puts "eco: clock buffers inserted: $clock_index"
 # extracted wires, so the margin covers them: run R10 used 15 ps, and its
 # extracted shift hold came out at +0.4 ps, so it is 20 ps now. Functional mode comes first,
 # from the list that eco_func_hold.tcl wrote (paths from the partitions get
-# 35 ps there, since the partition views read hold 20 ps too well), then
+# 35 ps there, since flat timing reads their hold 20 ps worse than the
+# partition's fast view does), then
 # shift mode, this session's own, in rounds.
 proc hold_buffer {name} {
   set pin [get_pins $name]

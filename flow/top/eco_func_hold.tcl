@@ -6,13 +6,13 @@
 # mode on the same database and wires and lists the register inputs whose
 # hold needs a buffer there, for eco.tcl to buffer with its own.
 #
-# Paths that start inside a partition need 35 ps at the top, not 5. The
-# partition's timing views are written with its SDC's timing derates in
-# force, so an output's clock-to-output arc already carries the late
-# derate of 1.05, and the top derates it again, early by 0.95, for hold:
-# on the ten worst raw_data outputs of run R10 the fast view read hold
-# 19.7 to 20.9 ps better than flat timing, which missed by 3.2 ps. These
-# paths are not timed in shift mode, where the scan enable selects SI.
+# Paths that start inside a partition need 35 ps at the top, not 5: on
+# the ten worst raw_data outputs of run R10 the partition's fast view read
+# hold 19.7 to 20.9 ps better than flat timing, which missed by 3.2 ps.
+# The cause is not yet found. It is not the timing derates of the SDC that
+# the views are written from: a view written without them has the same
+# arcs to the last digit. These paths are not timed in shift mode, where
+# the scan enable selects SI.
 # A pin is listed only if its setup slack at SS leaves room for a buffer.
 
 set ::env(CORNERS) "SS TT FF"
