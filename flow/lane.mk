@@ -190,6 +190,8 @@ $(LANE_BUILD)/kkr_lane_%.lib.stamp: flow/lane/views.tcl flow/common/timing_view.
 	bash scripts/keep_if_same.sh $(LANE_BUILD)/kkr_lane_$*.lib.new $(LANE_BUILD)/kkr_lane_$*.lib
 	touch $@
 
+# Kept, or make would delete them as intermediate files and redo the views
+.PRECIOUS: $(LANE_BUILD)/kkr_lane_%.lib.stamp
 $(LANE_BUILD)/kkr_lane.lef: $(LANE_BUILD)/kkr_lane.lef.stamp ;
 $(LANE_BUILD)/kkr_lane_%.lib: $(LANE_BUILD)/kkr_lane_%.lib.stamp ;
 
