@@ -108,8 +108,10 @@ proc load_top_view {} {
   check 1 "parasitics annotated" "every driver of the top netlist"
 
   set ::clock_tree_built 1
+  source [file join [file dirname [info script]] budget_reference.tcl]
+  set sdc_read [budget_reference_sdc $sdc_file $::env(CHECKS_BUILD)/sdc_${corner}_top]
   capture sdc_messages "constraints read" {
-    read_sdc $sdc_file
+    read_sdc $sdc_read
   }
   set sdc_warnings [regexp -all -inline -line {^Warning.*$} $sdc_messages]
   if {[llength $sdc_warnings] > 0} {

@@ -52,6 +52,9 @@ DESIGN_LANE_DB    ?= build/kkr_lane/6_final.odb
 DESIGN_TOP_DB     ?= build/detmold_kkr/6_final.odb
 CHECKS_INPUTS     :=
 FLAT_PROPAGATE    := 1
+# The port budgets count from the top's sign-off reference pins, for a mode
+# and corner (scripts/budget_reference.tcl)
+flat_reference    = FLAT_REFERENCE_SDC=$(CHECKS_TOP_SIGNOFF)/timing/$(1)/$(2)/effective.sdc
 endif
 
 FLAT_SDC_func    ?= constraints/detmold_kkr.func.sdc
@@ -90,7 +93,7 @@ flat_env = CHECKS_BUILD=$(CHECKS_BUILD) FLAT_PLACED=$(CHECKS_PLACED) FLAT_STAGE=
 
 # $(call flat_session,mode,corner,stem,script,changed inputs): one sta
 # session, with its report in stem.rpt, excerpt in stem.txt and log in stem.log
-flat_session = env $(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_$(1)) \
+flat_session = env $(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_$(1)) $(call flat_reference,$(1),$(2)) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) $(5) \
   REPORT_FILE=$(3).rpt EXCERPT_FILE=$(3).txt $(CHECKS_STA) $(4) > $(3).log 2>&1
 
@@ -120,7 +123,9 @@ flat-timing-bad: tests/cases/flat_timing_bad.tcl scripts/flat_timing.tcl scripts
 	! $(call flat_session,func,SS,$(FLAT_BAD)/unlinked,scripts/flat_timing.tcl,FLAT_TOP_NETLIST=$(FLAT_BAD)/$(notdir $(FLAT_TOP_NETLIST)))
 	! $(call flat_session,func,SS,$(FLAT_BAD)/spef,scripts/flat_timing.tcl,FLAT_LANE_SPEF=$(FLAT_BAD)/$(notdir $(FLAT_LANE_SPEF_SS)))
 	! $(call flat_session,func,SS,$(FLAT_BAD)/sdc,scripts/flat_timing.tcl,FLAT_SDC=$(FLAT_BAD)/$(notdir $(FLAT_SDC_func)))
+	! $(call flat_session,func,SS,$(FLAT_BAD)/reference,scripts/flat_timing.tcl,FLAT_REFERENCE_SDC=$(FLAT_BAD)/absent.sdc)
 	grep "FAIL  input files .*missing $(FLAT_BAD)/absent.spef" $(FLAT_BAD)/missing.rpt
+	grep "FAIL  budget reference .*missing $(FLAT_BAD)/absent.sdc" $(FLAT_BAD)/reference.rpt
 	grep "FAIL  link .*kkr_lane_spare" $(FLAT_BAD)/unlinked.rpt
 	grep "FAIL  parasitics annotated .* 8 loaded nets without parasitics" $(FLAT_BAD)/spef.rpt
 	grep "FAIL  constraints read .*SDC warnings.*fld_valid_out" $(FLAT_BAD)/sdc.rpt
@@ -134,7 +139,7 @@ BOUNDARY_LANE_LIB_FF ?= build/kkr_lane/kkr_lane_ff.lib
 
 # $(call boundary_session,corner,step): one step of the comparison in
 # functional mode, with its report and log under boundary_paths_corner_step
-boundary_session = env $(flat_env) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_SDC=$(FLAT_SDC_func) \
+boundary_session = env $(flat_env) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_SDC=$(FLAT_SDC_func) $(call flat_reference,func,$(1)) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(1)) \
   BOUNDARY_LANE_LIB=$(BOUNDARY_LANE_LIB_$(1)) BOUNDARY_STEP=$(2) BOUNDARY_STEM=$(CHECKS_OUT)/boundary_paths_$(1) \
   REPORT_FILE=$(CHECKS_OUT)/boundary_paths_$(1)_$(2).rpt $(CHECKS_STA) scripts/boundary_paths.tcl \

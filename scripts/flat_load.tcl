@@ -222,8 +222,10 @@ if {![info exists propagate_clocks]} {
   set propagate_clocks [expr {![info exists ::env(FLAT_PROPAGATE)] || $::env(FLAT_PROPAGATE)}]
 }
 set ::clock_tree_built $propagate_clocks
+source [file join [file dirname [info script]] budget_reference.tcl]
+set sdc_read [budget_reference_sdc $sdc_file $::env(CHECKS_BUILD)/sdc_$::env(FLAT_CORNER)_flat]
 capture sdc_messages "constraints read" {
-  read_sdc $sdc_file
+  read_sdc $sdc_read
 }
 set sdc_warnings [regexp -all -inline -line {^Warning.*$} $sdc_messages]
 if {[llength $sdc_warnings] > 0} {
