@@ -781,6 +781,29 @@ now measures 50.9% in run R4 and 51.1% in
 run R6 at placement, inside its band of 50% to 62% for a 52% start, and the
 item is closed.
 
+7.9 Well taps
+-------------
+
+The kit's latch-up rule (ACTIVE.LUP.1) allows 30 µm from any transistor to a
+bulk contact of its well or substrate. ``tapcell -distance 25`` puts a tap at
+each end of every row and one more in every second row, 25 µm apart: in the
+partition at x = 0.216, 25.164 and 46.170 µm, so no transistor is more than
+about 12.5 µm from a tap. The sign-off deck, however, judges the rule on
+clips of about 10 µm, and marks a clip that holds transistors and no tap:
+run R10 had 58 such markers in 29 of its 207 sampled windows, over both
+levels.
+
+So both levels get extra taps before the fill (flow/common/window_taps.tcl):
+in every 12th row (3.24 µm apart) one tap near each multiple of 6 µm from
+the row's start, in a free site within 1 µm of it or in one of the three rows
+above and below, and then one tap in each square of 9 µm that still holds
+logic and no tap, counting the partitions' own taps at the top. A tap is one
+site pair with the supply rails only, so it needs no routing. The partition
+takes about 406 extra taps (0.03 µm² each, 12 µm² in all) and the top about
+250; the partition's views are unchanged by them to the byte. The same script
+counts the squares of 9 µm without a tap before and after: 5,908 and 0 in the
+partition on run R10's database.
+
 8. Power
 ========
 

@@ -111,7 +111,9 @@ puts "eco: clock buffers inserted: $clock_index"
 # One BUFx2 (about 35 ps at SS) ahead of each register input under the
 # margin, a round at a time, until none is left. The new nets have no
 # extracted wires, so the margin covers them: run R10 used 15 ps, and its
-# extracted shift hold came out at +0.4 ps, so it is 20 ps now. Functional mode comes first,
+# extracted shift hold came out at +0.4 ps. Run R11 tried 20 ps: 853
+# buffers (652 in the first round, against 104 at 15 ps), and the router
+# then stopped on a pin without access (DRT-1231), so it is 15 ps again. Functional mode comes first,
 # from the list that eco_func_hold.tcl wrote (paths from the partitions get
 # 35 ps there, since flat timing reads their hold 20 ps worse than the
 # partition's fast view does), then
@@ -128,7 +130,7 @@ proc hold_buffer {name} {
   touch_net eco_hold_${::hold_index}_net
   incr ::hold_index
 }
-set hold_margin 20
+set hold_margin 15
 set hold_index 0
 set func_list [open $::env(TOP_BUILD)/5_4_eco_func_hold.txt]
 set func_pins [split [string trim [read $func_list]] "\n"]
@@ -243,10 +245,56 @@ dict for {name net} $touched_nets {
 puts "eco: [dict size $touched_nets] nets routed again"
 global_route -end_incremental
 
-detailed_route \
-  -output_drc $::env(TOP_BUILD)/5_4_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# The router can stop with DRT-1231, a pin without an access point, on a
+# register input beside a new buffer (run R11's first ECO, after two passes,
+# on u_coef.coef_broadcast[503]/SI). The sign-off command's notes on
+# closure report the same on ASAP7 and that destroying the wires of the
+# pin's net and routing again cleared it. The pin's name is read from this
+# stage's log, where the router prints it.
+set log_name $::env(TOP_BUILD)/5_4_eco.log
+set cleared {}
+for {set attempt 0} {$attempt < 6} {incr attempt} {
+  set code [catch {
+    detailed_route \
+      -output_drc $::env(TOP_BUILD)/5_4_eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  if {$code == 0} {
+    break
+  }
+  flush stdout
+  set pins {}
+  if {[file readable $log_name]} {
+    set stream [open $log_name]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+  }
+  set new_nets 0
+  foreach {- name} $pins {
+    set name [string map {\\ {}} $name]
+    if {[lsearch -exact $cleared $name] >= 0} {
+      continue
+    }
+    lappend cleared $name
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr new_nets
+    puts "eco: DRT-1231 on $name, its net's wires destroyed"
+  }
+  if {$new_nets == 0} {
+    error "detailed route failed and no new pin without access point was found: $message"
+  }
+}
+if {$code != 0} {
+  error "detailed route still fails after $attempt attempts: $message"
+}
 set drc_file [open $::env(TOP_BUILD)/5_4_eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
