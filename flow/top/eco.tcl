@@ -113,11 +113,11 @@ puts "eco: clock buffers inserted: $clock_index"
 # extracted wires, so the margin covers them: run R10 used 15 ps, and its
 # extracted shift hold came out at +0.4 ps. Run R11 tried 20 ps: 853
 # buffers (652 in the first round, against 104 at 15 ps), and the router
-# then stopped on a pin without access (DRT-1231), so it is 15 ps again. Functional mode comes first,
-# from the list that eco_func_hold.tcl wrote (paths from the partitions get
-# 35 ps there, since flat timing reads their hold 20 ps worse than the
-# partition's fast view does), then
-# shift mode, this session's own, in rounds.
+# then stopped on a pin without access (DRT-1231), so it is 15 ps again.
+# Functional mode comes first, from the list that eco_func_hold.tcl wrote
+# (paths from the partitions get 35 ps there, since flat timing reads their
+# hold 20 ps worse than the partition's fast view does), then shift mode,
+# this session's own, in rounds.
 proc hold_buffer {name} {
   set pin [get_pins $name]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -245,15 +245,19 @@ dict for {name net} $touched_nets {
 puts "eco: [dict size $touched_nets] nets routed again"
 global_route -end_incremental
 
-# The router can stop with DRT-1231, a pin without an access point, on a
-# register input beside a new buffer (run R11's first ECO, after two passes,
-# on u_coef.coef_broadcast[503]/SI). The sign-off command's notes on
-# closure report the same on ASAP7 and that destroying the wires of the
-# pin's net and routing again cleared it. The pin's name is read from this
-# stage's log, where the router prints it.
+# The router stopped twice with DRT-1231, a pin without an access point, in
+# its second or third pass (run R11: u_coef.coef_broadcast[503]/SI, whose
+# input had a new hold buffer). No new cell stands within 2 um of that
+# flop, so the placement around it is run R10's. A register pin that
+# insert_buffer moves to a new net may keep no access point of its own,
+# so pin access is computed again for every pin before routing. Should
+# the router still stop on a pin, that pin's net loses its wires and the
+# router runs again; the pin's name is read from this stage's log, as the
+# router prints it, with the database's escapes.
 set log_name $::env(TOP_BUILD)/5_4_eco.log
 set cleared {}
 for {set attempt 0} {$attempt < 6} {incr attempt} {
+  pin_access -verbose 1
   set code [catch {
     detailed_route \
       -output_drc $::env(TOP_BUILD)/5_4_eco_drc.rpt \
@@ -272,13 +276,16 @@ for {set attempt 0} {$attempt < 6} {incr attempt} {
   }
   set new_nets 0
   foreach {- name} $pins {
-    set name [string map {\\ {}} $name]
     if {[lsearch -exact $cleared $name] >= 0} {
       continue
     }
     lappend cleared $name
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      puts "eco: DRT-1231 on $name, which the database does not name"
       continue
     }
     set net [$iterm getNet]
