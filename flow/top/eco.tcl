@@ -252,8 +252,10 @@ global_route -end_incremental
 # insert_buffer moves to a new net may keep no access point of its own,
 # so pin access is computed again for every pin before routing. Should
 # the router still stop on a pin, that pin's net loses its wires and the
-# router runs again; the pin's name is read from this stage's log, as the
-# router prints it, with the database's escapes.
+# router runs again, with the wires of the nets around the pin's register
+# destroyed too, as the sign-off command's notes on closure describe for
+# ASAP7; the pin's name is read from this stage's log, as the router prints
+# it, with the database's escapes.
 set log_name $::env(TOP_BUILD)/5_4_eco.log
 set cleared {}
 for {set attempt 0} {$attempt < 6} {incr attempt} {
@@ -288,12 +290,38 @@ for {set attempt 0} {$attempt < 6} {incr attempt} {
       puts "eco: DRT-1231 on $name, which the database does not name"
       continue
     }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    # The pin's own net and the signal nets of every cell within 2 um of
+    # its register lose their wires, so that the router finds the pin's
+    # surroundings free (a third start stopped on the same pin with only
+    # its own net cleared)
+    set box [[$iterm getInst] getBBox]
+    set reach [expr {2 * $dbu}]
+    set nets [list [$iterm getNet]]
+    foreach inst [$block getInsts] {
+      set near [$inst getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach || \
+          [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets $net
+        }
+      }
+    }
+    set destroyed 0
+    foreach net [lsort -unique $nets] {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
     }
     incr new_nets
-    puts "eco: DRT-1231 on $name, its net's wires destroyed"
+    puts "eco: DRT-1231 on $name, the wires of $destroyed nets at its register destroyed"
   }
   if {$new_nets == 0} {
     error "detailed route failed and no new pin without access point was found: $message"
