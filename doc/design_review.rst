@@ -49,6 +49,16 @@ group, ``lock`` among them. The top's detailed routing was stopped after
 fifteen passes, before the top's sign-off and the own checks, so the rows
 covered by the top have no result in run R7.
 
+Runs R9, R10 and R11 (runs/r_slices.rst, runs/r_taps.rst), ``make
+signoff`` in the clone of run R7 with its build folder kept, are not in
+the table either. In each the partition's sign-off passed every group.
+The top's sign-off failed in run R9 on ``ir`` (a stale pending row),
+``drc``, ``lvs`` and ``clocks``, and in run R10 on ``drc``, ``slack`` and
+``electrical``; run R11's result is in its record. So for these runs the
+rows covered by the top's function groups (``bench``, ``mutants``,
+``coverage``, ``design``, ``crossings``) passed in each, and the rows
+covered by its layout groups follow the results above.
+
 .. table:: Plan review
 
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+

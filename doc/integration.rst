@@ -455,30 +455,25 @@ items from this document or from the full views.
    Liberty   the partitions' lane trees: the ``lane_clk`` tree paths end at the
              partitions (34.4 ps at SS, run R1)
    Liberty   the crossings between clocks, which are bounded to 900 ps inside the block
+   Liberty   the partition's clock wires as wires: kkr_lane's ``core_clk`` and ``scan_clk``
+             carry them as lumped pin capacitance (24.6 and 31.1 fF at FF), so the gate
+             that drives them reads 41.9 ps on the view against 24.1 ps flat, and the
+             partition's outputs look 20 ps later than they are (run R10, record of
+             run R11); the top's own ``core_clk`` pin drives its root mux beside
+             it (0.8 fF of load in run R10), so its view is not affected
    ========  ==============================================================================
 
-11. Open items of run R10
+11. Open items of run R11
 =========================
 
-The block is not signed off. The partition passes its sign-off; the
-top's open items that concern the chip are listed below (run R10, the
-top's sign-off on its final database).
+Run R11 gave SIGNOFF PASS at both levels (the run record of run R11). The
+block is not released: release 1.0 needs one ``make signoff`` from a
+clean checkout. Open for the chip:
 
-.. table:: Open items (run R10)
-
-   ====================  ===========================================================================
-   Item                  Figure
-   ====================  ===========================================================================
-   setup at SS           −2.8 ps on one endpoint inside the block (SRAM read data into the error
-                         input's sample register); the ports meet their budgets
-   slew                  two pins inside the top at 322.7 and 323.1 ps against the 320 ps limit
-                         at SS
-   core_clk insertion    598.2 ps at SS at the latest flops (flow report after routing), against
-                         595 ps; the chip must match the insertion of section 7.1
-   flat timing           the comparison of the partition views with flat timing is in the run
-                         record of run R10
-   ====================  ===========================================================================
-
-The static IR drop of the top, 6.57% in run R1, is 2.13% in runs R9 and
-R10, inside its 2.5%. The figures of sections 7 and 8 are still those of
-run R1 where a table names it.
+- the FF clock report of run R11 gave no result; its SS report passes
+  (insertion 566.7 ps at flops, 570.7 ps at SRAM pins, block skew
+  67.2 ps, trunk spread 8.0 ps);
+- the partition's timing view puts the partition's clock about 20 ps
+  late (section 10); the top covers it with hold margin;
+- the figures of sections 7 and 8 are still those of run R1 where a
+  table names it.

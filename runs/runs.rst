@@ -48,4 +48,6 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
                                     top FAIL
    R10  both, make signoff, ECO     partition PASS,     −2.8      −0.003     +0.4    0         58     3,961 top      r_slices.rst
                                     top FAIL
+   R11  both, taps, ECO stages      PASS at both        +9.6      0          +2.0    0         0      3,969 top      r_taps.rst
+                                    levels
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

@@ -2,19 +2,19 @@ name,figure,value
 detmold_kkr,bench_coef_loop_cycles,10
 detmold_kkr,bench_field_latency_cycles,17
 detmold_kkr,bench_samples_per_cycle,64
-detmold_kkr,cell_area_um2,3635.67
+detmold_kkr,cell_area_um2,3968.71
 detmold_kkr,core_area_um2,98822.7
 detmold_kkr,die_area_um2,102795
 detmold_kkr,excepted_endpoints,366
 detmold_kkr,exceptions,15
-detmold_kkr,hold_slack_ns,-0.053636
+detmold_kkr,hold_slack_ns,0.002027
 detmold_kkr,max_delays_ns,0.9
 detmold_kkr,period_ns,0.941
-detmold_kkr,power_mw,323.318
-detmold_kkr,setup_slack_ns,-0.13567
-detmold_kkr,synth_cells,18089
-detmold_kkr,timed_endpoints,19393
-detmold_kkr,wire_length_um,512684
+detmold_kkr,power_mw,331.295
+detmold_kkr,setup_slack_ns,0.009576
+detmold_kkr,synth_cells,18902
+detmold_kkr,timed_endpoints,21187
+detmold_kkr,wire_length_um,462986
 kkr_lane,bench_coef_loop_cycles,10
 kkr_lane,bench_field_latency_cycles,17
 kkr_lane,bench_samples_per_cycle,64

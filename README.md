@@ -12,7 +12,7 @@ fakeregfile_128x64 history SRAMs.
 
 <img src="runs/detmold_kkr_routed.png" width="560" alt="detmold_kkr floorplan">
 
-The picture is the routed top level of run R10, drawn by flow/top/image.tcl: the
+The picture is the routed top level of run R11, drawn by flow/top/image.tcl: the
 eight lane partitions (purple) in lane order along the north band, the
 twelve SRAMs (teal) in the spine between lanes 3 and 4, the top's standard
 cells (red) in the spine and the south strip, and the core_clk trunk
@@ -20,37 +20,42 @@ cells (red) in the spine and the south strip, and the core_clk trunk
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The RTL
-was reopened once after the freeze for two changes of the top level (one
-broadcast register for each partition, and each partition's scan_clk pin
-driven from its own clock gate). The outline stays at 447.84 × 229.536 µm.
+Release 1.0 has not been made: the release needs one `make signoff` from
+a clean checkout at the release commit, and run R11 below reused the
+build folder of runs R7 to R10. The RTL was reopened once after the
+freeze for two changes of the top level (one broadcast register for each
+partition, and each partition's scan_clk pin driven from its own clock
+gate). The outline stays at 447.84 × 229.536 µm.
 
-The partition `kkr_lane` is signed off. Run R10 (`make signoff` at commit
-7dc4732, record runs/r_slices.rst) gave **SIGNOFF PASS kkr_lane: 26
-passed**, as runs R3, R4, R7 and R9 had; its layout was built from the RTL
-in an empty folder by run R7 at identical partition inputs and reused by
-runs R9 and R10, whose stamps found it current.
+Run R11 (record runs/r_taps.rst) is `make signoff` in the clone of runs
+R7 to R10, whose layout stages before the changes found their inputs
+unchanged; the partition reran from its final stage and the top from its
+route repair. Its figures come from commit ee58871 (the top's sign-off)
+and the flow of commit 58edd07:
 
-The top is routed again, for the first time since run R1. Global
-placement now converges (the strip caps are drawn as slices of full
-blockage, commit b1b58d8), and detailed routing ended with no marker after
-nine passes in 53 minutes (run R9). A scripted ECO stage on the routed
-database and a fix of the GDS merge (commit 7dc4732) cleared run R9's
-shift-mode hold, clock-pin slew, LVS short and M5 DRC markers. Run R10's
-top sign-off is **SIGNOFF FAIL detmold_kkr: 26 passed; failed: drc,
-slack, electrical**:
+- **SIGNOFF PASS kkr_lane: 26 passed** (setup +10.2 ps, hold +13.5 ps,
+  IR 0.25%), as in runs R3, R4, R7, R9 and R10. Its layout was built from
+  the RTL in an empty folder by run R7; run R11 added only extra well
+  taps, which leave its views unchanged to the byte.
+- **SIGNOFF PASS detmold_kkr: 29 passed** (setup +9.6 ps at SS, hold
+  +3.1 ps at FF and +2.0 ps in shift mode at SS, 0 DRC markers, LVS
+  clean, IR 2.11%, 331.3 mW). This is the first pass of the top. The
+  first top sign-off of the run failed only on three pending rows that no
+  longer had anything under them; the rows were removed and the top's
+  sign-off run again by hand.
+- Own checks after it: flat timing and the design report pass; the clock
+  report passes at SS, and its FF session ended without a result (cause
+  not found); the boundary comparison and `signoff run --release` did not
+  finish. The pending list is empty.
 
-- slack: setup −2.8 ps at SS on one endpoint (SRAM read data into
-  `u_err_input.e2_sample[3]`), which a shift-mode hold buffer of the ECO
-  stage made slower;
-- electrical: two pins at 322.7 and 323.1 ps against the 320 ps slew
-  limit at SS, one a buffer fed straight from a partition's output pin;
-- drc: 58 latch-up markers (ACTIVE.LUP.1) inside two partitions, in
-  windows of the top's sampled deck that the partition's own run did not
-  draw.
-
-Each stands in signoff/pending with its cause. The top's figures below
-are those of run R10 unless marked.
+Run R10's three failures of the top were fixed at their causes: extra
+well taps so that every window of the deck's latch-up check holds a tap
+(the plan, section 7.9), threshold swaps on the ECO's own extraction for
+the one setup path, and buffers beside the drivers of the two slow pins.
+The ECO stage now also buffers functional hold on paths from the
+partitions to 35 ps, because the partition's timing view puts the
+partition's clock about 20 ps late (its clock wires are lumped into pin
+capacitance; the integration notes, section 10).
 
 The targets are listed below against the measured results.
 
@@ -60,23 +65,23 @@ The targets are listed below against the measured results.
 | Converter sample to field output | ≤ 20 cycles | 17 | F1, bench at freeze |
 | Error return to new coefficients | ≤ 10 cycles | 10 | bench at freeze |
 | Partition cells (planned size, the plan, section 7.7) | 45,520 | 45,520 synthesized, 53,700 placed | R3 |
-| Top cells (estimate 15,000) | about 15,000 | 18,902 synthesized, 28,464 placed | R10 |
+| Top cells (estimate 15,000) | about 15,000 | 18,902 synthesized, 28,562 placed | R11 |
 | Partition utilization | 58% at start | 58.0% floorplan, 69.0% routed | P2, R3 |
 | Top utilization | 52% at start | 50.9% placed (R4), 51.1% (R6) | R4, R6 |
 | Outline | about 2:1, long side north | 447.84 × 229.536 µm (1.95:1), fixed | T1, R1 |
 | Plain channels | ≤ 12 µm | 3.0 µm, 6.0 µm end gaps | T1 |
-| Setup at SS, routed | ≥ 0 | +10.2 ps partition, −2.8 ps top (1 endpoint) | R10 |
-| Hold, routed | ≥ 0 | +13.5 ps partition; top +3.6 ps func at FF, +0.4 ps shift at SS | R10 |
-| core_clk insertion | ≤ 595 ps | 566.4 ps at flops, 567.2 ps at SRAM pins, at SS (clock report); the flow's own report read 598.2 ps | R10 |
-| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 70.5 ps block, 47.0 ps worst partition at SS; 55.7 ps block at FF | R10 |
-| Trunk arrival spread | ≤ 25 ps at SS and FF | 11.2 ps at SS (ten endpoints, clock report) | R10 |
-| Gating checks of the nine gates | met at SS and FF | worst setup 327.8 ps, worst hold 343.1 ps at SS | R10 |
-| lane_clk insertion and skew | 350 ps, 80 ps | 184.7 ps, 18.9 ps at SS | R10 |
-| SLVT share | ≤ 25% | 9.9% partition, 8.5% top, 9.9% block | R10 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% both | 0.25% partition, 2.11% top, 2.36% both levels (design report) | R10 |
+| Setup at SS, routed | ≥ 0 | +10.2 ps partition, +9.6 ps top | R11 |
+| Hold, routed | ≥ 0 | +13.5 ps partition; top +3.1 ps func at FF, +2.0 ps shift at SS | R11 |
+| core_clk insertion | ≤ 595 ps | 566.7 ps at flops, 570.7 ps at SRAM pins, at SS (clock report; the FF session gave no result) | R11 |
+| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 67.2 ps block, 47.0 ps worst partition at SS (R11); 55.7 ps block at FF (R10) | R11 |
+| Trunk arrival spread | ≤ 25 ps at SS and FF | 8.0 ps at SS (ten endpoints, clock report) | R11 |
+| Gating checks of the nine gates | met at SS and FF | worst setup 326.5 ps, worst hold 346.0 ps at SS | R11 |
+| lane_clk insertion and skew | 350 ps, 80 ps | 184.7 ps, 18.9 ps at SS | R11 |
+| SLVT share | ≤ 25% | 9.9% partition, 8.6% top, 9.9% block | R11 |
+| Static IR drop | 0.5% partition, 2.5% top, 3% both | 0.25% partition, 2.11% top, 2.36% both levels (design report) | R11 |
 | Scan chains | ≤ 1,000 flops, no mixed clocks | 947 largest, 44 chains, all shift (R1); 45 chains, 900 largest in the partition (R2) | R1, R2 |
-| Flat timing across the hierarchy | met | −8.2 ps setup SS, −3.2 ps hold FF in both modes (open) | R10 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (R3, R4, R7, R9, R10); top FAIL on drc, slack, electrical (R10) | R10 |
+| Flat timing across the hierarchy | met | +9.6 ps setup SS, +3.1 ps hold FF in both modes | R11 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS kkr_lane (26 passed) and detmold_kkr (29 passed) | R11 |
 
 The figures of the top rest on the partition's Liberty views and on the
 typical-only SRAM model derated by 10%, and are estimates in that sense.
