@@ -93,7 +93,9 @@ flat_env = CHECKS_BUILD=$(CHECKS_BUILD) FLAT_PLACED=$(CHECKS_PLACED) FLAT_STAGE=
 
 # $(call flat_session,mode,corner,stem,script,changed inputs): one sta
 # session, with its report in stem.rpt, excerpt in stem.txt and log in stem.log
-flat_session = env $(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_$(1)) $(call flat_reference,$(1),$(2)) \
+# Each session copies Liberty and constraints into a folder of its own, so
+# that the checks can run side by side.
+flat_session = env $(flat_env) CHECKS_BUILD=$(3).work FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_$(1)) $(call flat_reference,$(1),$(2)) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) $(5) \
   REPORT_FILE=$(3).rpt EXCERPT_FILE=$(3).txt $(CHECKS_STA) $(4) > $(3).log 2>&1
 
@@ -101,7 +103,7 @@ flat_session = env $(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_S
 # target fails if any of them fails.
 flat-timing: scripts/flat_timing.tcl scripts/flat_load.tcl $(CHECKS_INPUTS)
 	mkdir -p $(CHECKS_OUT)
-	rm -f $(CHECKS_OUT)/flat_timing_*
+	rm -rf $(CHECKS_OUT)/flat_timing_*
 	status=0; \
 	$(call flat_session,func,SS,$(CHECKS_OUT)/flat_timing_func_SS,$<) || status=1; \
 	$(call flat_session,func,FF,$(CHECKS_OUT)/flat_timing_func_FF,$<) || status=1; \
@@ -139,7 +141,7 @@ BOUNDARY_LANE_LIB_FF ?= build/kkr_lane/kkr_lane_ff.lib
 
 # $(call boundary_session,corner,step): one step of the comparison in
 # functional mode, with its report and log under boundary_paths_corner_step
-boundary_session = env $(flat_env) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_SDC=$(FLAT_SDC_func) $(call flat_reference,func,$(1)) \
+boundary_session = env $(flat_env) CHECKS_BUILD=$(CHECKS_OUT)/boundary_paths_$(1)_$(2).work FLAT_MODE=func FLAT_CORNER=$(1) FLAT_SDC=$(FLAT_SDC_func) $(call flat_reference,func,$(1)) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(1)) \
   BOUNDARY_LANE_LIB=$(BOUNDARY_LANE_LIB_$(1)) BOUNDARY_STEP=$(2) BOUNDARY_STEM=$(CHECKS_OUT)/boundary_paths_$(1) \
   REPORT_FILE=$(CHECKS_OUT)/boundary_paths_$(1)_$(2).rpt $(CHECKS_STA) scripts/boundary_paths.tcl \
@@ -153,7 +155,7 @@ boundary_last = for step in compare flat top; do \
 # Setup at SS and hold at FF, top with the partition views against flat
 boundary-paths: scripts/boundary_paths.tcl scripts/flat_load.tcl $(CHECKS_INPUTS)
 	mkdir -p $(CHECKS_OUT)
-	rm -f $(CHECKS_OUT)/boundary_paths*
+	rm -rf $(CHECKS_OUT)/boundary_paths*
 	status=0; \
 	{ $(call boundary_session,SS,top) && $(call boundary_session,SS,flat) && \
 	  $(call boundary_session,SS,compare); } || status=1; \
@@ -170,7 +172,7 @@ boundary-paths: scripts/boundary_paths.tcl scripts/flat_load.tcl $(CHECKS_INPUTS
 # Hand-off report at SS and FF, in functional mode
 clock-report: scripts/clock_report.tcl scripts/flat_load.tcl $(CHECKS_INPUTS)
 	mkdir -p $(CHECKS_OUT)
-	rm -f $(CHECKS_OUT)/clock_report*
+	rm -rf $(CHECKS_OUT)/clock_report*
 	status=0; \
 	$(call flat_session,func,SS,$(CHECKS_OUT)/clock_report_SS,$<) || status=1; \
 	$(call flat_session,func,FF,$(CHECKS_OUT)/clock_report_FF,$<) || status=1; \

@@ -37,18 +37,22 @@ step top_layout make top-gds top-routed-image
 wait "$lane_job"
 step top_signoff signoff run signoff/detmold_kkr.toml --out build/signoff/detmold_kkr --record
 
-# Own checks
+# Own checks. The three flat sessions' checks run side by side (each sta
+# session holds about 5 GB), the short ones and the views beside them.
+step flat_timing make flat-timing &
+flat_job=$!
+step boundary_paths make boundary-paths &
+boundary_job=$!
+step clock_report make clock-report &
+clock_job=$!
 step floorplan_check make check-floorplan
+step design_report make design-report
 step scan_shift make scan-sim
 step reset_four_state make reset-sim
-step flat_timing make flat-timing
-step boundary_paths make boundary-paths
-step clock_report make clock-report
-step design_report make design-report
 
 # Hand-off views
 step handoff make handoff
-wait "$bench_job"
+wait "$flat_job" "$boundary_job" "$clock_job" "$bench_job"
 
 echo "=== results"
 cat "$results"
