@@ -230,3 +230,29 @@ design-report-bad: tests/cases/design_report_bad.tcl scripts/design_report.tcl
 	grep "FAIL  SLVT whole block .*(at most 25%)" $(DESIGN_BAD)/design_report.txt
 	grep "FAIL  IR kkr_lane VDD .*0.710%" $(DESIGN_BAD)/design_report.txt
 	grep "FAIL  IR detmold_kkr VSS .*no figure" $(DESIGN_BAD)/design_report.txt
+
+# -----------------------------------------------------------------------------
+# Pin report for the integration notes
+# -----------------------------------------------------------------------------
+
+.PHONY: pin-report pin-report-bad
+
+pin-report: scripts/pin_report.tcl
+	mkdir -p $(CHECKS_OUT)
+	PIN_DB=$(DESIGN_TOP_DB) REPORT_FILE=$(CHECKS_OUT)/pin_report.txt \
+	  $(CHECKS_OPENROAD) $< > $(CHECKS_OUT)/pin_report.log 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_OUT)/pin_report.txt; \
+	exit $$status
+
+# A pin moved 10 um inside the die must be reported and fail the script
+PIN_BAD = $(CHECKS_OUT)/pin_bad
+
+pin-report-bad: tests/cases/pin_report_bad.tcl scripts/pin_report.tcl
+	rm -rf $(PIN_BAD)
+	mkdir -p $(PIN_BAD)
+	GOOD_DB=$(DESIGN_TOP_DB) BAD_DB=$(PIN_BAD)/detmold_kkr.odb \
+	  $(CHECKS_OPENROAD) $< > $(PIN_BAD)/spoil.log 2>&1 || { tail -n 20 $(PIN_BAD)/spoil.log; exit 1; }
+	! PIN_DB=$(PIN_BAD)/detmold_kkr.odb REPORT_FILE=$(PIN_BAD)/pin_report.txt \
+	  $(CHECKS_OPENROAD) scripts/pin_report.tcl > $(PIN_BAD)/pin_report.log 2>&1
+	grep "^not on an edge: fld_valid " $(PIN_BAD)/pin_report.txt

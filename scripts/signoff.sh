@@ -47,6 +47,7 @@ step clock_report make clock-report &
 clock_job=$!
 step floorplan_check make check-floorplan
 step design_report make design-report
+step pin_report make pin-report
 step scan_shift make scan-sim
 step reset_four_state make reset-sim
 
