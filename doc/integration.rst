@@ -173,49 +173,58 @@ it on each side.
 6. Pins
 =======
 
+The positions below are those of the pin report of run R11 (make
+pin-report, scripts/pin_report.tcl, on the final database; runs/reports,
+pin report). The report lists every signal pin in its order along each
+edge, and the tables below summarize it. x counts from the west edge and y
+from the south edge of the die, in µm, at the pin's centre.
+
 6.1 North edge
 --------------
 
 The north edge carries 1,562 pins in the converter's lane order and the
 equalizer's sample order. From west to east it holds the groups of lanes 0
 to 3, the error group above the spine and the groups of lanes 4 to 7. Every
-bus runs in ascending bit order from west to east. The groups are listed
-below with their positions in run R1.
+bus runs in ascending bit order from west to east.
 
-.. table:: North edge, west to east (run R1)
+.. table:: North edge, west to east (run R11)
 
-   =========  ================================================  =====  =====  ==================
-   Group      Pins, in order                                    Count  Layer  x (µm)
-   =========  ================================================  =====  =====  ==================
-   lane k     ``lane_clk[k]``, ``adc_valid[k]``,                178    M5     x_k + 1.020 to
-   (0 to 3)   ``adc_data[48k]`` to ``[48k+47]``,                              x_k + 45.516
-              ``fld_data[128k]`` to ``[128k+127]``
-   error      ``err_data[0]`` to ``[119]``, ``err_valid``,      122    M7     201.424 to 224.656
+   =========  ==================================================  =====  =====  ==================
+   Group      Pins, in order                                      Count  Layer  x (µm)
+   =========  ==================================================  =====  =====  ==================
+   lane k     ``scan_in[5k+4]``, ``lane_clk[k]``,                 180    M5     x_k + 1.020 to
+   (0 to 3)   ``adc_valid[k]``, ``adc_data[48k]`` to                                x_k + 45.516
+              ``[48k+47]``, ``fld_data[128k]`` to ``[128k+127]``,
+              ``scan_out[5k+4]``
+   error      ``err_data[0]`` to ``[119]``, ``err_valid``,        122    M7     201.424 to 224.656
               ``fld_valid``
-   lane k     as lanes 0 to 3                                   178    M5     x_k + 1.020 to
-   (4 to 7)                                                                   x_k + 45.516
-   =========  ================================================  =====  =====  ==================
+   lane k     as lanes 0 to 3                                     180    M5     x_k + 1.020 to
+   (4 to 7)                                                                     x_k + 45.516
+   =========  ==================================================  =====  =====  ==================
 
 A lane group sits straight above partition k, whose west edge is at x_k.
 Sample ``8k+i`` of a sample cycle lies in ``adc_data[48k+6i+5:48k+6i]`` and
 leaves as field sample ``8k+i`` in ``fld_data[128k+16i+15:128k+16i]``. The
-positions inside a group are listed below, and the pitch is about 0.25 µm.
-The error pins are at a pitch of 0.192 µm.
+positions inside a group are listed below, at a pitch of 0.240 µm. The
+error pins are at a pitch of 0.192 µm.
 
-.. table:: Lane group k (run R1)
+.. table:: Lane group k (run R11)
 
    ======================================  ============================
    Pins                                    x (µm)
    ======================================  ============================
-   ``lane_clk[k]``                         x_k + 1.020
-   ``adc_valid[k]``                        x_k + 1.260
-   ``adc_data[48k]`` to ``[48k+47]``       x_k + 1.500 to x_k + 13.308
-   ``fld_data[128k]`` to ``[128k+127]``    x_k + 13.596 to x_k + 45.516
+   ``scan_in[5k+4]``                       x_k + 1.020
+   ``lane_clk[k]``                         x_k + 1.260
+   ``adc_valid[k]``                        x_k + 1.500
+   ``adc_data[48k]`` to ``[48k+47]``       x_k + 1.740 to x_k + 13.452
+   ``fld_data[128k]`` to ``[128k+127]``    x_k + 13.692 to x_k + 45.276
+   ``scan_out[5k+4]``                      x_k + 45.516
    ======================================  ============================
 
-The west edges x_k of the partitions are listed below.
+The partitions sit at y = 8.640 µm, unrotated (R0), with their west edges
+x_k below. Each is 46.494 × 218.700 µm.
 
-.. table:: Partition positions (run R1)
+.. table:: Partition positions (run R11)
 
    =========  ========  ========  ========  ========  ========  ========  ========  ========
    k          0         1         2         3         4         5         6         7
@@ -226,25 +235,31 @@ The west edges x_k of the partitions are listed below.
 6.2 South edge
 --------------
 
-The south edge carries 81 pins. The partitions' core-chain scan ports sit
-straight below each partition's own pins, and the shared clock, reset and
-test pins below the spine, in the order below from west to east. A port
-that meets one partition pin always lies at that pin's x.
+The south edge carries 81 pins, all on M5 except ``core_clk`` on M7. The
+partitions' core-chain scan ports sit below each partition, and the shared
+clock, reset and test pins below the spine, in the order below from west
+to east.
 
-.. table:: South edge, west to east
+.. table:: South edge, west to east (run R11)
 
-   ==========================================================  =====  ======
-   Pins                                                        Count  Layer
-   ==========================================================  =====  ======
-   ``cfg_rst_n``                                               1      M5
-   below partition k (0 to 3): ``scan_in[5k]`` to ``[5k+3]``,  8      M5
+   ==========================================  =====  ===================================
+   Pins                                        Count  x (µm)
+   ==========================================  =====  ===================================
+   ``cfg_rst_n``                               1      7.068
+   below partition k (0 to 3):                 8      x_k + 43.164 to x_k + 44.172,
+   ``scan_in[5k]`` to ``[5k+3]``, then                x_k + 44.508 to x_k + 45.468
    ``scan_out[5k]`` to ``[5k+3]``
-   ``core_rst_n``, ``lane_rst_n``, ``scan_clk``, ``scan_en``,  16     M5
-   ``scan_in[40]`` to ``[44]``, ``scan_out[40]`` to ``[44]``,
-   ``test_mode``, in name order around ``core_clk``
-   ``core_clk``, at the middle of the die                      1      M7
-   below partition k (4 to 7), as for 0 to 3                   8      M5
-   ==========================================================  =====  ======
+   ``core_rst_n``, ``lane_rst_n``,             4      203.916, 206.604, 209.292, 211.980
+   ``scan_clk``, ``scan_en``
+   ``scan_in[40]`` to ``[43]``                 4      214.668 to 222.732
+   ``core_clk``                                1      223.952 (M7)
+   ``scan_in[44]``                             1      225.420
+   ``scan_out[40]`` to ``[44]``                5      228.108 to 238.860
+   ``test_mode``                               1      241.548
+   below partition k (4 to 7), as for 0 to 3   8      as for 0 to 3
+   ==========================================  =====  ===================================
+
+The pins of the spine group stand 2.688 µm apart.
 
 6.3 West edge
 -------------
@@ -261,19 +276,11 @@ wide on M4 and M5 and 0.032 µm wide on M6 and M7.
 6.4 Lane-chain scan ports
 -------------------------
 
-The ports of each partition's ``lane_clk`` chain sit on the north edge
-above partition k, at the two ends of its lane group, beside the chain's
-flops. The partition pins lie 1.017 µm and 45.516 µm from the partition's
-west edge, and each top port straight above its pin.
-
-.. table:: Lane-chain scan ports
-
-   ==================  ======  ======  ============
-   Pin                 Edge    Layer   x (µm)
-   ==================  ======  ======  ============
-   ``scan_in[5k+4]``   north   M5      x_k + 1.017
-   ``scan_out[5k+4]``  north   M5      x_k + 45.516
-   ==================  ======  ======  ============
+The ports of each partition's ``lane_clk`` chain sit on the north edge at
+the two ends of its lane group, beside the chain's flops. The partition's
+pins lie 1.017 µm and 45.516 µm from its west edge, and each top port
+stands straight above its pin (within 3 nm, on the top's pin grid), at
+x_k + 1.020 and x_k + 45.516.
 
 7. Clocks
 =========
@@ -315,8 +322,8 @@ the internal lane tree, which is 172.2 ps to 192.1 ps at SS (run R1).
 register port. Its mean arrival at the block's registers is 439.2 ps at SS
 (run R1), and the 2.0 ns budgets of section 5 count from it.
 
-``scan_clk`` enters at x = 210.444 µm on the south edge (M5) and is used in
-scan shift only.
+``scan_clk`` enters at x = 209.292 µm on the south edge (M5, section 6.2)
+and is used in scan shift only.
 
 8. Power
 ========
@@ -470,9 +477,13 @@ Run R11 gave SIGNOFF PASS at both levels (the run record of run R11). The
 block is not released: release 1.0 needs one ``make signoff`` from a
 clean checkout. Open for the chip:
 
-- the FF clock report of run R11 gave no result; its SS report passes
-  (insertion 566.7 ps at flops, 570.7 ps at SRAM pins, block skew
-  67.2 ps, trunk spread 8.0 ps);
+- the FF clock report of run R11 gave no result in the run (its session
+  most likely ended for lack of memory, since the kernel log shows sta
+  sessions killed for memory while other runs shared the machine). Rerun
+  alone on the same views it passes (runs/reports, clock report at FF:
+  trunk spread 12.3 ps, insertion 368.0 ps at flops, block skew 61.0 ps);
+  its SS report passes (insertion 566.7 ps at flops, 570.7 ps at SRAM
+  pins, block skew 67.2 ps, trunk spread 8.0 ps);
 - the partition's timing view puts the partition's clock about 20 ps
   late (section 10); the top covers it with hold margin;
 - the figures of sections 7 and 8 are still those of run R1 where a

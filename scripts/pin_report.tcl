@@ -36,6 +36,7 @@ say ""
 # Each signal pin: edge, position along the edge, layer, name
 set problems 0
 set rows {}
+set ::shapes [dict create]
 foreach bterm [$block getBTerms] {
   set type [[$bterm getNet] getSigType]
   if {$type in {POWER GROUND}} {
@@ -55,6 +56,14 @@ foreach bterm [$block getBTerms] {
   }
   set box [lindex $boxes 0]
   set layer [[$box getTechLayer] getName]
+  # Width along the edge and depth into the die, by layer
+  set dx [expr {[$box xMax] - [$box xMin]}]
+  set dy [expr {[$box yMax] - [$box yMin]}]
+  if {[$box yMax] >= $y1 || [$box yMin] <= $y0} {
+    dict set ::shapes "$layer width [um $dx] depth [um $dy]" 1
+  } else {
+    dict set ::shapes "$layer width [um $dy] depth [um $dx]" 1
+  }
   set cx [expr {([$box xMin] + [$box xMax]) / 2}]
   set cy [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[$box yMax] >= $y1} {
@@ -118,12 +127,19 @@ foreach edge {north south west east} {
   say ""
 }
 
-say "partitions, origin and orientation"
+say "pin shapes, um"
+foreach shape [lsort [dict keys $::shapes]] {
+  say "  $shape"
+}
+say ""
+
+say "partitions, origin, orientation and size in um"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {[[$inst getMaster] getName] eq "kkr_lane"} {
     lassign [$inst getOrigin] ox oy
-    say [format "  %-10s x %10s  y %10s  %s" [$inst getName] [um [expr {$ox - $x0}]] \
-      [um [expr {$oy - $y0}]] [$inst getOrient]]
+    set master [$inst getMaster]
+    say [format "  %-10s x %10s  y %10s  %s  %s x %s" [$inst getName] [um [expr {$ox - $x0}]] \
+      [um [expr {$oy - $y0}]] [$inst getOrient] [um [$master getWidth]] [um [$master getHeight]]]
   }
 }
 say ""
