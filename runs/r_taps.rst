@@ -195,11 +195,38 @@ Flat timing is met for the first time. Setup now reads +9.6 ps flat
 against +9.6 ps on the views; hold at FF +3.1 ps both ways, since the
 ECO's 35 ps margin covers the view's 20 ps.
 
+Checks completed after the run
+==============================
+
+In the session after run R11, on the same databases and sign-off views,
+one at a time beside a clean-checkout run (commit 16b8366, whose changes
+to the own checks only give each sta session its own scratch folder):
+
+.. code-block:: text
+
+   check                      result
+   clock-report               PASS, both sessions (10 min): FF trunk spread 12.3 ps,
+                              gating worst setup 571.5 ps and hold 212.9 ps, insertion
+                              368.0 ps at flops and 372.8 ps at SRAM pins, block skew
+                              61.0 ps, partition skew 39.8 ps, lane_clk 97.5 ps and 5.6 ps
+                              (runs/reports/clock_report_FF.txt)
+   boundary-paths             PASS (19 min): setup at SS, views and flat agree within
+                              6.8 to 7.0 ps on the scan_out[5k+4] outputs and read 29.3 to
+                              30.5 ps pessimistic on the scan_in[5k+3] inputs; hold at FF,
+                              the views read 20.5 to 20.7 ps optimistic on the raw_data
+                              outputs and 7.5 to 7.6 ps on the scan_in[5k+4] inputs
+                              (runs/reports/boundary_paths.txt)
+   signoff run --release      SIGNOFF PASS kkr_lane: 27 passed (38 min)
+   signoff run --release      SIGNOFF PASS detmold_kkr: 30 passed (44 min)
+
+The FF clock session of the run most likely ended for lack of memory:
+the kernel log of that night shows sta and openroad sessions killed for
+memory while the release runs and a CI run shared the machine. Alone it
+completed.
+
 What stays open
 ===============
 
-- ``signoff run --release`` at both levels was started and ended, unfinished,
-  with the shell that ran it; it has no result.
 - Release 1.0 needs one ``make signoff`` from a clean checkout at the
   release commit. Run R11 reused the build folder of runs R7 to R10 and
   was run in pieces (four ECO starts, the top's sign-off by hand), so it

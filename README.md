@@ -44,9 +44,13 @@ and the flow of commit 58edd07:
   longer had anything under them; the rows were removed and the top's
   sign-off run again by hand.
 - Own checks after it: flat timing and the design report pass; the clock
-  report passes at SS, and its FF session ended without a result (cause
-  not found); the boundary comparison and `signoff run --release` did not
-  finish. The pending list is empty.
+  report passed at SS, and its FF session ended without a result, most
+  likely for lack of memory. Rerun alone on the same views in the next
+  session, the clock report passes at both corners and the boundary
+  comparison runs (views within 7 ps of flat for setup, 20.7 ps
+  optimistic for hold at FF), and `signoff run --release` gives SIGNOFF
+  PASS at both levels (kkr_lane 27 passed, detmold_kkr 30 passed). The
+  pending list is empty.
 
 Run R10's three failures of the top were fixed at their causes: extra
 well taps so that every window of the deck's latch-up check holds a tap
