@@ -145,11 +145,11 @@ pin.
    ``reg_addr``, ``reg_wdata``
    ``reg_rdata``, ``reg_ack``         ``cfg_clk``                                     0, 2.0 ns
    ``scan_in[5k]`` to ``[5k+3]``,     ``core_clk``          0, 470 ps                 0, 470 ps
-   ``scan_in[40]`` to ``[42]``
+   ``scan_in[40]`` to ``[43]``
    and their ``scan_out``
    ``scan_in[5k+4]``                  ``lane_clk[k]`` fall  0, 470 ps
    ``scan_out[5k+4]``                 ``lane_clk[k]`` rise                            0, 470 ps
-   ``scan_in[43]``, ``scan_out[43]``  ``cfg_clk``           0, 2.0 ns                 0, 2.0 ns
+   ``scan_in[44]``, ``scan_out[44]``  ``cfg_clk``           0, 2.0 ns                 0, 2.0 ns
    =================================  ====================  ========================  =============
 
 The reset pins enter the reset synchronizers only. Their paths are bounded to
@@ -189,18 +189,18 @@ bus runs in ascending bit order from west to east.
 
 .. table:: North edge, west to east (run R11)
 
-   =========  ==================================================  =====  =====  ==================
-   Group      Pins, in order                                      Count  Layer  x (µm)
-   =========  ==================================================  =====  =====  ==================
-   lane k     ``scan_in[5k+4]``, ``lane_clk[k]``,                 180    M5     x_k + 1.020 to
-   (0 to 3)   ``adc_valid[k]``, ``adc_data[48k]`` to                                x_k + 45.516
+   =========  ====================================================  =====  =====  ===========================
+   Group      Pins, in order                                        Count  Layer  x (µm)
+   =========  ====================================================  =====  =====  ===========================
+   lane k     ``scan_in[5k+4]``, ``lane_clk[k]``,                   180    M5     x_k + 1.020 to x_k + 45.516
+   (0 to 3)   ``adc_valid[k]``, ``adc_data[48k]`` to
               ``[48k+47]``, ``fld_data[128k]`` to ``[128k+127]``,
               ``scan_out[5k+4]``
-   error      ``err_data[0]`` to ``[119]``, ``err_valid``,        122    M7     201.424 to 224.656
+   error      ``err_data[0]`` to ``[119]``, ``err_valid``,          122    M7     201.424 to 224.656
               ``fld_valid``
-   lane k     as lanes 0 to 3                                     180    M5     x_k + 1.020 to
-   (4 to 7)                                                                     x_k + 45.516
-   =========  ==================================================  =====  =====  ==================
+   lane k     as lanes 0 to 3                                       180    M5     x_k + 1.020 to x_k + 45.516
+   (4 to 7)
+   =========  ====================================================  =====  =====  ===========================
 
 A lane group sits straight above partition k, whose west edge is at x_k.
 Sample ``8k+i`` of a sample cycle lies in ``adc_data[48k+6i+5:48k+6i]`` and
@@ -392,17 +392,17 @@ pins below.
    ``test_mode``         1, static
    ``scan_en``           1, static
    ``scan_clk``          10 ns clock
-   ``scan_in[43:0]``     shift data, budgets of section 5
-   ``scan_out[43:0]``    observed, budgets of section 5
+   ``scan_in[44:0]``     shift data, budgets of section 5
+   ``scan_out[44:0]``    observed, budgets of section 5
    ``lane_clk[7:0]``     held low, as the shift constraints time them
    ====================  ===========================================================
 
-``core_clk``, ``cfg_clk`` and the reset pins are not used in shift. The 44
-chains are listed below with their lengths and their inversion parity (run
-R1). The scan flops have only an inverted output, so a chain of odd parity
-inverts its data.
+``core_clk``, ``cfg_clk`` and the reset pins are not used in shift. The 45
+chains are listed below with their lengths and their inversion parity (scan
+shift simulation of run R11, make scan-sim). The scan flops have only an
+inverted output, so a chain of odd parity inverts its data.
 
-.. table:: Scan chains (run R1)
+.. table:: Scan chains (run R11)
 
    ==================  =========================  ========  ======
    Bits                Flops                      Length    Parity
@@ -410,9 +410,8 @@ inverts its data.
    5k to 5k+2          partition k, ``core_clk``  900       even
    5k+3                partition k, ``core_clk``  897       odd
    5k+4                partition k, ``lane_clk``  448       even
-   40, 41              top, ``core_clk``          947       odd
-   42                  top, ``core_clk``          946       even
-   43                  top, ``cfg_clk``           80        even
+   40 to 43            top, ``core_clk``          822       even
+   44                  top, ``cfg_clk``           80        even
    ==================  =========================  ========  ======
 
 A lane chain starts with 49 falling-edge flops, so its first bit reaches

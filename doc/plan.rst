@@ -905,46 +905,104 @@ chains are listed below.
    ===========  ======  ===========  ==========================================
    kkr_lane     4       core_clk     partition bits 0 to 3
    kkr_lane     1       lane_clk     partition bit 4
-   detmold_kkr  3       core_clk     40 to 42
-   detmold_kkr  1       cfg_clk      43
+   detmold_kkr  4       core_clk     40 to 43
+   detmold_kkr  1       cfg_clk      44
    ===========  ======  ===========  ==========================================
 
 The eight partitions give 40 chains on bits 5k to 5k+4, and with the top's
-four the block has 44 chains. The gated and ungated ``core_clk`` registers
+five the block has 45 chains. The gated and ungated ``core_clk`` registers
 may share a chain, because in shift mode both come from one root with every
 gate open. The falling-edge capture registers (SDFL) come first in the lane
 chain, ahead of the rising-edge flops, so that the chain shifts one bit per
 flop.
 
-10. Measured and open figures
-=============================
+10. Datasheet
+=============
 
-The figures below are those that runs have measured so far, each with its
-run in the run table of the repository, and those still open.
+The figures below are those of run R11 (runs/r_taps.rst), make signoff in
+the clone of runs R7 to R10 with its build folder kept, with the FF clock
+report and the boundary comparison rerun alone on its views, at commit
+ee58871. Setup is judged at SS (0.63 V, 100 °C) and hold at FF (0.77 V, 0
+°C), power at TT (0.7 V, 25 °C). Timing and power figures come from the
+``signoff`` command at each level; flat timing, the clock figures, the SLVT
+share and the IR split from the project's own reports (runs/reports); and
+the scan figures from the scan shift simulation.
 
-.. table:: Measured and open figures
+.. table:: Function (run R11, bench of the sign-off run)
 
-   ==================================  ==============================  ==========================================
-   Figure                              Target or plan                  Status
-   ==================================  ==============================  ==========================================
-   HILBERT_TAPS                        15 planned, 11 to 17 accepted   11 (run S2: 45,846 / 49,297 / 49,544 /
-                                                                       48,657 cells at 11 / 13 / 15 / 17)
-   kkr_lane cells                      about 27,000                    45,456 synthesized, 47,879 routed (L1)
-   detmold_kkr top cells               about 15,000                    18,089 synthesized (T2)
-   cells in all                        about 231,000                   about 400,000 routed, estimate
-   placed utilization                  58% partition, 52% top          62.2% partition (P2), 48.5% top (T1)
-   die size                            385 × 192 µm planned            447.84 × 229.536 µm, fixed (T1, T3)
-   setup WNS at SS, routed             0 or better                     +10.1 ps partition (L1), −234.8 ps top (T3)
-   hold WNS at FF, routed              0 or better                     +5.0 ps partition (L1), −3.7 ps top (T3)
-   core_clk insertion, largest         595 ps or less                  504.8 ps flops, 524.4 ps SRAMs, SS (C1)
-   core_clk skew                       100 ps block, 80 ps partition   77.6 ps block, 47.5 ps partition (C1)
-   trunk arrival spread, SS and FF     25 ps or less                   5.5 ps SS, 3.9 ps FF (C1)
-   gating check slack, SS and FF       about 370 ps planned at SS      336.8 ps setup SS, 208.2 ps hold FF (C1)
-   lane_clk insertion and skew         350 ps, 80 ps                   149.8 ps, 12.9 ps at SS (C1)
-   SLVT share                          25% or less                     14.1% partition, 12.6% top (C1)
-   static IR drop per rail             0.5% partition, 2.5% top        0.34% partition (L1), top not measured
-   longest scan chain                  1,000 flops or less             900 (P2), every chain shifts (C1)
-   converter to field (bench)          18.4 cycles planned             17 (F1)
-   coefficient loop (bench)            10 cycles planned               10 (bench at RTL freeze)
-   samples per cycle (bench)           64                              64 (F1)
-   ==================================  ==============================  ==========================================
+   ======================================  ========================  ====================================================
+   Figure                                  Limit                     Measured
+   ======================================  ========================  ====================================================
+   samples per core cycle                  64                        64
+   converter sample to field output        20 cycles or less         17 cycles
+   error return to new coefficients        10 cycles or less         10 cycles
+   core_clk period                         941 ps (1.0625 GHz)       941 ps
+   ======================================  ========================  ====================================================
+
+.. table:: Size (run R11)
+
+   ======================================  ========================  ====================================================
+   Figure                                  Target or plan            Measured
+   ======================================  ========================  ====================================================
+   outline                                 at most 102,796 µm²       447.84 × 229.536 µm (102,796 µm²)
+   partition outline                                                 46.494 × 218.700 µm, eight instances
+   partition cells (plan, section 7.7)     45,520 synthesized        45,520 synthesized, 53,700 placed
+   top cells                               about 15,000              18,902 synthesized, 28,562 placed
+   standard cells in the block             about 231,000 planned     458,162 placed (8 × 53,700 + 28,562)
+   cell area                                                         6,875.4 µm² a partition, 3,968.7 µm² top
+   SRAMs                                   12 fakeregfile_128x64     12, in the spine
+   ======================================  ========================  ====================================================
+
+.. table:: Timing (run R11)
+
+   ======================================  ========================  ====================================================
+   Figure                                  Limit                     Measured
+   ======================================  ========================  ====================================================
+   setup WNS at SS, func                   0 or better               +10.2 ps partition, +9.6 ps top
+   hold WNS at FF, func                    0 or better               +13.5 ps partition, +3.1 ps top
+   hold WNS in shift mode                  0 or better               +2.0 ps top at SS (partition within its +13.5 ps)
+   flat timing across the hierarchy        0 or better               +9.6 ps setup SS, +3.1 ps hold FF in both modes
+   setup TNS, both levels                  0                         0
+   ======================================  ========================  ====================================================
+
+.. table:: Clocks, from the clock reports at SS and FF (run R11)
+
+   ====================================  ================  ==========  ==========
+   Figure                                Limit             SS          FF
+   ====================================  ================  ==========  ==========
+   trunk arrival spread, ten endpoints   25 ps or less     8.0 ps      12.3 ps
+   gating check setup, worst of nine     0 or better       326.5 ps    571.5 ps
+   gating check hold, worst of nine      0 or better       346.0 ps    212.9 ps
+   core_clk insertion, latest flop       595 ps or less    566.7 ps    368.0 ps
+   core_clk insertion, latest SRAM pin   595 ps or less    570.7 ps    372.8 ps
+   core_clk skew across the block        100 ps or less    67.2 ps     61.0 ps
+   core_clk skew in a partition, worst   80 ps or less     47.0 ps     39.8 ps
+   lane_clk insertion, latest            350 ps or less    184.7 ps    97.5 ps
+   lane_clk skew, worst lane             80 ps or less     18.9 ps     5.6 ps
+   ====================================  ================  ==========  ==========
+
+``core_clk`` insertion counts from the ``core_clk`` pin and ``lane_clk``
+insertion from each ``lane_clk`` pin. The clock report judges the limits
+at SS and prints the FF figures beside them.
+
+.. table:: Power, IR drop and threshold mix (run R11)
+
+   ======================================  ========================  ====================================================
+   Figure                                  Limit                     Measured
+   ======================================  ========================  ====================================================
+   power on the workload at TT                                       331.3 mW (eight partitions at 24.46 mW)
+   static IR drop, partition               0.5% per rail             0.202% VDD, 0.250% VSS
+   static IR drop, top                     2.5% per rail             2.060% VDD, 2.110% VSS
+   static IR drop, both levels             3% per rail               2.262% VDD, 2.359% VSS
+   SLVT share of cells                     25% or less               9.9% partition, 8.6% top, 9.9% block
+   ======================================  ========================  ====================================================
+
+.. table:: Scan (run R11)
+
+   ======================================  ========================  ====================================================
+   Figure                                  Limit                     Measured
+   ======================================  ========================  ====================================================
+   chains                                  no mixed clocks           45 (40 in the partitions, 5 at the top)
+   longest chain                           1,000 flops or less       900 (partition), 822 (top)
+   shift through every chain               every bit                 every chain (scan shift simulation)
+   ======================================  ========================  ====================================================
