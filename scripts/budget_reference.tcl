@@ -54,6 +54,7 @@ proc budget_reference_sdc {sdc_file copy_dir} {
     set pin [dict get $pins $clock]
     set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
     say "port budgets of $clock count from $pin, as in the top's sign-off"
+    dict set ::budget_reference_pins $clock $pin
   }
   file mkdir $copy_dir
   set copy [file join $copy_dir [file tail $sdc_file]]

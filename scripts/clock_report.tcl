@@ -323,6 +323,27 @@ for {set lane 0} {$lane < 8} {incr lane} {
     [format "%.1f ps (at most %.0f), %.1f to %.1f ps" [expr {$late - $early}] $lane_skew_limit $early $late]
 }
 
+# The arrival at the register that the port budgets count from, which the
+# chip matches at its own interface registers (listed, not judged)
+say ""
+say "port budget reference"
+if {![info exists ::budget_reference_pins] || [dict size $::budget_reference_pins] == 0} {
+  say "  info  port budget reference               no reference pins read from the top's sign-off"
+} else {
+  dict for {clock pin_name} $::budget_reference_pins {
+    set pin [get_pins $pin_name]
+    set latency ""
+    if {[llength $pin] == 1 && [dict exists [latencies $pin rise] $clock]} {
+      set latency [midpoint [dict get [latencies $pin rise] $clock]]
+    }
+    if {$latency eq ""} {
+      check 0 "$clock budget reference" "no arrival of $clock at $pin_name"
+    } else {
+      say [format "  info  %-34s %.1f ps at %s" "$clock budget reference" $latency $pin_name]
+    }
+  }
+}
+
 say ""
 say [expr {$failures > 0 ? "clock report $corner: $failures items FAIL" : "clock report $corner: every item passes"}]
 close $report_file
