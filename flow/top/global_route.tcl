@@ -57,9 +57,17 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-global_route -start_incremental
+# The repairs' buffers are legalized and every net is routed again. Run R12,
+# from a clean checkout, placed 213 hold buffers here, mostly at the scan
+# inputs of the south strip's coefficient registers and of the history
+# registers in the spine, and the incremental route of the moved nets ended
+# with congestion (GRT-0116), while the first route had reached no overflow
+# after nine extra iterations. A full route can rip up the old nets around
+# the new cells, which the incremental one leaves in place.
 detailed_placement -max_displacement {100 120}
-global_route -end_incremental
+global_route \
+  -congestion_report_file $::env(TOP_BUILD)/5_1_grt_congestion_repaired.rpt \
+  -verbose
 check_placement -verbose
 global_connect
 

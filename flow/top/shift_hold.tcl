@@ -36,9 +36,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10
 
-global_route -start_incremental
+# Every net is routed again, with the layer reserves of global_route.tcl,
+# since an incremental route around the new buffers can end in congestion
+# (run R12, global route stage)
 detailed_placement -max_displacement {100 120}
-global_route -end_incremental
+set_global_routing_layer_adjustment M2    0.25
+set_global_routing_layer_adjustment M3    0.20
+set_global_routing_layer_adjustment M4-M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.00
+global_route \
+  -congestion_report_file $::env(TOP_BUILD)/5_1_shift_congestion.rpt \
+  -verbose
 check_placement -verbose
 global_connect
 
