@@ -50,4 +50,6 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
                                     top FAIL
    R11  both, taps, ECO stages      PASS at both        +9.6      0          +2.0    0         0      3,969 top      r_taps.rst
                                     levels
+   R12  both, make signoff, clean   partition PASS,     +10.1     0          +11.9   n/a       0      6,875          r_release1.rst
+                                    top GRT-0116
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================
