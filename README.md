@@ -22,7 +22,12 @@ cells (red) in the spine and the south strip, and the core_clk trunk
 
 Release 1.0 has not been made: the release needs one `make signoff` from
 a clean checkout at the release commit, and run R11 below reused the
-build folder of runs R7 to R10. The RTL was reopened once after the
+build folder of runs R7 to R10. Run R12, `make signoff` on a fresh clone
+of 16b8366 with an empty build folder, passed the partition's sign-off
+and stopped in the top's global route, whose incremental route after 213
+hold buffers ended in congestion (record runs/r_release1.rst). That stage
+now routes every net again after its repairs; run R13 continues run R12
+from it. The RTL was reopened once after the
 freeze for two changes of the top level (one broadcast register for each
 partition, and each partition's scan_clk pin driven from its own clock
 gate). The outline stays at 447.84 × 229.536 µm.
