@@ -60,3 +60,86 @@ with its build folder kept. Every stage whose inputs were unchanged by
 content was kept, so the partition and the top up to its clock tuning
 are those of run R12's clean build, and the top reran from its global
 route stage.
+
+Layout
+------
+
+The top's stages of run R13, with their times and their own timing
+estimates (flow/top/stage_report.tcl, on global-route estimates before
+detailed routing and on the flow's extraction after it):
+
+.. code-block:: text
+
+   stage        time     result
+   5_1_grt      1,976 s  first route: no overflow after 9 extra iterations;
+                         213 hold buffers; full route again: no overflow
+                         after 11 extra iterations; setup -53.5 ps (estimate)
+   5_1_shift      163 s  49 shift hold buffers; full route: no overflow
+   5_2_route    3,002 s  detailed route to 0 markers
+   5_3_repair      86 s  setup +6.7 ps, hold -2.6 ps
+   5_4_eco      2,200 s  2 clock buffers, 7 functional and 212 shift hold
+                         buffers (rounds of 125, 53, 31 and 3), 4 slew
+                         buffers; 219 nets routed again, 0 markers, no
+                         DRT-1231
+   5_5_swap        83 s  setup +10.7 ps at SS; hold -3.3 ps in functional
+                         mode, -9.8 ps in shift mode
+   6_final        120 s
+
+Unlike run R11 (hold +3.1 ps and +2.0 ps after the same stage), the ECO
+left hold short in both modes, and the top's sign-off judges the same
+figures.
+
+- Shift mode: u_reg_port.reg_rdata[0], [10], [8] and [3] at -9.8 to
+  -6.4 ps. Their capture clock passes eco_clock_19091, a BUFx4f that the
+  ECO's clock-pin slew repair put ahead of the register port's far clock
+  pins. Routed, it reads 48.5 ps with 15.4 fF; the ECO session timed its
+  new net without wires, so the hold rounds saw these inputs at 15 ps or
+  more and buffered them no further.
+- Functional mode: four of the top's own u_err_input registers at -0.3
+  to -1.5 ps at FF after the routing around the new buffers, against the
+  5 ps margin that eco_func_hold.tcl gives the top's own paths.
+
+Changes after run R13
+=====================
+
+Both misses come from the ECO's own estimate, not from the design, so
+the ECO stages get wider margins and a last hold step on their own
+extraction:
+
+- eco.tcl: register inputs whose capture clock passes one of the
+  stage's own clock buffers get 30 ps more than the 15 ps margin of the
+  shift hold rounds (the buffer's routed delay of run R13, 48.5 ps, less
+  what the session saw without its wire, came to at least 25 ps).
+- eco_func_hold.tcl: the top's own paths get 10 ps instead of 5.
+  u_err_input.e1_radial[35]/SI stood at +9.0 ps before the ECO and at
+  −3.3 ps after it, so it is now listed.
+- eco_swap.tcl with vt_swap.tcl: after the setup swaps, each cell with
+  the low or super-low threshold voltage on a functional path under
+  3 ps of hold at FF moves one threshold voltage slower, where the setup
+  slack through it at SS keeps 40 ps. A swap keeps the footprint and every
+  wire.
+
+The last step was tried on run R13's own swapped database with its own
+extraction (a copy, in a folder of its own). Functional hold went from
+−3.32 ps to +3.09 ps in three rounds of 29, 1 and 1 swaps, and setup stayed
+at +10.74 ps. Shift hold stayed at −9.83 ps, since every cell on those
+paths but the launching register is already of the regular threshold
+voltage. That miss is the first change's to fix.
+
+All three changes were then run on run R13's routed database before its
+ECO (5_3_repair, a copy in a folder of its own, the ECO at 8 threads as
+in the flow): eco_func_hold.tcl listed 26 register inputs (7 before),
+eco.tcl inserted 2 clock and 233 hold buffers and 4 slew buffers and
+routed to 0 markers, and eco_swap.tcl made 49 setup swaps and 34 hold
+swaps. On the stage's own extraction, which equalled sign-off's figures to
+0.1 ps in run R11, that gave:
+
+.. code-block:: text
+
+   figure                    run R13 (ECO as run)   same database, changed ECO stages
+   setup at SS, func         +10.7 ps               +10.5 ps
+   hold at FF, func          -3.3 ps                +3.0 ps
+   hold in shift mode        -9.8 ps                +6.9 ps
+
+No sign-off of that database has been run; the next clean ``make
+signoff`` judges it.

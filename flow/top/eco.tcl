@@ -87,7 +87,11 @@ foreach pin [get_pins -hierarchical */CLK] {
   puts "eco: clock pin [get_full_name $pin] at [format %.1f $slew] ps"
 }
 set clock_index 0
+set eco_clocked [dict create]
 dict for {net pins} $far_pins {
+  foreach pin $pins {
+    dict set eco_clocked [get_full_name [get_cells -of_objects $pin]] 1
+  }
   set xs 0.0
   set ys 0.0
   foreach pin $pins {
@@ -131,6 +135,12 @@ proc hold_buffer {name} {
   incr ::hold_index
 }
 set hold_margin 15
+# The clock buffers above drive new nets without extracted wires, so this
+# session times their registers' capture clock early. In run R13 the buffer
+# ahead of u_reg_port.reg_rdata[0] read 48.5 ps once routed, and four of its
+# registers missed shift hold by 6.4 to 9.8 ps after rounds that had left
+# them at 15 ps or more. Their inputs get 30 ps more.
+set clocked_extra 30
 set hold_index 0
 set func_list [open $::env(TOP_BUILD)/5_4_eco_func_hold.txt]
 set func_pins [split [string trim [read $func_list]] "\n"]
@@ -141,11 +151,18 @@ foreach name $func_pins {
 puts "eco: functional hold, [llength $func_pins] register inputs buffered"
 for {set round 0} {$round < 4} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
+    -slack_max [expr {$hold_margin + $clocked_extra}]]
   set pins {}
   foreach end $ends {
     set pin [get_property [lindex [get_property $end points] end] pin]
     if {[get_property $pin is_port]} {
+      continue
+    }
+    set margin $hold_margin
+    if {[dict exists $eco_clocked [get_full_name [get_cells -of_objects $pin]]]} {
+      set margin [expr {$hold_margin + $clocked_extra}]
+    }
+    if {[get_property $end slack] >= $margin} {
       continue
     }
     lappend pins [get_full_name $pin]
@@ -157,7 +174,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach name $pins {
     hold_buffer $name
   }
-  puts "eco: shift hold round $round, [llength $pins] register inputs under $hold_margin ps, buffered"
+  puts "eco: shift hold round $round, [llength $pins] register inputs under $hold_margin ps ([expr {$hold_margin + $clocked_extra}] behind this stage's clock buffers), buffered"
 }
 puts "eco: hold buffers inserted: $hold_index"
 

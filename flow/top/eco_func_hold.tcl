@@ -32,7 +32,10 @@ set_propagated_clock [all_clocks]
 
 # The top's own paths pass functional hold (run R10: +3.6 ps at FF) and get
 # a small margin only; shift mode, with its own margin, is eco.tcl's.
-set hold_margin 5
+# Run R13's ECO left four of the top's own err_input registers 0.3 to 1.5 ps
+# short at FF after the routing around its buffers, against a 5 ps margin,
+# so the top's paths get 10 ps.
+set hold_margin 10
 set partition_hold_margin 35
 set setup_room 80
 set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \

@@ -44,6 +44,7 @@ report_worst_slack -min
 set_max_transition 310 [current_design]
 swap_slew_drivers
 swap_setup_paths 10 SS
+swap_hold_paths 3 FF SS 40
 
 puts "after the swaps"
 stage_report $::env(TOP_BUILD)/5_5_swap

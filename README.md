@@ -24,10 +24,17 @@ Release 1.0 has not been made: the release needs one `make signoff` from
 a clean checkout at the release commit, and run R11 below reused the
 build folder of runs R7 to R10. Run R12, `make signoff` on a fresh clone
 of 16b8366 with an empty build folder, passed the partition's sign-off
-and stopped in the top's global route, whose incremental route after 213
+(SIGNOFF PASS kkr_lane; `signoff run --release` on it: 27 passed) and
+stopped in the top's global route, whose incremental route after 213
 hold buffers ended in congestion (record runs/r_release1.rst). That stage
-now routes every net again after its repairs; run R13 continues run R12
-from it. The RTL was reopened once after the
+now routes every net again after its repairs. Run R13 continued run R12
+from it at f899783 and routed the top to 0 markers, but the top's
+sign-off fails on hold by a few ps (functional −3.3 ps at FF, shift
+−9.8 ps at SS), which the ECO stage's own estimate had not seen. The ECO
+stages now keep wider margins and swap threshold voltages for hold
+after their own extraction; a new clean `make signoff` is the next step.
+So run R11, not a clean checkout, is still the last run in which both
+levels pass. The RTL was reopened once after the
 freeze for two changes of the top level (one broadcast register for each
 partition, and each partition's scan_clk pin driven from its own clock
 gate). The outline stays at 447.84 × 229.536 µm.
