@@ -131,8 +131,8 @@ ECO (5_3_repair, a copy in a folder of its own, the ECO at 8 threads as
 in the flow): eco_func_hold.tcl listed 26 register inputs (7 before),
 eco.tcl inserted 2 clock and 233 hold buffers and 4 slew buffers and
 routed to 0 markers, and eco_swap.tcl made 49 setup swaps and 34 hold
-swaps. On the stage's own extraction, which equalled sign-off's figures to
-0.1 ps in run R11, that gave:
+swaps. On the stage's own extraction, which matched sign-off's hold to
+0.1 ps in runs R11 and R13 and its setup within 0.7 ps in run R11, that gave:
 
 .. code-block:: text
 
