@@ -61,6 +61,41 @@ content was kept, so the partition and the top up to its clock tuning
 are those of run R12's clean build, and the top reran from its global
 route stage.
 
+Results
+-------
+
+.. code-block:: text
+
+   PASS  lane_layout (1 s)
+   PASS  bench_counters (18 s)
+   PASS  lane_signoff (1135 s)
+   PASS  top_layout (7967 s)
+   FAIL  top_signoff
+   SIGNOFF PASS kkr_lane: 25 passed
+   SIGNOFF FAIL detmold_kkr (not signed off): 28 passed; failed: slack
+
+The partition's sign-off repeated run R12's figures (setup +10.1 ps,
+hold +11.9 ps). The top's sign-off passed every group but ``slack``:
+setup +10.7 ps at SS, DRC clean (0 GDS differences, the deck on its 207
+sampled windows), LVS clean, IR drop 2.061% VDD and 2.131% VSS
+(14.9 mV), 331.35 mW at TT, 3,994.3 µm² of cells at the top. ``slack``
+failed on hold:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.003318 ns (at least 0), u_err_input.err_data_q[106]$_DFF_P_/QN
+        to u_err_input.e1_radial[35]$_DFF_P_/SI; 7 of 9678 endpoints miss, by 0.009459 ns in all
+   fail hold/shift/SS: -0.009833 ns (at least 0), u_reg_file.core_read_data[0]$_SDFFCE_PP0P_/QN
+        to u_reg_port.reg_rdata[0]$_SDFFE_PP0P_/D; 4 of 9271 endpoints miss, by 0.03143 ns in all
+   fail hold/shift/FF: -0.003318 ns (at least 0), the first path again; 7 of 9271 endpoints miss
+
+The design report of the run passes (SLVT 9.9% partition, 8.5% top,
+9.9% block; IR 2.263% VDD and 2.380% VSS over both levels), as do the
+floorplan check and the pin report. ``lock`` passed at the top; ``record``
+wrote its figures and compared none, as in run R12. ``signoff run
+--release`` on the top was started beside the sign-off and stopped, since
+the slack group had already failed.
+
 Layout
 ------
 

@@ -52,4 +52,6 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
                                     levels
    R12  both, make signoff, clean   partition PASS,     +10.1     0          +11.9   n/a       0      6,875          r_release1.rst
                                     top GRT-0116
+   R13  both, full re-route after   partition PASS,     +10.7     0          −9.8    0         0      3,994 top      r_release1.rst
+        repair, R12 build kept      top FAIL on hold
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================
