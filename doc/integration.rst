@@ -176,7 +176,8 @@ it on each side.
 The positions below are those of the pin report of run R11 (make
 pin-report, scripts/pin_report.tcl, on the final database; runs/reports,
 pin report). The report lists every signal pin in its order along each
-edge, and the tables below summarize it. x counts from the west edge and y
+edge, and the tables below summarize it. The pin report of run R13,
+rebuilt from a clean checkout, is the same line for line. x counts from the west edge and y
 from the south edge of the die, in µm, at the pin's centre.
 
 6.1 North edge
