@@ -59,6 +59,19 @@ rows covered by the top's function groups (``bench``, ``mutants``,
 ``coverage``, ``design``, ``crossings``) passed in each, and the rows
 covered by its layout groups follow the results above.
 
+Runs R12 and R13 (runs/r_release1.rst) are not in the table either.
+Run R12 is ``make signoff`` on a fresh clone of commit 16b8366 with an
+empty build folder. Run R13 continued it at commit f899783 with its build
+folder kept. In both, the partition's sign-off passed every group. In run
+R13 the top's sign-off passed every group but ``slack``, which failed on
+hold alone (−3.3 ps functional at FF, −9.8 ps in shift mode at SS). So
+the rows covered by the top's function groups (``bench``, ``mutants``,
+``coverage``, ``design``, ``crossings``), by ``clocks``, ``routing``,
+``ir`` and the partition's ``slack`` passed in run R13, as did
+``check-floorplan`` and ``design-report``. R3's top ``slack`` row failed
+there on hold, not on its setup item (+10.7 ps at SS). Release 1.0 is
+not made, so no row names a release run yet.
+
 .. table:: Plan review
 
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
