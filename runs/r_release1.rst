@@ -178,3 +178,30 @@ swaps. On the stage's own extraction, which matched sign-off's hold to
 
 No sign-off of that database has been run; the next clean ``make
 signoff`` judges it.
+
+Own checks of run R13
+=====================
+
+scripts/signoff.sh ran the own checks after the top's sign-off: the
+floorplan check, the design report, the pin report and the scan shift
+simulation (45 chains, every chain shifts) pass. The clock report fails
+at SS on the trunk:
+
+.. code-block:: text
+
+   FAIL  trunk spread, nine gates           29.1 ps (at most 25), u_gate_adapt 168.0 to u_gate_lane6 197.2 ps
+   FAIL  trunk spread, ten endpoints        29.4 ps (at most 25), u_top_clk_buf 167.8 to u_gate_lane6 197.2 ps
+   pass  core_clk insertion at flops        539.8 ps (at most 595)
+   pass  core_clk skew across the block     91.1 ps (at most 100)
+
+The gates of partitions 0 to 3 see the trunk at 170.1 to 172.3 ps and
+those of partitions 4 to 7 at 195.9 to 197.2 ps. The flow's own clock
+reports show where it came in: after the global route stage the spread
+was 8.1 ps on global-route estimates (226 ps west, 230 ps east). On the
+final database's extraction it is 31.5 ps (184 ps west, 211 ps east),
+where run R11's final database read 8.3 ps. So the detailed route or the
+ECO routed the trunk's west and east branches unequally. Which of the
+two it was, and whether the full routes of the global route and shift
+hold stages (commit f899783) gave the trunk other guides, was not found
+in this session. No stage after the global route checks the trunk; that
+is a gap of the flow.

@@ -30,9 +30,13 @@ hold buffers ended in congestion (record runs/r_release1.rst). That stage
 now routes every net again after its repairs. Run R13 continued run R12
 from it at f899783 and routed the top to 0 markers, but the top's
 sign-off fails on hold by a few ps (functional −3.3 ps at FF, shift
-−9.8 ps at SS), which the ECO stage's own estimate had not seen. The ECO
+−9.8 ps at SS), which the ECO stage's own estimate had not seen. Its clock report also
+fails on the trunk spread (29.4 ps at SS against 25 ps; 8.1 ps at global
+route), so the detailed route or the ECO routed the trunk's two halves
+unequally, for a reason not yet found. The ECO
 stages now keep wider margins and swap threshold voltages for hold
-after their own extraction; a new clean `make signoff` is the next step.
+after their own extraction; the trunk is open, and a new clean `make
+signoff` is the next step.
 So run R11, not a clean checkout, is still the last run in which both
 levels pass. The RTL was reopened once after the
 freeze for two changes of the top level (one broadcast register for each
