@@ -205,3 +205,21 @@ two it was, and whether the full routes of the global route and shift
 hold stages (commit f899783) gave the trunk other guides, was not found
 in this session. No stage after the global route checks the trunk; that
 is a gap of the flow.
+
+The rest of the clock report passes: at SS the insertion (539.8 ps at
+flops, 523.5 ps at SRAM pins), the skew across the block (91.1 ps) and
+within the partitions (46.8 ps at most), the nine gating checks (worst
+setup 338.6 ps, hold 434.5 ps) and lane_clk (184.7 ps, skew within 80 ps);
+at FF every item, the trunk spread 15.4 ps among them.
+
+The other own checks:
+
+.. code-block:: text
+
+   check              result
+   reset-sim          PASS
+   boundary-paths     PASS; hold at FF, the views read 20.9 to 21.1 ps optimistic
+                      on the worst raw_data outputs, as in run R11
+   flat-timing        FAIL: setup +9.9 ps func SS and +401.6 ps shift SS; hold
+                      -3.3 ps func FF (7 endpoints), the top's own miss
+   handoff            not finished when this record was written
