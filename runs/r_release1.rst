@@ -209,7 +209,7 @@ is a gap of the flow.
 The rest of the clock report passes: at SS the insertion (539.8 ps at
 flops, 523.5 ps at SRAM pins), the skew across the block (91.1 ps) and
 within the partitions (46.8 ps at most), the nine gating checks (worst
-setup 338.6 ps, hold 434.5 ps) and lane_clk (184.7 ps, skew within 80 ps);
+setup 338.6 ps, hold 341.0 ps) and lane_clk (184.7 ps, skew 18.9 ps);
 at FF every item, the trunk spread 15.4 ps among them.
 
 The other own checks:
