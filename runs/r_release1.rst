@@ -221,5 +221,12 @@ The other own checks:
    boundary-paths     PASS; hold at FF, the views read 20.9 to 21.1 ps optimistic
                       on the worst raw_data outputs, as in run R11
    flat-timing        FAIL: setup +9.9 ps func SS and +401.6 ps shift SS; hold
-                      -3.3 ps func FF (7 endpoints), the top's own miss
-   handoff            not finished when this record was written
+                      -3.3 ps at FF in both modes (7 endpoints), the top's own miss
+   handoff            PASS: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
+                      and the SDC of both modes, for both levels, with SHA256SUMS
+                      (25 files, 197 s)
+
+The run took 228 min 53 s and ended with 11 steps passed and 3 failed
+(top_signoff, clock_report, flat_timing). Its partition sign-off, run
+again by scripts/signoff.sh, gave SIGNOFF PASS kkr_lane: 26 passed, with
+``lock`` among them.
