@@ -132,8 +132,8 @@ $(TOP_BUILD)/5_3_repair.odb: flow/top/extract.tcl flow/top/route_repair.tcl flow
 # Shift-mode and functional hold, slew and clock-pin slew on the routed
 # database, with the touched nets routed again. Functional hold candidates
 # are listed first, in a session of their own.
-$(TOP_BUILD)/5_4_eco.odb: flow/top/eco.tcl flow/top/eco_func_hold.tcl flow/common/vt_swap.tcl \
-    flow/common/platform.tcl $(TOP_BUILD)/5_3_repair.odb $(TOP_SDC) $(TOP_SHIFT_SDC)
+$(TOP_BUILD)/5_4_eco.odb: flow/top/eco.tcl flow/top/eco_func_hold.tcl flow/top/trunk_correct.tcl flow/common/vt_swap.tcl \
+    flow/common/platform.tcl flow/top/clock_report.tcl $(TOP_BUILD)/5_3_repair.odb $(TOP_SDC) $(TOP_SHIFT_SDC)
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/eco_func_hold.tcl $(call top_log,$(TOP_BUILD)/5_4_eco_func_hold.log)
 	$(call top_stage,$(TOP_BUILD)/5_4_eco,$<,$(TOP_ROUTE_THREADS))
 

@@ -47,14 +47,6 @@ proc touch_net {name} {
   }
 }
 
-# Cells that exist now stay where they are; only new cells are legalized
-set old_insts {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend old_insts $inst
-  }
-}
-
 # The layers and reserves of the global route stage
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2    0.25
@@ -62,6 +54,36 @@ set_global_routing_layer_adjustment M3    0.20
 set_global_routing_layer_adjustment M4-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.00
 global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Trunk trims
+# -----------------------------------------------------------------------------
+
+# The trim buffers that eco_func_hold.tcl judged on the extracted wires
+# (trunk_correct.tcl) are removed or added first, as it listed them
+source $::env(FLOW_DIR)/top/trunk_correct.tcl
+set trunk_list [open $::env(TOP_BUILD)/5_4_eco_trunk.txt]
+set trunk_edits [split [string trim [read $trunk_list]] "\n"]
+close $trunk_list
+set trunk_added {}
+foreach edit $trunk_edits {
+  foreach name [trunk_apply_one $edit] {
+    touch_net $name
+  }
+  if {[lindex $edit 0] eq "add"} {
+    lappend trunk_added [lindex $edit 2]
+  }
+  puts "eco trunk: $edit"
+}
+puts "eco: trunk trim edits: [llength $trunk_edits]"
+
+# Cells that exist now stay where they are; only new cells are legalized
+set old_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $trunk_added [$inst getName]] < 0} {
+    lappend old_insts $inst
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Clock-pin slew

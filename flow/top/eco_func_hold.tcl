@@ -30,6 +30,19 @@ set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# The trunk's trim buffers are judged again on the extracted wires first,
+# since they move the clocks of whole partitions; eco.tcl makes the same
+# edits from the list written here
+source $::env(FLOW_DIR)/top/clock_report.tcl
+source $::env(FLOW_DIR)/top/trunk_correct.tcl
+set trunk_edits [trunk_correct]
+set out [open $::env(TOP_BUILD)/5_4_eco_trunk.txt w]
+foreach edit $trunk_edits {
+  puts $out $edit
+}
+close $out
+puts "eco trunk: [llength $trunk_edits] trim edits"
+
 # The top's own paths pass functional hold (run R10: +3.6 ps at FF) and get
 # a small margin only; shift mode, with its own margin, is eco.tcl's.
 # Run R13's ECO left four of the top's own err_input registers 0.3 to 1.5 ps
