@@ -216,8 +216,13 @@ swap_slew_drivers
 # a history register's QN, and wire4350/A (322.7 ps), a buffer 121 um of
 # wire away from u_lane0's head_now[12] pin. Making wire4350 smaller did
 # not help, since the wire is most of the load. Each such pin gets a buffer
-# of its own beside the driver, which then drives only a short wire and the
-# buffer's input, while the buffer drives the long wire.
+# of its own, so that the driver and the buffer each drive part of the
+# wire. Run R14 put that buffer beside the driver, a BUFx10 190 um from
+# u_lane_status.lane_gate_enable[0], the enable register beside partition
+# 0's gate: the weaker BUFx4f then drove the whole wire (47 fF), and the
+# pin read 380 ps and missed setup by 31 ps after the ECO. The buffer now
+# stands halfway between the driver and the pin, where each of the two
+# drives half of the wire, once the pin is more than 40 um from its driver.
 set slew_index 0
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -250,11 +255,20 @@ foreach line [split $report "\n"] {
     puts "eco: $name is still over the slew limit and its driver has no place"
     continue
   }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set load [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set reach [expr {abs([lindex $load 0] - [lindex $location 0]) + abs([lindex $load 1] - [lindex $location 1])}]
+  if {$reach > 40.0} {
+    set location [list [expr {([lindex $load 0] + [lindex $location 0]) / 2}] \
+                       [expr {([lindex $load 1] + [lindex $location 1]) / 2}]]
+  }
   insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_L -location $location \
     -buffer_name eco_slew_$slew_index -net_name eco_slew_${slew_index}_net
   touch_net [get_full_name $net]
   touch_net eco_slew_${slew_index}_net
-  puts "eco: eco_slew_$slew_index beside [get_full_name $driver] for the slew at $name"
+  puts [format "eco: eco_slew_%d at (%.1f, %.1f) um, %.1f um from the pin's driver %s, for the slew at %s" \
+    $slew_index {*}$location $reach [get_full_name $driver] $name]
   incr slew_index
 }
 puts "eco: slew buffers inserted: $slew_index"
