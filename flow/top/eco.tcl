@@ -220,9 +220,15 @@ swap_slew_drivers
 # wire. Run R14 put that buffer beside the driver, a BUFx10 190 um from
 # u_lane_status.lane_gate_enable[0], the enable register beside partition
 # 0's gate: the weaker BUFx4f then drove the whole wire (47 fF), and the
-# pin read 380 ps and missed setup by 31 ps after the ECO. The buffer now
-# stands halfway between the driver and the pin, where each of the two
-# drives half of the wire, once the pin is more than 40 um from its driver.
+# pin read 380 ps and missed setup by 31 ps after the ECO. On a signal net
+# the buffer now stands halfway between the driver and the pin, where each
+# of the two drives half of the wire, once the pin is more than 40 um from
+# its driver. On a clock net it stays beside the driver: run R15 put the
+# buffer of top_north_tree_clk (205 um from top_north_driver to the tree's
+# first buffer) halfway, which brought the top_north tree 13 ps earlier
+# after the hold rounds above had been judged on the old arrival, and
+# functional hold at FF fell from +1.8 to -10.8 ps (82 endpoints under
+# 3 ps, u_err_input.e1_radial).
 set slew_index 0
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -259,7 +265,7 @@ foreach line [split $report "\n"] {
   set load [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   set reach [expr {abs([lindex $load 0] - [lindex $location 0]) + abs([lindex $load 1] - [lindex $location 1])}]
-  if {$reach > 40.0} {
+  if {$reach > 40.0 && [$dbnet getSigType] ne "CLOCK"} {
     set location [list [expr {([lindex $load 0] + [lindex $location 0]) / 2}] \
                        [expr {([lindex $load 1] + [lindex $location 1]) / 2}]]
   }
