@@ -19,135 +19,91 @@ that of the top unless the cell names both levels.
 1. Plan review
 ==============
 
-The findings of the review are listed below. The last two columns give the
-result of the covering check in each run. Run R1 and run R2 are full runs
-of ``make signoff`` from a clean checkout. Of run R2 only the partition's
-sign-off had finished when this table was filled, and its bench runs are
-those of the top's testbench, so the bench rows have a result and the rest
-are marked not run. A group
-that ``signoff`` prints as OPEN, with every failure on the pending list, is
-given as fail (open).
-
-Run R3 (runs/r_partition_pass.rst) is not in the table. In it the
-partition's sign-off passed every group, the partition's bench runs among
-them (the top's testbench), and the top's sign-off and the own checks had
-not run when this was written; for a row covered by the top, run R3 gives
-no result.
-
-Run R4 (runs/r_strip.rst), ``make signoff`` on a fresh clone of commit
-71ebc71, is not in the table either. In it the partition's sign-off passed
-every group. At the top, ``bench`` (the top's testbench, every run named in
-the table), ``mutants``, ``coverage`` and ``design`` passed, as did
-``scan-sim``, ``reset-sim`` and ``check-floorplan``. The top's layout
-stopped at its shift-mode hold stage, so the rows covered by the top's
-layout groups, ``flat-timing`` and ``clock-report`` have no result in run
-R4.
-
-Run R7 (runs/r_east_strip.rst), ``make signoff`` on a fresh clone of commit
-9722b97, is not in the table either. The partition's sign-off passed every
-group, ``lock`` among them. The top's detailed routing was stopped after
-fifteen passes, before the top's sign-off and the own checks, so the rows
-covered by the top have no result in run R7.
-
-Runs R9, R10 and R11 (runs/r_slices.rst, runs/r_taps.rst), ``make
-signoff`` in the clone of run R7 with its build folder kept, are not in
-the table either. In each the partition's sign-off passed every group.
-The top's sign-off failed in run R9 on ``ir`` (a stale pending row),
-``drc``, ``lvs`` and ``clocks``, and in run R10 on ``drc``, ``slack`` and
-``electrical``; run R11's result is in its record. So for these runs the
-rows covered by the top's function groups (``bench``, ``mutants``,
-``coverage``, ``design``, ``crossings``) passed in each, and the rows
-covered by its layout groups follow the results above.
-
-Runs R12 and R13 (runs/r_release1.rst) are not in the table either.
-Run R12 is ``make signoff`` on a fresh clone of commit 16b8366 with an
-empty build folder. Run R13 continued it at commit f899783 with its build
-folder kept. In both, the partition's sign-off passed every group. In run
-R13 the top's sign-off passed every group but ``slack``, which failed on
-hold alone (−3.3 ps functional at FF, −9.8 ps in shift mode at SS). So
-the rows covered by the top's function groups (``bench``, ``mutants``,
-``coverage``, ``design``, ``crossings``), by ``clocks``, ``routing``,
-``ir`` and the partition's ``slack`` passed in run R13, as did
-``check-floorplan`` and ``design-report``. R3's top ``slack`` row failed
-there on hold, not on its setup item (+10.7 ps at SS). Release 1.0 is
-not made, so no row names a release run yet.
+The findings of the review are listed below. The last column gives the
+result of the covering check in run R16 (runs/r_release2.rst, section Run
+R16): ``make signoff`` at commit 5a9f8e2 in the clone of run R12, whose
+build folder began empty at commit 16b8366 and was kept through runs R13
+to R16. Every step of that run passed (14 of 14), and both levels gave
+SIGNOFF PASS (kkr_lane 26 passed, detmold_kkr 29 passed). Run R16 is not
+the release run, since its build folder did not begin empty; release 1.0
+is not made. The results of earlier runs, R1 and R2 among them, are in
+their run records (runs/runs.rst).
 
 .. table:: Plan review
 
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R1                 | Run R2  |
-   +=====+==========================================+==========+==========================================+==========================+========================+=========+
-   | R1  | The gate enable registers were clocked   | high     | No register is clocked from the trunk.   | ``clock-report`` gating  | ``clock-report`` pass, | not run |
-   |     | from the trunk (about 180 ps) beside top |          | Each enable comes from a status register | and skew at SS and FF,   | ``clocks`` fail        |         |
-   |     | registers at leaf latency (about         |          | on the ungated leaf tree, placed beside  | ``clocks``               |                        |         |
-   |     | 520 ps), so the skew among top registers |          | its gate, and the gating check keeps     |                          |                        |         |
-   |     | came to over 300 ps against 100 ps.      |          | about 370 ps at SS.                      |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R2  | The ungated top tree tapped the trunk at | high     | The trunk has ten endpoints at equal     | ``clock-report`` trunk   | ``clock-report`` pass, | not run |
-   |     | its root, so top registers were clocked  |          | depth. The tenth is a buffer matched to  | spread, ``flat-timing``  | ``flat-timing`` fail   |         |
-   |     | about 190 ps ahead of the partitions and |          | a gate, which feeds the ungated top      |                          |                        |         |
-   |     | every bit from the top into a partition  |          | tree, and the top leaves are balanced to |                          |                        |         |
-   |     | needed hold padding.                     |          | the partitions.                          |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R3  | The gradient x³·eI was an 18 × 22        | medium   | eI is rounded to 10 bits and x^k to      | ``slack`` setup at SS,   | ``slack`` fail (open), | not run |
-   |     | multiply in one cycle, close to 1 ns at  |          | 8 bits, and the multiply takes two       | ``bench`` lms, ``goals`` | ``bench`` lms pass,    |         |
-   |     | SS.                                      |          | cycles. The loop is 10 cycles against    | bench_coef_loop_cycles   | ``goals`` pass         |         |
-   |     |                                          |          | 10.                                      |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R4  | The overlap pins and the reg_* pins were | medium   | East and west pins are on M4 in a        | ``check-floorplan`` pins | ``check-floorplan``    | not run |
-   |     | planned on vertical layers only, which   |          | partition and on M4 and M6 at the top.   | and channels,            | fail, ``routing`` pass |         |
-   |     | cannot leave an east or west edge, and   |          | End gaps of 6 µm carry the wrap links,   | ``routing`` at both      |                        |         |
-   |     | no end gap was kept for the wrap links.  |          | and the inner channels are 3 µm.         | levels                   |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R5  | A single scan_in and scan_out pin could  | medium   | scan_in and scan_out are buses at both   | ``scan-sim``             | pass                   | not run |
-   |     | not serve the 18 or more chains needed   |          | levels, with 44 chains of at most 1,000  |                          |                        |         |
-   |     | to keep the clocks apart.                |          | flops.                                   |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R6  | The FIFO spans the lane and core reset   | high     | Each write ring runs free from the first | ``bench`` resets_alone,  | pass                   | pass    |
-   |     | domains. lane_rst_n alone restarted the  |          | common valid word after lane_rst_n.      | resets_min, lanes_apart  |                        |         |
-   |     | writers while gated readers kept old     |          | Every run start loads all read pointers  |                          |                        |         |
-   |     | pointers, core_rst_n alone let the       |          | with one position behind the writers.    |                          |                        |         |
-   |     | writers lap held readers, and lanes that |          | The gates are open during core_rst_n and |                          |                        |         |
-   |     | locked far apart overflowed before the   |          | lane_rst_n, and words written outside a  |                          |                        |         |
-   |     | common start.                            |          | run are discarded.                       |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R7  | Lock was judged on lane_clk itself, so a | medium   | Health is judged in the ungated top      | ``bench`` lane_stop      | pass                   | pass    |
-   |     | lane whose clock stopped still looked    |          | domain from the synchronized Gray        |                          |                        |         |
-   |     | locked and fed stale samples and history |          | pointer. A run ends when any lane is     |                          |                        |         |
-   |     | into the common coefficients.            |          | unhealthy, and recovery is by            |                          |                        |         |
-   |     |                                          |          | lane_rst_n.                              |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R8  | The tag counter restarted at each run    | high     | The tag counter counts fld_valid words   | ``bench`` tags           | pass                   | pass    |
-   |     | while the equalizer kept counting, so    |          | and is cleared only by core_rst_n. The   |                          |                        |         |
-   |     | after a run of 1,000 words every error   |          | history row is loaded from it at each    |                          |                        |         |
-   |     | was paired with a sample 24 cycles away. |          | run start.                               |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R9  | A freeze stopped the adaptation clock    | medium   | Acceptance stops at once, the gate       | ``bench`` freeze         | pass                   | pass    |
-   |     | with updates in flight. They landed more |          | closes only when the LMS pipeline is     |                          |                        |         |
-   |     | than 10 cycles late, on top of           |          | empty, and on unfreeze it opens before   |                          |                        |         |
-   |     | coefficients written during the freeze.  |          | acceptance resumes. The coefficient      |                          |                        |         |
-   |     |                                          |          | registers are on the ungated clock.      |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R10 | Falling-edge capture of adc_data fails   | rejected | The budgets count from the lane_clk pin, | ``slack`` of the adc_*   | kkr_lane pass,         | not run |
-   |     | setup if the adc_* budgets count from    |          | because the clock is forwarded with the  | inputs at SS and FF,     | detmold_kkr            |         |
-   |     | the mean clock arrival at the registers. |          | data, and pin timing is fixed for adc_*. | both levels              | fail (open)            |         |
-   |     |                                          |          | A rising-edge register then misses hold  |                          |                        |         |
-   |     |                                          |          | by about 300 ps, and the falling edge    |                          |                        |         |
-   |     |                                          |          | sits near the middle of the window.      |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R11 | An outline of 410 × 205 µm left the top  | high     | The outline is sized bottom-up to about  | ``check-floorplan``      | fail                   | not run |
-   |     | at about 8% utilization against 52%, and |          | 385 × 192 µm, with a 45 µm spine holding | utilization at both      |                        |         |
-   |     | the south strip alone was 2.5 times the  |          | the SRAMs in 3 × 4 and an 8 µm south     | levels                   |                        |         |
-   |     | top allowance.                           |          | strip. Utilization is defined for both   |                          |                        |         |
-   |     |                                          |          | levels.                                  |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | R12 | With 1% in a partition and 2% at the     | medium   | The IR limit is split as 0.5% in a       | ``ir`` at both levels,   | kkr_lane pass,         | not run |
-   |     | top, the top was short, because it       |          | partition and 2.5% at the top, with      | ``design-report`` IR     | detmold_kkr            |         |
-   |     | carries all the current and the SRAM     |          | bumps of both rails over the SRAM rows   | split                    | fail (open),           |         |
-   |     | array at about 8 W/mm², while a          |          | at 35 µm pitch or less.                  |                          | ``design-report`` fail |         |
-   |     | partition needs about a quarter of its   |          |                                          |                          |                        |         |
-   |     | share.                                   |          |                                          |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R16                          |
+   +=====+==========================================+==========+==========================================+==========================+==================================+
+   | R1  | The gate enable registers were clocked   | high     | No register is clocked from the trunk.   | ``clock-report`` gating  | ``clock-report`` pass at SS and  |
+   |     | from the trunk (about 180 ps) beside top |          | Each enable comes from a status register | and skew at SS and FF,   | FF (gating setup 338.2 ps, hold  |
+   |     | registers at leaf latency (about 520     |          | on the ungated leaf tree, placed beside  | ``clocks``               | 212.3 ps at worst), ``clocks``   |
+   |     | ps), so the skew among top registers     |          | its gate, and the gating check keeps     |                          | pass at both levels              |
+   |     | came to over 300 ps against 100 ps.      |          | about 370 ps at SS.                      |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R2  | The ungated top tree tapped the trunk at | high     | The trunk has ten endpoints at equal     | ``clock-report`` trunk   | ``clock-report`` pass (trunk     |
+   |     | its root, so top registers were clocked  |          | depth. The tenth is a buffer matched to  | spread, ``flat-timing``  | spread 10.8 ps at SS, 6.8 ps at  |
+   |     | about 190 ps ahead of the partitions and |          | a gate, which feeds the ungated top      |                          | FF), ``flat-timing`` pass        |
+   |     | every bit from the top into a partition  |          | tree, and the top leaves are balanced to |                          |                                  |
+   |     | needed hold padding.                     |          | the partitions.                          |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R3  | The gradient x³·eI was an 18 × 22        | medium   | eI is rounded to 10 bits and x^k to 8    | ``slack`` setup at SS,   | ``slack`` pass at both levels    |
+   |     | multiply in one cycle, close to 1 ns at  |          | bits, and the multiply takes two cycles. | ``bench`` lms, ``goals`` | (top +9.8 ps at SS), ``bench``   |
+   |     | SS.                                      |          | The loop is 10 cycles against 10.        | bench_coef_loop_cycles   | pass, ``goals`` pass at the top  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R4  | The overlap pins and the reg_* pins were | medium   | East and west pins are on M4 in a        | ``check-floorplan`` pins | ``check-floorplan`` pass,        |
+   |     | planned on vertical layers only, which   |          | partition and on M4 and M6 at the top.   | and channels,            | ``routing`` pass at both levels  |
+   |     | cannot leave an east or west edge, and   |          | End gaps of 6 µm carry the wrap links,   | ``routing`` at both      |                                  |
+   |     | no end gap was kept for the wrap links.  |          | and the inner channels are 3 µm.         | levels                   |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R5  | A single scan_in and scan_out pin could  | medium   | scan_in and scan_out are buses at both   | ``scan-sim``             | ``scan-sim`` pass, 45 chains     |
+   |     | not serve the 18 or more chains needed   |          | levels, with 44 chains of at most 1,000  |                          |                                  |
+   |     | to keep the clocks apart.                |          | flops.                                   |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R6  | The FIFO spans the lane and core reset   | high     | Each write ring runs free from the first | ``bench`` resets_alone,  | ``bench`` pass at both levels    |
+   |     | domains. lane_rst_n alone restarted the  |          | common valid word after lane_rst_n.      | resets_min, lanes_apart  |                                  |
+   |     | writers while gated readers kept old     |          | Every run start loads all read pointers  |                          |                                  |
+   |     | pointers, core_rst_n alone let the       |          | with one position behind the writers.    |                          |                                  |
+   |     | writers lap held readers, and lanes that |          | The gates are open during core_rst_n and |                          |                                  |
+   |     | locked far apart overflowed before the   |          | lane_rst_n, and words written outside a  |                          |                                  |
+   |     | common start.                            |          | run are discarded.                       |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R7  | Lock was judged on lane_clk itself, so a | medium   | Health is judged in the ungated top      | ``bench`` lane_stop      | ``bench`` pass at both levels    |
+   |     | lane whose clock stopped still looked    |          | domain from the synchronized Gray        |                          |                                  |
+   |     | locked and fed stale samples and history |          | pointer. A run ends when any lane is     |                          |                                  |
+   |     | into the common coefficients.            |          | unhealthy, and recovery is by            |                          |                                  |
+   |     |                                          |          | lane_rst_n.                              |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R8  | The tag counter restarted at each run    | high     | The tag counter counts fld_valid words   | ``bench`` tags           | ``bench`` pass at both levels    |
+   |     | while the equalizer kept counting, so    |          | and is cleared only by core_rst_n. The   |                          |                                  |
+   |     | after a run of 1,000 words every error   |          | history row is loaded from it at each    |                          |                                  |
+   |     | was paired with a sample 24 cycles away. |          | run start.                               |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R9  | A freeze stopped the adaptation clock    | medium   | Acceptance stops at once, the gate       | ``bench`` freeze         | ``bench`` pass at both levels    |
+   |     | with updates in flight. They landed more |          | closes only when the LMS pipeline is     |                          |                                  |
+   |     | than 10 cycles late, on top of           |          | empty, and on unfreeze it opens before   |                          |                                  |
+   |     | coefficients written during the freeze.  |          | acceptance resumes. The coefficient      |                          |                                  |
+   |     |                                          |          | registers are on the ungated clock.      |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R10 | Falling-edge capture of adc_data fails   | rejected | The budgets count from the lane_clk pin, | ``slack`` of the adc_*   | ``slack`` pass at both levels,   |
+   |     | setup if the adc_* budgets count from    |          | because the clock is forwarded with the  | inputs at SS and FF,     | SS and FF                        |
+   |     | the mean clock arrival at the registers. |          | data, and pin timing is fixed for adc_*. | both levels              |                                  |
+   |     |                                          |          | A rising-edge register then misses hold  |                          |                                  |
+   |     |                                          |          | by about 300 ps, and the falling edge    |                          |                                  |
+   |     |                                          |          | sits near the middle of the window.      |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R11 | An outline of 410 × 205 µm left the top  | high     | The outline is sized bottom-up to about  | ``check-floorplan``      | ``check-floorplan`` pass         |
+   |     | at about 8% utilization against 52%, and |          | 385 × 192 µm, with a 45 µm spine holding | utilization at both      |                                  |
+   |     | the south strip alone was 2.5 times the  |          | the SRAMs in 3 × 4 and an 8 µm south     | levels                   |                                  |
+   |     | top allowance.                           |          | strip. Utilization is defined for both   |                          |                                  |
+   |     |                                          |          | levels.                                  |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | R12 | With 1% in a partition and 2% at the     | medium   | The IR limit is split as 0.5% in a       | ``ir`` at both levels,   | ``ir`` pass at both levels,      |
+   |     | top, the top was short, because it       |          | partition and 2.5% at the top, with      | ``design-report`` IR     | ``design-report`` IR split pass  |
+   |     | carries all the current and the SRAM     |          | bumps of both rails over the SRAM rows   | split                    | (2.263% and 2.380%)              |
+   |     | array at about 8 W/mm², while a          |          | at 35 µm pitch or less.                  |                          |                                  |
+   |     | partition needs about a quarter of its   |          |                                          |                          |                                  |
+   |     | share.                                   |          |                                          |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
 
 In run R1 the ``clocks`` group of the top failed only on a pending row with
 nothing under it, and every skew item passed. The adc_* paths also met at the
@@ -164,45 +120,45 @@ result of the covering check in run R1 and run R2.
 
 .. table:: Further findings
 
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R1                 | Run R2  |
-   +=====+==========================================+==========+==========================================+==========================+========================+=========+
-   | F1  | lane_rst_n is released while the         | high     | The converter holds adc_valid low from   | ``bench`` lanes_apart    | pass                   | pass    |
-   |     | converter is sending. Each lane leaves   |          | the assertion of lane_rst_n until 16     |                          |                        |         |
-   |     | reset through its synchronizer at an     |          | lane cycles after release, and each ring |                          |                        |         |
-   |     | unknown phase while adc_valid is already |          | starts only on a low-to-high change of   |                          |                        |         |
-   |     | high, so two lanes can start their rings |          | adc_valid seen after release.            |                          |                        |         |
-   |     | one sample cycle apart and stay that     |          |                                          |                          |                        |         |
-   |     | way.                                     |          |                                          |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F2  | A health check that demands a step of    | medium   | The pointer is compared with a reference | ``bench`` phase          | pass                   | pass    |
-   |     | one word per cycle rejects a sound lane  |          | that advances one word per cycle, and    |                          |                        |         |
-   |     | whose edge lies close to the core edge,  |          | one word either way is allowed.          |                          |                        |         |
-   |     | because its synchronized pointer steps   |          |                                          |                          |                        |         |
-   |     | 1, 0, 2, 1.                              |          |                                          |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F3  | One lane_clk stops for a short time. The | high     | Every lane fault is latched in the       | ``bench`` lane_stop      | pass                   | pass    |
-   |     | run then restarts by itself with that    |          | ungated domain and blocks the next run   |                          |                        |         |
-   |     | lane one word behind, which the one-word |          | until lane_rst_n or core_rst_n.          |                          |                        |         |
-   |     | window still accepts, and the field      |          |                                          |                          |                        |         |
-   |     | mixes two sample cycles.                 |          |                                          |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F4  | cfg_rst_n asserted asynchronously clears | high     | The reset synchronizers synchronize      | ``bench`` resets_min,    | pass                   | pass    |
-   |     | the address and data bits at different   |          | assertion as well as release, gate       | resets_alone             |                        |         |
-   |     | times while the core side still sees the |          | enables come only from registers, and    |                          |                        |         |
-   |     | request, which can write a wrong         |          | the cfg hold registers have no reset and |                          |                        |         |
-   |     | register. lane_rst_n through the OR at a |          | reload only while the core side is idle. |                          |                        |         |
-   |     | gate enable can glitch a closed gate.    |          |                                          |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F5  | adc_valid falls during a run and is      | high     | adc_valid is stored with each FIFO word, | ``bench`` lane_stop      | pass                   | pass    |
-   |     | ignored, so invalid samples leave as     |          | and a low bit read during a run ends the |                          |                        |         |
-   |     | valid field data and train the           |          | run before that word reaches fld_data.   |                          |                        |         |
-   |     | coefficients.                            |          |                                          |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
-   | F6  | A partition clock stops before fld_valid | medium   | Each gate has one enable register, which | ``bench`` lane_stop,     | pass                   | pass    |
-   |     | falls, so a word with eight stale        |          | falls at the same edge as fld_valid and  | workload                 |                        |         |
-   |     | samples is sent as valid.                |          | never earlier.                           |                          |                        |         |
-   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+------------------------+---------+
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R16                          |
+   +=====+==========================================+==========+==========================================+==========================+==================================+
+   | F1  | lane_rst_n is released while the         | high     | The converter holds adc_valid low from   | ``bench`` lanes_apart    | ``bench`` pass at both levels    |
+   |     | converter is sending. Each lane leaves   |          | the assertion of lane_rst_n until 16     |                          |                                  |
+   |     | reset through its synchronizer at an     |          | lane cycles after release, and each ring |                          |                                  |
+   |     | unknown phase while adc_valid is already |          | starts only on a low-to-high change of   |                          |                                  |
+   |     | high, so two lanes can start their rings |          | adc_valid seen after release.            |                          |                                  |
+   |     | one sample cycle apart and stay that     |          |                                          |                          |                                  |
+   |     | way.                                     |          |                                          |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | F2  | A health check that demands a step of    | medium   | The pointer is compared with a reference | ``bench`` phase          | ``bench`` pass at both levels    |
+   |     | one word per cycle rejects a sound lane  |          | that advances one word per cycle, and    |                          |                                  |
+   |     | whose edge lies close to the core edge,  |          | one word either way is allowed.          |                          |                                  |
+   |     | because its synchronized pointer steps   |          |                                          |                          |                                  |
+   |     | 1, 0, 2, 1.                              |          |                                          |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | F3  | One lane_clk stops for a short time. The | high     | Every lane fault is latched in the       | ``bench`` lane_stop      | ``bench`` pass at both levels    |
+   |     | run then restarts by itself with that    |          | ungated domain and blocks the next run   |                          |                                  |
+   |     | lane one word behind, which the one-word |          | until lane_rst_n or core_rst_n.          |                          |                                  |
+   |     | window still accepts, and the field      |          |                                          |                          |                                  |
+   |     | mixes two sample cycles.                 |          |                                          |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | F4  | cfg_rst_n asserted asynchronously clears | high     | The reset synchronizers synchronize      | ``bench`` resets_min,    | ``bench`` pass at both levels    |
+   |     | the address and data bits at different   |          | assertion as well as release, gate       | resets_alone             |                                  |
+   |     | times while the core side still sees the |          | enables come only from registers, and    |                          |                                  |
+   |     | request, which can write a wrong         |          | the cfg hold registers have no reset and |                          |                                  |
+   |     | register. lane_rst_n through the OR at a |          | reload only while the core side is idle. |                          |                                  |
+   |     | gate enable can glitch a closed gate.    |          |                                          |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | F5  | adc_valid falls during a run and is      | high     | adc_valid is stored with each FIFO word, | ``bench`` lane_stop      | ``bench`` pass at both levels    |
+   |     | ignored, so invalid samples leave as     |          | and a low bit read during a run ends the |                          |                                  |
+   |     | valid field data and train the           |          | run before that word reaches fld_data.   |                          |                                  |
+   |     | coefficients.                            |          |                                          |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
+   | F6  | A partition clock stops before fld_valid | medium   | Each gate has one enable register, which | ``bench`` lane_stop,     | ``bench`` pass at both levels    |
+   |     | falls, so a word with eight stale        |          | falls at the same edge as fld_valid and  | workload                 |                                  |
+   |     | samples is sent as valid.                |          | never earlier.                           |                          |                                  |
+   +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
 
 The lane_stop run of run R1 did not yet check the last valid word before an
 adc_valid drop. That check was added to the testbench after run R1.

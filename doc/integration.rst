@@ -15,12 +15,12 @@ north edge. The register master reaches the block on the south part of the
 west edge, and ``core_clk`` comes from the chip spine at mid-south. The
 ports are defined in the Detmold-KKR interface, section 1.
 
-Every measured figure and every pin or bump position in this document comes
-from run R1, which rebuilt both levels from a clean checkout and ran the
-sign-off on both. The block is not signed off (section 11). The main facts of one
-instance are listed below.
+Each table names the run that its figures come from. The clock, power and
+IR figures come from run R16, in which both levels give SIGNOFF PASS
+(section 11); its pin report is the same as run R11's, from which the pin
+tables of section 6 come. The main facts of one instance are listed below.
 
-.. table:: One instance (run R1)
+.. table:: One instance (run R16)
 
    ==========================  ==================================================
    Item                        Value
@@ -31,7 +31,7 @@ instance are listed below.
    supply layers               M8 and M9 mesh over the whole outline
    supply pins                 VDD and VSS on M9 straps, 34.56 µm pitch per rail
    core_clk                    941 ps
-   power on the workload       323.3 mW at TT (run R1)
+   power on the workload       331.35 mW at TT
    ==========================  ==================================================
 
 1. Converter
@@ -292,36 +292,46 @@ x_k + 1.020 and x_k + 45.516.
 ``core_clk`` enters at x = 223.952 µm on the south edge (M7), at the middle
 of the die, where the chip spine must deliver it. It feeds the root mux and
 the trunk of the south strip. The insertion delays from the pin are listed
-below (run R1).
+below, from the clock report of run R16 (scripts/clock_report.tcl, flat
+across both levels on the sign-off parasitics; runs/reports, clock report
+at SS and at FF).
 
-.. table:: core_clk insertion from the pin (run R1)
+.. table:: core_clk insertion from the pin (run R16)
 
-   =======================================  =================  =================
-   Figure                                   SS                 FF
-   =======================================  =================  =================
-   mean arrival at the top's registers      446.2 ps           286.5 ps
-   flops, earliest to latest                412.2 to 492.4 ps  260.9 to 336.1 ps
-   SRAM clock pins, latest                  508.4 ps           334.1 ps
-   Liberty clock tree path, min and max     393.9, 515.3 ps    252.7, 340.1 ps
-   =======================================  =================  =================
+   ==========================================  =================  =================
+   Figure                                      SS                 FF
+   ==========================================  =================  =================
+   trunk arrival at the ten endpoints          168.0 to 178.8 ps  109.2 to 116.0 ps
+   top flops, earliest to latest (3,342)       448.9 to 529.3 ps  272.3 to 338.4 ps
+   every flop of the block, latest (32,118)    529.3 ps           338.4 ps
+   SRAM clock pins, latest (24 pins)           523.9 ps           331.0 ps
+   skew across the block                       80.3 ps            66.1 ps
+   skew within a partition, worst              46.8 ps            39.7 ps
+   port budget reference register              472.8 ps           298.5 ps
+   ==========================================  =================  =================
 
-The ``err_*`` and ``fld_*`` budgets count from the mean arrival. The chip
-must therefore clock the equalizer's interface registers so that they see
-``core_clk`` as late as the block's registers do, which is the chip's delay
-to the ``core_clk`` pin plus 446.2 ps at SS, 344.2 ps at TT and 286.5 ps at
-FF (run R1). Any difference comes out of the 500 ps and 470 ps budgets of
-section 5.
+The ``err_*`` and ``fld_*`` budgets of section 5 count from the
+``core_clk`` arrival at the reference register that the top's sign-off
+takes for them (the clock report names it: u_lms.e4_round[2] at SS,
+u_err_input.err_data_q[5] at FF). The chip must therefore clock the
+equalizer's interface registers so that they see ``core_clk`` as late as
+that register does, which is the chip's delay to the ``core_clk`` pin plus
+472.8 ps at SS and 298.5 ps at FF (run R16). Any difference comes out of
+the 500 ps and 470 ps budgets of section 5. The top's Liberty view
+(section 10) carries the same insertion as its clock tree path.
 
 7.2 lane_clk, cfg_clk and scan_clk
 ----------------------------------
 
 ``lane_clk[k]`` enters on the north edge above partition k (section 6.1),
 on M5. The converter budgets count from that pin, so the chip need not match
-the internal lane tree, which is 172.2 ps to 192.1 ps at SS (run R1).
+the internal lane tree, which is 184.7 ps at SS and 97.5 ps at FF at the
+latest flop, with a skew of 18.9 ps and 5.6 ps within a lane (run R16).
 
 ``cfg_clk`` enters at y = 3.084 µm on the west edge (M4), beside the
-register port. Its mean arrival at the block's registers is 439.2 ps at SS
-(run R1), and the 2.0 ns budgets of section 5 count from it.
+register port. The 2.0 ns budgets of section 5 count from its arrival at
+the register port's reference register, 520.2 ps at SS and 295.3 ps at FF
+(run R16).
 
 ``scan_clk`` enters at x = 209.292 µm on the south edge (M5, section 6.2)
 and is used in scan shift only.
@@ -347,21 +357,25 @@ that flow/top/pdn.tcl writes into the sign-off configuration.
    =====  ==============================  ==============================  =====
 
 Each bump is modelled in the IR analysis as five feed points on its strap,
-2 µm apart and centred on the row. The power on the workload is listed below with the
-current that it draws (run R1, TT at 0.7 V).
+2 µm apart and centred on the row (420 points on VDD, 455 on VSS). The
+power on the workload is listed below with the current that it draws, from
+the top's sign-off of run R16 (TT at 0.7 V). The sign-off counts each
+partition with the power of its own sign-off run, and the SRAMs with
+their Liberty view and the configured macro power, so the partition and
+SRAM lines are estimates in that sense.
 
-.. table:: Power and current (run R1)
+.. table:: Power and current (run R16)
 
    ======================================  ===========
    Item                                    Value
    ======================================  ===========
-   eight partitions, 23.6 mW each          189.2 mW
-   twelve SRAMs, 9.85 mW each              118.2 mW
-   top-level standard cells                16.0 mW
-   total                                   323.3 mW
-   current of each rail                    462 mA
-   average per VDD bump (84 bumps)         5.5 mA
-   average per VSS bump (91 bumps)         5.1 mA
+   eight partitions, 24.46 mW each         195.7 mW
+   twelve SRAMs                            118.2 mW
+   top-level standard cells                17.5 mW
+   total                                   331.35 mW
+   current of each rail                    473 mA
+   average per VDD bump (84 bumps)         5.6 mA
+   average per VSS bump (91 bumps)         5.2 mA
    ======================================  ===========
 
 8.2 IR drop
@@ -373,9 +387,11 @@ no part of it is left for the chip. The chip must deliver the nominal supply
 at the bump sites, and its own package and bump drop must be budgeted outside
 the block's 3%.
 
-In run R1 the partition meets its share, with 0.20% on VDD and 0.37% on VSS.
-The top does not, with 6.48% on VDD and 6.57% on VSS (46 mV at partition 3),
-and the two levels together reach 6.68% and 6.94% (section 11).
+In run R16 the partition meets its share, with 0.202% on VDD and 0.250% on
+VSS, and so does the top, with 2.061% on VDD and 2.130% on VSS (14.9 mV,
+the top's sign-off); the two levels together reach 2.263% and 2.380% (the
+design report). The IR analysis is static, with ideal supplies at the
+feed points above.
 
 9. Scan shift
 =============
@@ -423,24 +439,40 @@ in an arbitrary state, so all three resets must be applied after
 10. Hand-off views
 ==================
 
-The views below are built by the Makefile from the final database.
+``make handoff`` builds the views below from the final databases and the
+sign-off parasitics into build/handoff, and writes their checksums to
+build/handoff/SHA256SUMS. ``make signoff`` ends with it. No view is kept in
+the repository. The views listed are those of run R16, built by its
+``make signoff`` at commit 5a9f8e2; each top Liberty view
+and the top LEF were written in a session of their own corner
+(flow/handoff/top_views.tcl), from the constraints without
+``set_driving_cell``, as the partition's views are (flow/lane/views.tcl).
 
-.. table:: Hand-off views
+.. table:: Hand-off views (make handoff, run R16)
 
-   ============  =========================  ==========================  ==========================================
-   View          Levels                     Corners or modes            Content
-   ============  =========================  ==========================  ==========================================
-   GDS           detmold_kkr, kkr_lane                                  layout, partitions and SRAMs merged at top
-   LEF           detmold_kkr, kkr_lane                                  abstract with pins, blockages and supply
-   Liberty       detmold_kkr, kkr_lane      SS, TT and FF               timing model of the ports
-   netlist       detmold_kkr, kkr_lane                                  Verilog, scan inserted
-   SPEF          detmold_kkr, kkr_lane                                  extracted parasitics
-   SDC           detmold_kkr, kkr_lane      ``func``, ``shift``         constraints by mode
-   ============  =========================  ==========================  ==========================================
+   ====================================  ===========  =============================================
+   File                                  Corners      Content and source
+   ====================================  ===========  =============================================
+   detmold_kkr.gds                                    layout, partitions and SRAMs merged
+   detmold_kkr.lef                                    abstract with pins, blockages and supply
+   detmold_kkr_{ss,tt,ff}.lib            SS, TT, FF   timing model of the ports, one session each
+   detmold_kkr.v                                      final netlist, scan inserted
+   detmold_kkr_{ss,tt,ff}.spef           SS, TT, FF   parasitics extracted by the top's sign-off
+   detmold_kkr.func.sdc, .shift.sdc                   constraints of the two modes
+   kkr_lane.gds                                       partition layout
+   kkr_lane.lef                                       partition abstract, as the top reads it
+   kkr_lane_{ss,tt,ff}.lib               SS, TT, FF   partition timing model, one session each
+   kkr_lane.v                                         partition netlist, scan inserted
+   kkr_lane_{ss,tt,ff}.spef              SS, TT, FF   parasitics extracted by the partition's sign-off
+   kkr_lane.func.sdc, .shift.sdc                      partition constraints of the two modes
+   SHA256SUMS                                         checksums of the files above
+   ====================================  ===========  =============================================
 
 The corners are SS (0.63 V, 100 °C), TT (0.7 V, 25 °C) and FF (0.77 V,
-0 °C). The trunk-latency and clock-gating reports are handed over at SS and
-FF.
+0 °C). The kit has one set of extraction rules, so the three SPEF files of
+a level hold the same parasitics. The trunk-latency and clock-gating
+reports at SS and FF are in the repository (runs/reports, clock report at
+SS and at FF, run R16).
 
 The abstracts leave out what is listed below, so the chip must take these
 items from this document or from the full views.
@@ -470,21 +502,18 @@ items from this document or from the full views.
              it (0.8 fF of load in run R10), so its view is not affected
    ========  ==============================================================================
 
-11. Open items of run R11
+11. Status and open items
 =========================
 
-Run R11 gave SIGNOFF PASS at both levels (the run record of run R11). The
-block is not released: release 1.0 needs one ``make signoff`` from a
-clean checkout. Open for the chip:
+Run R16 gave SIGNOFF PASS at both levels (runs/r_release2.rst, section
+Run R16), and ``signoff run --release`` passed at both levels (the
+partition's in run R15 on the same partition database). The block is not
+released: release 1.0 needs one ``make signoff`` that begins from an empty
+build folder, and run R16 continued the build folder of run R12, which
+began empty. Open for the chip:
 
-- the FF clock report of run R11 gave no result in the run (its session
-  most likely ended for lack of memory, since the kernel log shows sta
-  sessions killed for memory while other runs shared the machine). Rerun
-  alone on the same views it passes (runs/reports, clock report at FF:
-  trunk spread 12.3 ps, insertion 368.0 ps at flops, block skew 61.0 ps);
-  its SS report passes (insertion 566.7 ps at flops, 570.7 ps at SRAM
-  pins, block skew 67.2 ps, trunk spread 8.0 ps);
 - the partition's timing view puts the partition's clock about 20 ps
-  late (section 10); the top covers it with hold margin;
-- the figures of sections 7 and 8 are still those of run R1 where a
-  table names it.
+  late for hold at FF (section 10); the top covers it with hold margin,
+  and the boundary comparison of each run lists the difference;
+- the SRAM views are typical only and derated by 10%, so paths through
+  the SRAMs, and their power, are estimates.

@@ -919,16 +919,17 @@ flop.
 10. Datasheet
 =============
 
-The figures below are those of run R11 (runs/r_taps.rst), make signoff in
-the clone of runs R7 to R10 with its build folder kept, with the FF clock
-report and the boundary comparison rerun alone on its views, at commit
-ee58871. Setup is judged at SS (0.63 V, 100 °C) and hold at FF (0.77 V, 0
-°C), power at TT (0.7 V, 25 °C). Timing and power figures come from the
-``signoff`` command at each level; flat timing, the clock figures, the SLVT
-share and the IR split from the project's own reports (runs/reports); and
-the scan figures from the scan shift simulation.
+The figures below are those of run R16 (runs/r_release2.rst), make signoff
+in the clone of run R12 (which began from an empty build folder at 16b8366)
+with its build folder kept, so that the partition is run R12's build and the
+top reran from its ECO stage, at commit 5a9f8e2. Setup is judged at SS (0.63
+V, 100 °C) and hold at FF (0.77 V, 0 °C), power at TT (0.7 V, 25 °C). Timing
+and power figures come from the ``signoff`` command at each level; flat
+timing, the clock figures, the SLVT share and the IR split from the
+project's own reports (runs/reports); and the scan figures from the scan
+shift simulation.
 
-.. table:: Function (run R11, bench of the sign-off run)
+.. table:: Function (run R16, bench of the sign-off run)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
@@ -939,7 +940,7 @@ the scan figures from the scan shift simulation.
    core_clk period                         941 ps (1.0625 GHz)       941 ps
    ======================================  ========================  ====================================================
 
-.. table:: Size (run R11)
+.. table:: Size (run R16)
 
    ======================================  ========================  ====================================================
    Figure                                  Target or plan            Measured
@@ -947,36 +948,36 @@ the scan figures from the scan shift simulation.
    outline                                 at most 102,796 µm²       447.84 × 229.536 µm (102,796 µm²)
    partition outline                                                 46.494 × 218.700 µm, eight instances
    partition cells (plan, section 7.7)     45,520 synthesized        45,520 synthesized, 53,700 placed
-   top cells                               about 15,000              18,902 synthesized, 28,562 placed
-   standard cells in the block             about 231,000 planned     458,162 placed (8 × 53,700 + 28,562)
-   cell area                                                         6,875.4 µm² a partition, 3,968.7 µm² top
+   top cells                               about 15,000              18,902 synthesized, 28,948 placed
+   standard cells in the block             about 231,000 planned     458,548 placed (8 × 53,700 + 28,948)
+   cell area                                                         6,875.4 µm² a partition, 3,998.3 µm² top
    SRAMs                                   12 fakeregfile_128x64     12, in the spine
    ======================================  ========================  ====================================================
 
-.. table:: Timing (run R11)
+.. table:: Timing (run R16)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
    ======================================  ========================  ====================================================
-   setup WNS at SS, func                   0 or better               +10.2 ps partition, +9.6 ps top
-   hold WNS at FF, func                    0 or better               +13.5 ps partition, +3.1 ps top
-   hold WNS in shift mode                  0 or better               +2.0 ps top at SS (partition within its +13.5 ps)
-   flat timing across the hierarchy        0 or better               +9.6 ps setup SS, +3.1 ps hold FF in both modes
+   setup WNS at SS, func                   0 or better               +10.1 ps partition, +9.8 ps top
+   hold WNS at FF, func                    0 or better               +21.9 ps partition, +1.8 ps top
+   hold WNS in shift mode                  0 or better               +11.9 ps partition at FF; top +1.8 ps at FF, +9.6 ps at SS
+   flat timing across the hierarchy        0 or better               +9.8 ps setup SS, +1.8 ps hold FF in both modes
    setup TNS, both levels                  0                         0
    ======================================  ========================  ====================================================
 
-.. table:: Clocks, from the clock reports at SS and FF (run R11)
+.. table:: Clocks, from the clock reports at SS and FF (run R16)
 
    ====================================  ================  ==========  ==========
    Figure                                Limit             SS          FF
    ====================================  ================  ==========  ==========
-   trunk arrival spread, ten endpoints   25 ps or less     8.0 ps      12.3 ps
-   gating check setup, worst of nine     0 or better       326.5 ps    571.5 ps
-   gating check hold, worst of nine      0 or better       346.0 ps    212.9 ps
-   core_clk insertion, latest flop       595 ps or less    566.7 ps    368.0 ps
-   core_clk insertion, latest SRAM pin   595 ps or less    570.7 ps    372.8 ps
-   core_clk skew across the block        100 ps or less    67.2 ps     61.0 ps
-   core_clk skew in a partition, worst   80 ps or less     47.0 ps     39.8 ps
+   trunk arrival spread, ten endpoints   25 ps or less     10.8 ps     6.8 ps
+   gating check setup, worst of nine     0 or better       338.2 ps    566.7 ps
+   gating check hold, worst of nine      0 or better       365.5 ps    212.3 ps
+   core_clk insertion, latest flop       595 ps or less    529.3 ps    338.4 ps
+   core_clk insertion, latest SRAM pin   595 ps or less    523.9 ps    331.0 ps
+   core_clk skew across the block        100 ps or less    80.3 ps     66.1 ps
+   core_clk skew in a partition, worst   80 ps or less     46.8 ps     39.7 ps
    lane_clk insertion, latest            350 ps or less    184.7 ps    97.5 ps
    lane_clk skew, worst lane             80 ps or less     18.9 ps     5.6 ps
    ====================================  ================  ==========  ==========
@@ -985,19 +986,19 @@ the scan figures from the scan shift simulation.
 insertion from each ``lane_clk`` pin. The clock report judges the limits
 at SS and prints the FF figures beside them.
 
-.. table:: Power, IR drop and threshold mix (run R11)
+.. table:: Power, IR drop and threshold mix (run R16)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
    ======================================  ========================  ====================================================
-   power on the workload at TT                                       331.3 mW (eight partitions at 24.46 mW)
+   power on the workload at TT                                       331.35 mW (eight partitions at 24.46 mW, SRAMs 118.2 mW)
    static IR drop, partition               0.5% per rail             0.202% VDD, 0.250% VSS
-   static IR drop, top                     2.5% per rail             2.060% VDD, 2.110% VSS
-   static IR drop, both levels             3% per rail               2.262% VDD, 2.359% VSS
-   SLVT share of cells                     25% or less               9.9% partition, 8.6% top, 9.9% block
+   static IR drop, top                     2.5% per rail             2.061% VDD, 2.130% VSS
+   static IR drop, both levels             3% per rail               2.263% VDD, 2.380% VSS
+   SLVT share of cells                     25% or less               9.9% partition, 8.5% top, 9.8% block
    ======================================  ========================  ====================================================
 
-.. table:: Scan (run R11)
+.. table:: Scan (run R16)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured

@@ -204,7 +204,10 @@ ECO routed the trunk's west and east branches unequally. Which of the
 two it was, and whether the full routes of the global route and shift
 hold stages (commit f899783) gave the trunk other guides, was not found
 in this session. No stage after the global route checks the trunk; that
-is a gap of the flow.
+is a gap of the flow. The cause was found afterwards, on this run's own
+databases (runs/r_release2.rst): the trunk itself was balanced to 3 ps,
+and the four trim buffers that the tune stage had put ahead of the gates
+of partitions 4 to 7 on its own global route made the spread.
 
 The rest of the clock report passes: at SS the insertion (539.8 ps at
 flops, 523.5 ps at SRAM pins), the skew across the block (91.1 ps) and

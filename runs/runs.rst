@@ -54,4 +54,10 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
                                     top GRT-0116
    R13  both, full re-route after   partition PASS,     +10.7     0          −9.8    0         0      3,994 top      r_release1.rst
         repair, R12 build kept      top FAIL on hold
+   R14  detmold_kkr, trunk trims    final, flow report  −31.0     −0.031     +1.8    0         n/a    n/a            r_release2.rst
+        on extraction               top stopped
+   R15  detmold_kkr, slew buffers   final, flow report  +5.6      0          −10.8   0         n/a    n/a            r_release2.rst
+        halfway                     top stopped
+   R16  both, clock net slew        PASS at both        +9.8      0          +1.8    0         0      3,998 top      r_release2.rst
+        buffer, R12 build kept      levels, 14 of 14
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

@@ -12,7 +12,7 @@ fakeregfile_128x64 history SRAMs.
 
 <img src="runs/detmold_kkr_routed.png" width="560" alt="detmold_kkr floorplan">
 
-The picture is the routed top level of run R11, drawn by flow/top/image.tcl: the
+The picture is the routed top level of run R16, drawn by flow/top/image.tcl: the
 eight lane partitions (purple) in lane order along the north band, the
 twelve SRAMs (teal) in the spine between lanes 3 and 4, the top's standard
 cells (red) in the spine and the south strip, and the core_clk trunk
@@ -20,88 +20,88 @@ cells (red) in the spine and the south strip, and the core_clk trunk
 
 ## Status
 
-Release 1.0 has not been made: the release needs one `make signoff` from
-a clean checkout at the release commit, and run R11 below reused the
-build folder of runs R7 to R10. Run R12, `make signoff` on a fresh clone
-of 16b8366 with an empty build folder, passed the partition's sign-off
-(SIGNOFF PASS kkr_lane; `signoff run --release` on it: 27 passed) and
-stopped in the top's global route, whose incremental route after 213
-hold buffers ended in congestion (record runs/r_release1.rst). That stage
-now routes every net again after its repairs. Run R13 continued run R12
-from it at f899783 and routed the top to 0 markers, but the top's
-sign-off fails on hold by a few ps (functional −3.3 ps at FF, shift
-−9.8 ps at SS), which the ECO stage's own estimate had not seen. Its clock report also
-fails on the trunk spread (29.4 ps at SS against 25 ps; 8.1 ps at global
-route), so the detailed route or the ECO routed the trunk's two halves
-unequally, for a reason not yet found. The ECO
-stages now keep wider margins and swap threshold voltages for hold
-after their own extraction; the trunk is open, and a new clean `make
-signoff` is the next step.
-So run R11, not a clean checkout, is still the last run in which both
-levels pass. The RTL was reopened once after the
-freeze for two changes of the top level (one broadcast register for each
-partition, and each partition's scan_clk pin driven from its own clock
-gate). The outline stays at 447.84 × 229.536 µm.
+Both levels are signed off in run R16 (record runs/r_release2.rst):
+**SIGNOFF PASS kkr_lane: 26 passed** and **SIGNOFF PASS detmold_kkr:
+29 passed**, with `signoff run --release` giving SIGNOFF PASS at both levels (kkr_lane: 27 passed, run R15 on the same partition database; detmold_kkr: 30 passed, run R16).
+Its figures come from commit 5a9f8e2.
 
-Run R11 (record runs/r_taps.rst) is `make signoff` in the clone of runs
-R7 to R10, whose layout stages before the changes found their inputs
-unchanged; the partition reran from its final stage and the top from its
-route repair. Its figures come from commit ee58871 (the top's sign-off)
-and the flow of commit 58edd07:
+Release 1.0 has not been made. Its run must begin from an empty build
+folder, and run R16 did not: it is `make signoff` in the clone of run R12,
+which began from an empty build folder at commit 16b8366, with that build
+folder kept through runs R13 to R16. Each of those runs redid every stage
+whose inputs had changed by content, so the partition is run R12's clean
+build (its views unchanged to the byte since) and the top reran from its
+global route (R13) and then from its ECO stage (R14 to R16). A run from an
+empty folder takes about six hours (run R12: 2 h 3 min for the partition's
+layout alone), and is the one step left for the release.
 
-- **SIGNOFF PASS kkr_lane: 26 passed** (setup +10.2 ps, hold +13.5 ps,
-  IR 0.25%), as in runs R3, R4, R7, R9 and R10. Its layout was built from
-  the RTL in an empty folder by run R7; run R11 added only extra well
-  taps, which leave its views unchanged to the byte.
-- **SIGNOFF PASS detmold_kkr: 29 passed** (setup +9.6 ps at SS, hold
-  +3.1 ps at FF and +2.0 ps in shift mode at SS, 0 DRC markers, LVS
-  clean, IR 2.11%, 331.3 mW). This is the first pass of the top. The
-  first top sign-off of the run failed only on three pending rows that no
-  longer had anything under them; the rows were removed and the top's
-  sign-off run again by hand.
-- Own checks after it: flat timing and the design report pass; the clock
-  report passed at SS, and its FF session ended without a result, most
-  likely for lack of memory. Rerun alone on the same views in the next
-  session, the clock report passes at both corners and the boundary
-  comparison runs (views within 7 ps of flat for setup, 20.7 ps
-  optimistic for hold at FF), and `signoff run --release` gives SIGNOFF
-  PASS at both levels (kkr_lane 27 passed, detmold_kkr 30 passed). The
-  pending list is empty.
+What runs R13 to R16 fixed, each at its cause:
 
-Run R10's three failures of the top were fixed at their causes: extra
-well taps so that every window of the deck's latch-up check holds a tap
-(the plan, section 7.9), threshold swaps on the ECO's own extraction for
-the one setup path, and buffers beside the drivers of the two slow pins.
-The ECO stage now also buffers functional hold on paths from the
-partitions to 35 ps, because the partition's timing view puts the
-partition's clock about 20 ps late (its clock wires are lumped into pin
-capacitance; the integration notes, section 10).
+- R13's hold misses at the top (−3.3 ps functional at FF, −9.8 ps in
+  shift mode) came from the ECO stage's own estimate; the ECO stages now
+  keep wider margins behind their own clock buffers and swap threshold
+  voltages for hold on their own extraction (commit bd81f6a).
+- R13's trunk spread (29.4 ps at SS against 25 ps) came from four trim
+  buffers that the tune stage had put ahead of partitions 4 to 7 on a
+  global route that the global route stage later replaced; on the routed
+  extraction the trunk was balanced to 3 ps without them. The ECO stage
+  now judges the trims again on the routed database's extraction and
+  removes or adds them (flow/top/trunk_correct.tcl, commit 6ceec58).
+- R14's setup miss (−31.0 ps at SS, 380 ps of slew at
+  u_lane_status.lane_gate_enable[0]) came from a slew buffer beside a
+  strong driver 190 µm away; on a signal net it now stands halfway
+  (801355b). R15 showed that on a clock net the same move shifts a tree
+  after hold has been judged (−10.8 ps), so a clock net's buffer stays
+  beside its driver (5a9f8e2).
+
+Run R16's figures:
+
+- **kkr_lane**: setup +10.1 ps at SS, hold +11.9 ps (shift mode at FF),
+  IR 0.25%, 6,875.4 µm², 24.46 mW.
+- **detmold_kkr**: setup +9.8 ps at SS, hold +1.8 ps at FF in both
+  modes and +9.6 ps in shift mode at SS, 0 DRC markers, LVS clean, IR
+  2.06% VDD and 2.13% VSS, 331.35 mW at TT, 3,998.3 µm² of cells and
+  28,948 placed cells at the top.
+- Own checks: flat timing (+9.8 ps setup at SS, +1.8 ps hold at FF
+  in both modes), the clock report at SS and FF (trunk spread 10.8 ps and
+  6.8 ps, insertion 529.3 ps, block skew 80.3 ps at SS), the design
+  report (SLVT 9.8% of the block, IR 2.263% and 2.380% over both levels),
+  the floorplan check, the pin report, the scan shift simulation (45
+  chains), the four-state reset simulation, the boundary comparison and
+  `make handoff` (25 views) all pass. `make signoff` ended with 14 passed,
+  0 failed.
+
+The partition's timing view lumps its clock wires into pin capacitance,
+so the top reads the partition's outputs about 20 ps late for hold at FF
+(the boundary comparison, up to 21.1 ps at u_lane7/raw_data in run R16). The ECO covers it with a 35 ps
+hold margin on paths from the partitions; the view itself is not fixed
+(the integration notes, section 10).
 
 The targets are listed below against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 samples per cycle | 64 | F1, bench at freeze |
-| Converter sample to field output | ≤ 20 cycles | 17 | F1, bench at freeze |
-| Error return to new coefficients | ≤ 10 cycles | 10 | bench at freeze |
-| Partition cells (planned size, the plan, section 7.7) | 45,520 | 45,520 synthesized, 53,700 placed | R3 |
-| Top cells (estimate 15,000) | about 15,000 | 18,902 synthesized, 28,562 placed | R11 |
-| Partition utilization | 58% at start | 58.0% floorplan, 69.0% routed | P2, R3 |
+| Throughput | 64 samples per cycle | 64 | R16 (sign-off bench) |
+| Converter sample to field output | ≤ 20 cycles | 17 | R16 (sign-off bench) |
+| Error return to new coefficients | ≤ 10 cycles | 10 | R16 (sign-off bench) |
+| Partition cells (planned size, the plan, section 7.7) | 45,520 | 45,520 synthesized, 53,700 placed | R16 |
+| Top cells (estimate 15,000) | about 15,000 | 18,902 synthesized, 28,948 placed | R16 |
+| Partition utilization | 58% at start | 58.0% floorplan, 69.1% routed | P2, R16 |
 | Top utilization | 52% at start | 50.9% placed (R4), 51.1% (R6) | R4, R6 |
 | Outline | about 2:1, long side north | 447.84 × 229.536 µm (1.95:1), fixed | T1, R1 |
 | Plain channels | ≤ 12 µm | 3.0 µm, 6.0 µm end gaps | T1 |
-| Setup at SS, routed | ≥ 0 | +10.2 ps partition, +9.6 ps top | R11 |
-| Hold, routed | ≥ 0 | +13.5 ps partition; top +3.1 ps func at FF, +2.0 ps shift at SS | R11 |
-| core_clk insertion | ≤ 595 ps | 566.7 ps at flops, 570.7 ps at SRAM pins, at SS (clock report; the FF session gave no result) | R11 |
-| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 67.2 ps block, 47.0 ps worst partition at SS (R11); 55.7 ps block at FF (R10) | R11 |
-| Trunk arrival spread | ≤ 25 ps at SS and FF | 8.0 ps at SS (ten endpoints, clock report) | R11 |
-| Gating checks of the nine gates | met at SS and FF | worst setup 326.5 ps, worst hold 346.0 ps at SS | R11 |
-| lane_clk insertion and skew | 350 ps, 80 ps | 184.7 ps, 18.9 ps at SS | R11 |
-| SLVT share | ≤ 25% | 9.9% partition, 8.6% top, 9.9% block | R11 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% both | 0.25% partition, 2.11% top, 2.36% both levels (design report) | R11 |
-| Scan chains | ≤ 1,000 flops, no mixed clocks | 947 largest, 44 chains, all shift (R1); 45 chains, 900 largest in the partition (R2) | R1, R2 |
-| Flat timing across the hierarchy | met | +9.6 ps setup SS, +3.1 ps hold FF in both modes | R11 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS kkr_lane (26 passed) and detmold_kkr (29 passed) | R11 |
+| Setup at SS, routed | ≥ 0 | +10.1 ps partition, +9.8 ps top | R16 |
+| Hold, routed | ≥ 0 | +11.9 ps partition; top +1.8 ps at FF in both modes, +9.6 ps shift at SS | R16 |
+| core_clk insertion | ≤ 595 ps | 529.3 ps at flops, 523.9 ps at SRAM pins at SS; 338.4 ps at FF | R16 |
+| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 80.3 ps block, 46.8 ps worst partition at SS; 66.1 ps and 39.7 ps at FF | R16 |
+| Trunk arrival spread | ≤ 25 ps at SS and FF | 10.8 ps at SS, 6.8 ps at FF (ten endpoints) | R16 |
+| Gating checks of the nine gates | met at SS and FF | worst setup 338.2 ps, hold 365.5 ps at SS; 566.7 ps and 212.3 ps at FF | R16 |
+| lane_clk insertion and skew | 350 ps, 80 ps | 184.7 ps, 18.9 ps at SS | R16 |
+| SLVT share | ≤ 25% | 9.9% partition, 8.5% top, 9.8% block | R16 |
+| Static IR drop | 0.5% partition, 2.5% top, 3% both | 0.25% partition, 2.13% top, 2.38% both levels (design report) | R16 |
+| Scan chains | ≤ 1,000 flops, no mixed clocks | 45 chains, 900 largest (partition), 822 (top), all shift | R16 |
+| Flat timing across the hierarchy | met | +9.8 ps setup SS, +1.8 ps hold FF in both modes | R16 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS kkr_lane (26 passed) and detmold_kkr (29 passed); `--release` 27 and 30 passed | R16 (lane release R15) |
 
 The figures of the top rest on the partition's Liberty views and on the
 typical-only SRAM model derated by 10%, and are estimates in that sense.
