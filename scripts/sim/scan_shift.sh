@@ -100,10 +100,19 @@ case "$simulator" in
     ;;
   verilator)
     # The partition is built once and linked eight times, which keeps the
-    # top's build to a few minutes
+    # top's build to a few minutes. In that hierarchical build, with more
+    # than one job, the top's link can start while the partition's library
+    # is still compiling, and then make's archive rule leaves an empty
+    # libkkr_lane.a and the link fails on the partition's symbols (seen in a
+    # run from an empty build folder). The hierarchical build therefore
+    # runs one job at a time, so that the library is complete first.
     hierarchy=()
-    [ -n "$top_netlist" ] && hierarchy=(--hierarchical tb/scan/scan_shift.vlt)
-    verilator --binary --timing --threads 1 -j "$threads" --timescale 1ns/10ps \
+    jobs=$threads
+    if [ -n "$top_netlist" ]; then
+      hierarchy=(--hierarchical tb/scan/scan_shift.vlt)
+      jobs=1
+    fi
+    verilator --binary --timing --threads 1 -j "$jobs" --timescale 1ns/10ps \
       -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       --top-module "$bench" --Mdir "$work/obj" -o sim "${hierarchy[@]}" "${sources[@]}" \
