@@ -20,19 +20,20 @@ that of the top unless the cell names both levels.
 ==============
 
 The findings of the review are listed below. The last column gives the
-result of the covering check in run R16 (runs/r_release2.rst, section Run
-R16): ``make signoff`` at commit 5a9f8e2 in the clone of run R12, whose
-build folder began empty at commit 16b8366 and was kept through runs R13
-to R16. Every step of that run passed (14 of 14), and both levels gave
-SIGNOFF PASS (kkr_lane 26 passed, detmold_kkr 29 passed). Run R16 is not
-the release run, since its build folder did not begin empty; release 1.0
-is not made. The results of earlier runs, R1 and R2 among them, are in
+result of the covering check in run R17 (runs/r_release3.rst), the release
+run of release 1.0: ``make signoff`` on a clean checkout of commit 56dacc0
+whose build folder began empty. Both levels gave SIGNOFF PASS (kkr_lane 26
+passed, detmold_kkr 29 passed), and 13 of its 14 steps passed. The scan
+shift simulation failed at the build of its top (a race in the parallel
+hierarchical build); commit 95a6a2f fixed the script, and ``make
+scan-sim`` at that commit on run R17's build passed. Where a row names
+``scan-sim``, its result is that rerun's. The results of earlier runs, R1 and R2 among them, are in
 their run records (runs/runs.rst).
 
 .. table:: Plan review
 
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R16                          |
+   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R17                          |
    +=====+==========================================+==========+==========================================+==========================+==================================+
    | R1  | The gate enable registers were clocked   | high     | No register is clocked from the trunk.   | ``clock-report`` gating  | ``clock-report`` pass at SS and  |
    |     | from the trunk (about 180 ps) beside top |          | Each enable comes from a status register | and skew at SS and FF,   | FF (gating setup 338.2 ps, hold  |
@@ -121,7 +122,7 @@ result of the covering check in run R1 and run R2.
 .. table:: Further findings
 
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R16                          |
+   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R17                          |
    +=====+==========================================+==========+==========================================+==========================+==================================+
    | F1  | lane_rst_n is released while the         | high     | The converter holds adc_valid low from   | ``bench`` lanes_apart    | ``bench`` pass at both levels    |
    |     | converter is sending. Each lane leaves   |          | the assertion of lane_rst_n until 16     |                          |                                  |

@@ -16,11 +16,11 @@ west edge, and ``core_clk`` comes from the chip spine at mid-south. The
 ports are defined in the Detmold-KKR interface, section 1.
 
 Each table names the run that its figures come from. The clock, power and
-IR figures come from run R16, in which both levels give SIGNOFF PASS
+IR figures come from run R17, the release run, in which both levels give SIGNOFF PASS
 (section 11); its pin report is the same as run R11's, from which the pin
 tables of section 6 come. The main facts of one instance are listed below.
 
-.. table:: One instance (run R16)
+.. table:: One instance (run R17)
 
    ==========================  ==================================================
    Item                        Value
@@ -176,8 +176,10 @@ it on each side.
 The positions below are those of the pin report of run R11 (make
 pin-report, scripts/pin_report.tcl, on the final database; runs/reports,
 pin report). The report lists every signal pin in its order along each
-edge, and the tables below summarize it. The pin report of run R13,
-rebuilt from a clean checkout, is the same line for line. x counts from the west edge and y
+edge, and the tables below summarize it. The pin report of run R17, the release run
+from an empty build folder, lists the same pins at the same positions and
+layers, line for line (it also gives the pin shapes and the partitions'
+sizes, which the report gained after run R11). x counts from the west edge and y
 from the south edge of the die, in µm, at the pin's centre.
 
 6.1 North edge
@@ -292,11 +294,11 @@ x_k + 1.020 and x_k + 45.516.
 ``core_clk`` enters at x = 223.952 µm on the south edge (M7), at the middle
 of the die, where the chip spine must deliver it. It feeds the root mux and
 the trunk of the south strip. The insertion delays from the pin are listed
-below, from the clock report of run R16 (scripts/clock_report.tcl, flat
+below, from the clock report of run R17 (scripts/clock_report.tcl, flat
 across both levels on the sign-off parasitics; runs/reports, clock report
 at SS and at FF).
 
-.. table:: core_clk insertion from the pin (run R16)
+.. table:: core_clk insertion from the pin (run R17)
 
    ==========================================  =================  =================
    Figure                                      SS                 FF
@@ -316,7 +318,7 @@ takes for them (the clock report names it: u_lms.e4_round[2] at SS,
 u_err_input.err_data_q[5] at FF). The chip must therefore clock the
 equalizer's interface registers so that they see ``core_clk`` as late as
 that register does, which is the chip's delay to the ``core_clk`` pin plus
-472.8 ps at SS and 298.5 ps at FF (run R16). Any difference comes out of
+472.8 ps at SS and 298.5 ps at FF (run R17). Any difference comes out of
 the 500 ps and 470 ps budgets of section 5. The top's Liberty view
 (section 10) carries the same insertion as its clock tree path.
 
@@ -326,12 +328,12 @@ the 500 ps and 470 ps budgets of section 5. The top's Liberty view
 ``lane_clk[k]`` enters on the north edge above partition k (section 6.1),
 on M5. The converter budgets count from that pin, so the chip need not match
 the internal lane tree, which is 184.7 ps at SS and 97.5 ps at FF at the
-latest flop, with a skew of 18.9 ps and 5.6 ps within a lane (run R16).
+latest flop, with a skew of 18.9 ps and 5.6 ps within a lane (run R17).
 
 ``cfg_clk`` enters at y = 3.084 µm on the west edge (M4), beside the
 register port. The 2.0 ns budgets of section 5 count from its arrival at
 the register port's reference register, 520.2 ps at SS and 295.3 ps at FF
-(run R16).
+(run R17).
 
 ``scan_clk`` enters at x = 209.292 µm on the south edge (M5, section 6.2)
 and is used in scan shift only.
@@ -359,12 +361,12 @@ that flow/top/pdn.tcl writes into the sign-off configuration.
 Each bump is modelled in the IR analysis as five feed points on its strap,
 2 µm apart and centred on the row (420 points on VDD, 455 on VSS). The
 power on the workload is listed below with the current that it draws, from
-the top's sign-off of run R16 (TT at 0.7 V). The sign-off counts each
+the top's sign-off of run R17 (TT at 0.7 V). The sign-off counts each
 partition with the power of its own sign-off run, and the SRAMs with
 their Liberty view and the configured macro power, so the partition and
 SRAM lines are estimates in that sense.
 
-.. table:: Power and current (run R16)
+.. table:: Power and current (run R17)
 
    ======================================  ===========
    Item                                    Value
@@ -387,7 +389,7 @@ no part of it is left for the chip. The chip must deliver the nominal supply
 at the bump sites, and its own package and bump drop must be budgeted outside
 the block's 3%.
 
-In run R16 the partition meets its share, with 0.202% on VDD and 0.250% on
+In run R17 the partition meets its share, with 0.202% on VDD and 0.250% on
 VSS, and so does the top, with 2.061% on VDD and 2.130% on VSS (14.9 mV,
 the top's sign-off); the two levels together reach 2.263% and 2.380% (the
 design report). The IR analysis is static, with ideal supplies at the
@@ -442,13 +444,13 @@ in an arbitrary state, so all three resets must be applied after
 ``make handoff`` builds the views below from the final databases and the
 sign-off parasitics into build/handoff, and writes their checksums to
 build/handoff/SHA256SUMS. ``make signoff`` ends with it. No view is kept in
-the repository. The views listed are those of run R16, built by its
-``make signoff`` at commit 5a9f8e2; each top Liberty view
+the repository. The views listed are those of run R17, built by its
+``make signoff`` at commit 56dacc0; each top Liberty view
 and the top LEF were written in a session of their own corner
 (flow/handoff/top_views.tcl), from the constraints without
 ``set_driving_cell``, as the partition's views are (flow/lane/views.tcl).
 
-.. table:: Hand-off views (make handoff, run R16)
+.. table:: Hand-off views (make handoff, run R17)
 
    ====================================  ===========  =============================================
    File                                  Corners      Content and source
@@ -472,7 +474,7 @@ The corners are SS (0.63 V, 100 °C), TT (0.7 V, 25 °C) and FF (0.77 V,
 0 °C). The kit has one set of extraction rules, so the three SPEF files of
 a level hold the same parasitics. The trunk-latency and clock-gating
 reports at SS and FF are in the repository (runs/reports, clock report at
-SS and at FF, run R16).
+SS and at FF, run R17).
 
 The abstracts leave out what is listed below, so the chip must take these
 items from this document or from the full views.
@@ -505,15 +507,23 @@ items from this document or from the full views.
 11. Status and open items
 =========================
 
-Run R16 gave SIGNOFF PASS at both levels (runs/r_release2.rst, section
-Run R16), and ``signoff run --release`` passed at both levels (the
-partition's in run R15 on the same partition database). The block is not
-released: release 1.0 needs one ``make signoff`` that begins from an empty
-build folder, and run R16 continued the build folder of run R12, which
-began empty. Open for the chip:
+This is release 1.0. Run R17 (runs/r_release3.rst), ``make signoff`` on
+a clean checkout of commit 56dacc0 whose build folder began empty, gave
+SIGNOFF PASS at both levels (kkr_lane 26 passed, detmold_kkr 29 passed),
+and ``signoff run --release`` on the same databases passed at both levels
+(kkr_lane 27 passed, detmold_kkr 30 passed). Every other step of that
+``make signoff`` passed, the own checks and ``make handoff`` among them,
+except the scan shift simulation, whose build of the top failed at the
+link (a race in its parallel build); with the script fixed (commit
+95a6a2f), ``make scan-sim`` on the same build shifted every chain.
+Nothing that the sign-off judges is open, and no pending item stands.
+Open for the chip:
 
 - the partition's timing view puts the partition's clock about 20 ps
   late for hold at FF (section 10); the top covers it with hold margin,
   and the boundary comparison of each run lists the difference;
 - the SRAM views are typical only and derated by 10%, so paths through
-  the SRAMs, and their power, are estimates.
+  the SRAMs, and their power, are estimates;
+- the top's functional hold at FF is +1.8 ps at its worst endpoint
+  (u_err_input.e1_radial[28]), so the chip's own hold analysis of the
+  block on its final views leaves little room there.

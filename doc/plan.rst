@@ -919,17 +919,16 @@ flop.
 10. Datasheet
 =============
 
-The figures below are those of run R16 (runs/r_release2.rst), make signoff
-in the clone of run R12 (which began from an empty build folder at 16b8366)
-with its build folder kept, so that the partition is run R12's build and the
-top reran from its ECO stage, at commit 5a9f8e2. Setup is judged at SS (0.63
+The figures below are those of run R17 (runs/r_release3.rst), the release
+run of release 1.0: ``make signoff`` on a clean checkout of commit 56dacc0
+whose build folder began empty. Setup is judged at SS (0.63
 V, 100 °C) and hold at FF (0.77 V, 0 °C), power at TT (0.7 V, 25 °C). Timing
 and power figures come from the ``signoff`` command at each level; flat
 timing, the clock figures, the SLVT share and the IR split from the
 project's own reports (runs/reports); and the scan figures from the scan
 shift simulation.
 
-.. table:: Function (run R16, bench of the sign-off run)
+.. table:: Function (run R17, bench of the sign-off run)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
@@ -940,7 +939,7 @@ shift simulation.
    core_clk period                         941 ps (1.0625 GHz)       941 ps
    ======================================  ========================  ====================================================
 
-.. table:: Size (run R16)
+.. table:: Size (run R17)
 
    ======================================  ========================  ====================================================
    Figure                                  Target or plan            Measured
@@ -954,7 +953,7 @@ shift simulation.
    SRAMs                                   12 fakeregfile_128x64     12, in the spine
    ======================================  ========================  ====================================================
 
-.. table:: Timing (run R16)
+.. table:: Timing (run R17)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
@@ -966,7 +965,7 @@ shift simulation.
    setup TNS, both levels                  0                         0
    ======================================  ========================  ====================================================
 
-.. table:: Clocks, from the clock reports at SS and FF (run R16)
+.. table:: Clocks, from the clock reports at SS and FF (run R17)
 
    ====================================  ================  ==========  ==========
    Figure                                Limit             SS          FF
@@ -986,7 +985,7 @@ shift simulation.
 insertion from each ``lane_clk`` pin. The clock report judges the limits
 at SS and prints the FF figures beside them.
 
-.. table:: Power, IR drop and threshold mix (run R16)
+.. table:: Power, IR drop and threshold mix (run R17)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
@@ -998,12 +997,12 @@ at SS and prints the FF figures beside them.
    SLVT share of cells                     25% or less               9.9% partition, 8.5% top, 9.8% block
    ======================================  ========================  ====================================================
 
-.. table:: Scan (run R16)
+.. table:: Scan (run R17)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
    ======================================  ========================  ====================================================
    chains                                  no mixed clocks           45 (40 in the partitions, 5 at the top)
    longest chain                           1,000 flops or less       900 (partition), 822 (top)
-   shift through every chain               every bit                 every chain (scan shift simulation)
+   shift through every chain               every bit                 every chain (scan shift simulation, rerun at 95a6a2f)
    ======================================  ========================  ====================================================

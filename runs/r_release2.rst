@@ -227,4 +227,5 @@ Weaknesses that stand:
 - the partition's views read hold on its outputs up to 21 ps better than
   flat timing; the top's ECO keeps 35 ps of hold margin on such paths
   instead of a view that models the clock wires;
-- the run continued a build folder, so it is not the release run.
+- the run continued a build folder, so it is not the release run; run
+  R17 (runs/r_release3.rst) is the release run, from an empty build folder.

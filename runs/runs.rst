@@ -60,4 +60,7 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
         halfway                     top stopped
    R16  both, clock net slew        PASS at both        +9.8      0          +1.8    0         0      3,998 top      r_release2.rst
         buffer, R12 build kept      levels, 14 of 14
+   R17  both, release run, empty    PASS at both        +9.8      0          +1.8    0         0      3,998 top      r_release3.rst
+        build folder, 56dacc0       levels, 13 of 14
+                                    scan rerun
    ===  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

@@ -12,7 +12,7 @@ fakeregfile_128x64 history SRAMs.
 
 <img src="runs/detmold_kkr_routed.png" width="560" alt="detmold_kkr floorplan">
 
-The picture is the routed top level of run R16, drawn by flow/top/image.tcl: the
+The picture is the routed top level of run R17, drawn by flow/top/image.tcl: the
 eight lane partitions (purple) in lane order along the north band, the
 twelve SRAMs (teal) in the spine between lanes 3 and 4, the top's standard
 cells (red) in the spine and the south strip, and the core_clk trunk
@@ -20,22 +20,32 @@ cells (red) in the spine and the south strip, and the core_clk trunk
 
 ## Status
 
-Both levels are signed off in run R16 (record runs/r_release2.rst):
-**SIGNOFF PASS kkr_lane: 26 passed** and **SIGNOFF PASS detmold_kkr:
-29 passed**, with `signoff run --release` giving SIGNOFF PASS at both levels (kkr_lane: 27 passed, run R15 on the same partition database; detmold_kkr: 30 passed, run R16).
-Its figures come from commit 5a9f8e2.
+**Release 1.0.** Both levels are signed off in run R17 (record
+runs/r_release3.rst), `make signoff` on a clean checkout of commit 56dacc0
+whose build folder began empty: **SIGNOFF PASS kkr_lane: 26 passed** and
+**SIGNOFF PASS detmold_kkr: 29 passed**, and `signoff run --release` on the
+same databases gives SIGNOFF PASS at both levels (kkr_lane: 27 passed,
+detmold_kkr: 30 passed). `make signoff` ended with 13 passed and 1
+failed: the scan shift simulation's build of the top failed at its link,
+before it simulated (a race in its parallel hierarchical build, which left
+the partition's library empty). Commit 95a6a2f builds it one job at a time,
+and `make scan-sim` at that commit on run R17's build then shifted every
+bit through all 45 chains. The full `make signoff` was not repeated after
+that fix.
 
-Release 1.0 has not been made. Its run must begin from an empty build
-folder, and run R16 did not: it is `make signoff` in the clone of run R12,
-which began from an empty build folder at commit 16b8366, with that build
-folder kept through runs R13 to R16. Each of those runs redid every stage
-whose inputs had changed by content, so the partition is run R12's clean
-build (its views unchanged to the byte since) and the top reran from its
-global route (R13) and then from its ECO stage (R14 to R16). A run from an
-empty folder takes about six hours (run R12: 2 h 3 min for the partition's
-layout alone), and is the one step left for the release.
+The figures below come from commit 56dacc0. Release 1.0 is the head of
+main after it: commit 95a6a2f changes only the scan shift script, and the
+commits after that only this README, doc/ and runs/, so the release's
+design, constraints and flow are those of commit 56dacc0.
 
-What runs R13 to R16 fixed, each at its cause:
+Run R17 rebuilt every stage of both levels from the committed files. Its
+partition netlist and views are the same to the byte as those of run R12
+(the last clean build of the partition), and its figures are those of run
+R16, which had continued run R12's build folder (runs/r_release2.rst):
+the flow's thread counts are pinned, so its stages repeat.
+
+How the closure reached it, each fix at its cause (records
+runs/r_release1.rst and runs/r_release2.rst):
 
 - R13's hold misses at the top (−3.3 ps functional at FF, −9.8 ps in
   shift mode) came from the ECO stage's own estimate; the ECO stages now
@@ -54,7 +64,7 @@ What runs R13 to R16 fixed, each at its cause:
   after hold has been judged (−10.8 ps), so a clock net's buffer stays
   beside its driver (5a9f8e2).
 
-Run R16's figures:
+Run R17's figures:
 
 - **kkr_lane**: setup +10.1 ps at SS, hold +11.9 ps (shift mode at FF),
   IR 0.25%, 6,875.4 µm², 24.46 mW.
@@ -68,40 +78,59 @@ Run R16's figures:
   report (SLVT 9.8% of the block, IR 2.263% and 2.380% over both levels),
   the floorplan check, the pin report, the scan shift simulation (45
   chains), the four-state reset simulation, the boundary comparison and
-  `make handoff` (25 views) all pass. `make signoff` ended with 14 passed,
-  0 failed.
+  `make handoff` (25 views) all pass; the scan shift simulation passed
+  in the rerun after commit 95a6a2f, as above. Each committed report
+  (runs/reports) is the same as run R16's.
 
-The partition's timing view lumps its clock wires into pin capacitance,
-so the top reads the partition's outputs about 20 ps late for hold at FF
-(the boundary comparison, up to 21.1 ps at u_lane7/raw_data in run R16). The ECO covers it with a 35 ps
-hold margin on paths from the partitions; the view itself is not fixed
-(the integration notes, section 10).
+Open items (signoff/pending is empty; nothing that the sign-off judges is
+open):
+
+- The release run's scan shift step failed at its build; it passed only in
+  the rerun with the fixed script on the same build, not in a whole
+  `make signoff` at commit 95a6a2f.
+- Functional hold at the top is +1.8 ps at FF. The last swap stage left
+  three endpoints under its own 3 ps margin without a swap on them.
+- The partition's timing view lumps its clock wires into pin
+  capacitance, so the top reads the partition's outputs about 20 ps late
+  for hold at FF (the boundary comparison, up to 21.1 ps at
+  u_lane7/raw_data in run R17). The ECO covers it with a 35 ps hold
+  margin on paths from the partitions; the view itself is not fixed (the
+  integration notes, section 10).
+- The SRAM views are typical only and derated by 10%, so paths through
+  the SRAMs, and their power, are estimates.
+- One control mutant of the top survives the bench (19 of 20 caught, run
+  R17): the freeze condition inverted in the reopening state. It passes
+  through the freezing state for one cycle and reaches the same state in
+  the same cycle, so only the freezing status bit differs for that cycle,
+  which no register read can reach (runs/f_function.rst).
+- CI takes about 22 to 23 minutes, over its 20-minute aim (the
+  partition's coverage run alone takes about 17 minutes).
 
 The targets are listed below against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 samples per cycle | 64 | R16 (sign-off bench) |
-| Converter sample to field output | ≤ 20 cycles | 17 | R16 (sign-off bench) |
-| Error return to new coefficients | ≤ 10 cycles | 10 | R16 (sign-off bench) |
-| Partition cells (planned size, the plan, section 7.7) | 45,520 | 45,520 synthesized, 53,700 placed | R16 |
-| Top cells (estimate 15,000) | about 15,000 | 18,902 synthesized, 28,948 placed | R16 |
-| Partition utilization | 58% at start | 58.0% floorplan, 69.1% routed | P2, R16 |
+| Throughput | 64 samples per cycle | 64 | R17 (sign-off bench) |
+| Converter sample to field output | ≤ 20 cycles | 17 | R17 (sign-off bench) |
+| Error return to new coefficients | ≤ 10 cycles | 10 | R17 (sign-off bench) |
+| Partition cells (planned size, the plan, section 7.7) | 45,520 | 45,520 synthesized, 53,700 placed | R17 |
+| Top cells (estimate 15,000) | about 15,000 | 18,902 synthesized, 28,948 placed | R17 |
+| Partition utilization | 58% at start | 58.0% floorplan, 69.1% routed | P2, R17 |
 | Top utilization | 52% at start | 50.9% placed (R4), 51.1% (R6) | R4, R6 |
 | Outline | about 2:1, long side north | 447.84 × 229.536 µm (1.95:1), fixed | T1, R1 |
 | Plain channels | ≤ 12 µm | 3.0 µm, 6.0 µm end gaps | T1 |
-| Setup at SS, routed | ≥ 0 | +10.1 ps partition, +9.8 ps top | R16 |
-| Hold, routed | ≥ 0 | +11.9 ps partition; top +1.8 ps at FF in both modes, +9.6 ps shift at SS | R16 |
-| core_clk insertion | ≤ 595 ps | 529.3 ps at flops, 523.9 ps at SRAM pins at SS; 338.4 ps at FF | R16 |
-| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 80.3 ps block, 46.8 ps worst partition at SS; 66.1 ps and 39.7 ps at FF | R16 |
-| Trunk arrival spread | ≤ 25 ps at SS and FF | 10.8 ps at SS, 6.8 ps at FF (ten endpoints) | R16 |
-| Gating checks of the nine gates | met at SS and FF | worst setup 338.2 ps, hold 365.5 ps at SS; 566.7 ps and 212.3 ps at FF | R16 |
-| lane_clk insertion and skew | 350 ps, 80 ps | 184.7 ps, 18.9 ps at SS | R16 |
-| SLVT share | ≤ 25% | 9.9% partition, 8.5% top, 9.8% block | R16 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% both | 0.25% partition, 2.13% top, 2.38% both levels (design report) | R16 |
-| Scan chains | ≤ 1,000 flops, no mixed clocks | 45 chains, 900 largest (partition), 822 (top), all shift | R16 |
-| Flat timing across the hierarchy | met | +9.8 ps setup SS, +1.8 ps hold FF in both modes | R16 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS kkr_lane (26 passed) and detmold_kkr (29 passed); `--release` 27 and 30 passed | R16 (lane release R15) |
+| Setup at SS, routed | ≥ 0 | +10.1 ps partition, +9.8 ps top | R17 |
+| Hold, routed | ≥ 0 | +11.9 ps partition; top +1.8 ps at FF in both modes, +9.6 ps shift at SS | R17 |
+| core_clk insertion | ≤ 595 ps | 529.3 ps at flops, 523.9 ps at SRAM pins at SS; 338.4 ps at FF | R17 |
+| core_clk skew | ≤ 100 ps block, ≤ 80 ps partition | 80.3 ps block, 46.8 ps worst partition at SS; 66.1 ps and 39.7 ps at FF | R17 |
+| Trunk arrival spread | ≤ 25 ps at SS and FF | 10.8 ps at SS, 6.8 ps at FF (ten endpoints) | R17 |
+| Gating checks of the nine gates | met at SS and FF | worst setup 338.2 ps, hold 365.5 ps at SS; 566.7 ps and 212.3 ps at FF | R17 |
+| lane_clk insertion and skew | 350 ps, 80 ps | 184.7 ps, 18.9 ps at SS | R17 |
+| SLVT share | ≤ 25% | 9.9% partition, 8.5% top, 9.8% block | R17 |
+| Static IR drop | 0.5% partition, 2.5% top, 3% both | 0.25% partition, 2.13% top, 2.38% both levels (design report) | R17 |
+| Scan chains | ≤ 1,000 flops, no mixed clocks | 45 chains, 900 largest (partition), 822 (top), all shift | R17 (shift: rerun at 95a6a2f on its build) |
+| Flat timing across the hierarchy | met | +9.8 ps setup SS, +1.8 ps hold FF in both modes | R17 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS kkr_lane (26 passed) and detmold_kkr (29 passed); `--release` 27 and 30 passed | R17 |
 
 The figures of the top rest on the partition's Liberty views and on the
 typical-only SRAM model derated by 10%, and are estimates in that sense.
