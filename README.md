@@ -34,9 +34,10 @@ bit through all 45 chains. The full `make signoff` was not repeated after
 that fix.
 
 The figures below come from commit 56dacc0. Release 1.0 is the head of
-main after it: commit 95a6a2f changes only the scan shift script, and the
-commits after that only this README, doc/ and runs/, so the release's
-design, constraints and flow are those of commit 56dacc0.
+main after it: commit 95a6a2f changes only the scan shift script, commit
+70f285d only the CI script (it exports PATH), and the others only this
+README, doc/ and runs/, so the release's design, constraints and flow are
+those of commit 56dacc0.
 
 Run R17 rebuilt every stage of both levels from the committed files. Its
 partition netlist and views are the same to the byte as those of run R12
