@@ -104,7 +104,7 @@ open):
   through the freezing state for one cycle and reaches the same state in
   the same cycle, so only the freezing status bit differs for that cycle,
   which no register read can reach (runs/f_function.rst).
-- CI takes about 22 to 23 minutes, over its 20-minute aim (the
+- CI takes about 22 to 25 minutes, over its 20-minute aim (the
   partition's coverage run alone takes about 17 minutes).
 
 The targets are listed below against the measured results.
