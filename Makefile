@@ -49,6 +49,7 @@ include flow/lane.mk
 include flow/top.mk
 include scripts/checks_sim.mk
 include scripts/checks_reports.mk
+include flow/eco1.mk
 
 floorplan: lane-floorplan top-floorplan
 

@@ -11,7 +11,11 @@ converter lanes and delivers 64 complex field samples (8-bit I and Q) per
 cycle to the equalizer. Tagged errors from the equalizer adapt the linearizer
 coefficients of all lanes. This document gives what is seen at the ports and
 registers of both levels, fully enough to verify the block from. Times are in
-core cycles (941 ps) unless a unit is given.
+core cycles (941 ps) unless a unit is given. It describes release 1.1, which
+adds the lane exclusion of the adaptation (section 4.4) to release 1.0. The
+two releases differ only in that function, its register ``LANE_EXCLUDE``,
+the value of ``ID``, and at the scan ports one of the top's ``core_clk``
+chains, which holds 8 flops more.
 
 1. Top-level ports
 ==================
@@ -247,7 +251,58 @@ only when no accepted word remains in the update pipeline
 (``STATUS.FREEZING`` until then, ``STATUS.FROZEN`` after). Clearing
 ``CTRL.FREEZE`` restarts the adaptation clock, and acceptance resumes two
 cycles after it has restarted. No update is held across a freeze. The
-coefficient registers stay writable throughout.
+coefficient registers and ``LANE_EXCLUDE`` stay writable throughout.
+
+The states read in ``STATUS`` are listed below. In the two reopening cycles
+the gate is open and errors are still dropped as FROZEN, while both status
+bits read 0.
+
+.. table:: Freeze states
+
+   =========================================  ==========  ==========  ===============
+   State                                      FREEZING    FROZEN      Errors
+   =========================================  ==========  ==========  ===============
+   adapting                                   0           0           accepted
+   freezing, update pipeline not yet empty    1           0           dropped
+   frozen, adaptation clock stopped           0           1           dropped
+   reopening, two cycles after the unfreeze   0           0           dropped
+   =========================================  ==========  ==========  ===============
+
+A register read is performed in the core at the earliest about 15 cycles
+after the write that cleared ``CTRL.FREEZE``. The write's ``reg_ack`` rises
+4 ns after the access at the earliest (one cfg_clk cycle and the
+acknowledge synchronizer), and the next request must wait for ``reg_ack``
+to fall and then cross the request synchronizer (section 5.1). The
+reopening cycles are therefore never seen in ``STATUS``, although errors
+dropped in them set ``DROP_CAUSE.FROZEN``.
+
+4.4 Lane exclusion
+------------------
+
+Each bit k of ``LANE_EXCLUDE.EXCLUDE`` keeps the errors that fall in lane k
+out of the coefficient update, for use while that lane's converter is
+marginal. Error n of an accepted word falls in lane k when
+``index_n[5:3]`` = k. While its lane's bit is set, the error adds no term
+to G_0 to G_3, exactly as if eI_n and its rounding were 0. The other errors
+of the word update the coefficients as before.
+
+Acceptance is not changed. An excluded error still takes part in the tag
+check, and ``ERR_ACCEPT``, ``ERR_DROP`` and ``DROP_CAUSE`` count the word as
+before. A word whose four errors are all excluded is accepted and leaves the
+coefficients unchanged.
+
+The value that applies to a word is the one that ``LANE_EXCLUDE`` holds in
+the cycle of the word's acceptance check (section 4.1), the cycle after the
+edge that captures ``err_valid``. A write performed in the core in that
+cycle or later applies only to later words, and a word already in the update
+pipeline keeps the value that it was checked with. A write during a freeze
+applies to the first word accepted after it.
+
+Seen at the ports, the core cycle of a write lies between the rise of
+``reg_req`` and the rise of ``reg_ack`` (section 5.1). Words checked before
+``reg_req`` rises take the old value, words checked after ``reg_ack`` rises
+take the new one, and in between the value changes once, from one word to
+the next.
 
 5. Register port
 ================
@@ -260,34 +315,38 @@ The port uses a four-phase handshake on ``cfg_clk``. The requester raises
 them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
 lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. Each
-access crosses into the core domain and completes there in one core cycle.
+access crosses into the core domain and completes there in one core cycle,
+which lies between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 5.2 Registers
 -------------
 
 The registers are listed below by byte address. An address that is not
 listed, including one with ``reg_addr[1:0]`` not zero, reads as zero and
-ignores writes.
+ignores writes. Bits that a register does not list read as zero and
+ignore writes.
 
 .. table:: Register map
 
-   =======  ==========  ======  ===========  =========================================================
-   Address  Name        Access  Reset        Fields
-   =======  ==========  ======  ===========  =========================================================
-   0x000    ID          RO      0x4B4B5201   identification
-   0x004    CTRL        RW      0x00000600   [0] FREEZE, [11:8] MU
-   0x008    STATUS      RO      --           [7:0] LANE_HEALTHY, [8] RUNNING, [9] LANE_FAULT,
-                                             [10] FROZEN, [11] FREEZING
-   0x00C    TAG         RO      0            [7:0] TAG_COUNT, [16:8] ISSUED
-   0x010    COEF0       RW      0x00000000   [15:0] c0, read sign-extended
-   0x014    COEF1       RW      0x00004000   [15:0] c1, read sign-extended
-   0x018    COEF2       RW      0x00000000   [15:0] c2, read sign-extended
-   0x01C    COEF3       RW      0x00000000   [15:0] c3, read sign-extended
-   0x020    ERR_ACCEPT  RW      0            [15:0] accepted words, saturating; any write clears
-   0x024    ERR_DROP    RW      0            [15:0] dropped words, saturating; any write clears
-   0x028    DROP_CAUSE  W1C     0            [0] TAG_MISMATCH, [1] TAG_WINDOW, [2] FROZEN,
-                                             [3] NOT_RUNNING
-   =======  ==========  ======  ===========  =========================================================
+   =======  ============  ======  ===========  =========================================================
+   Address  Name          Access  Reset        Fields
+   =======  ============  ======  ===========  =========================================================
+   0x000    ID            RO      0x4B4B5202   identification (0x4B4B5201 in release 1.0)
+   0x004    CTRL          RW      0x00000600   [0] FREEZE, [11:8] MU
+   0x008    STATUS        RO      --           [7:0] LANE_HEALTHY, [8] RUNNING, [9] LANE_FAULT,
+                                               [10] FROZEN, [11] FREEZING
+   0x00C    TAG           RO      0            [7:0] TAG_COUNT, [16:8] ISSUED
+   0x010    COEF0         RW      0x00000000   [15:0] c0, read sign-extended
+   0x014    COEF1         RW      0x00004000   [15:0] c1, read sign-extended
+   0x018    COEF2         RW      0x00000000   [15:0] c2, read sign-extended
+   0x01C    COEF3         RW      0x00000000   [15:0] c3, read sign-extended
+   0x020    ERR_ACCEPT    RW      0            [15:0] accepted words, saturating; any write clears
+   0x024    ERR_DROP      RW      0            [15:0] dropped words, saturating; any write clears
+   0x028    DROP_CAUSE    W1C     0            [0] TAG_MISMATCH, [1] TAG_WINDOW, [2] FROZEN,
+                                               [3] NOT_RUNNING
+   0x02C    LANE_EXCLUDE  RW      0            [7:0] EXCLUDE, one bit a lane (section 4.4);
+                                               release 1.1 only
+   =======  ============  ======  ===========  =========================================================
 
 5.3 Meeting requests
 --------------------
@@ -304,6 +363,8 @@ as listed below.
    ERR_ACCEPT or ERR_DROP write and a count            the counter reads zero afterwards
    DROP_CAUSE clear and a new cause of that bit        the bit stays set
    CTRL.FREEZE set and an error captured before        the error is checked after the set and dropped as FROZEN
+   LANE_EXCLUDE write and a word's acceptance check  the word is updated with the value before the write, and
+                                                     every later word with the written value
    error tag on the row the history is writing         dropped as TAG_WINDOW
    error word with tags that differ                    dropped as TAG_MISMATCH, no update
    errors arriving frozen, freezing or reopening       dropped as FROZEN
@@ -324,14 +385,17 @@ is listed below with its minimum length.
    ===========  ======================  ====================================================================
    core_rst_n   16 core_clk cycles      ends any run, clears the lane fault, tag counter, history write
                                         position, update pipeline, coefficients (to their reset values),
-                                        CTRL, counters, and the core side of the register port. Lane
-                                        writes continue. A register access in progress is completed after
-                                        the reset ends.
+                                        CTRL, LANE_EXCLUDE, counters, and the core side of the register
+                                        port. Lane writes continue. A register access in progress is
+                                        completed after the reset ends.
    lane_rst_n   16 cycles of every      stops every lane's write ring, ends any run and clears the lane
-                lane_clk                fault. Coefficients, tags, history and registers are kept.
+                lane_clk                fault. Coefficients, tags, history and registers (CTRL and
+                                        LANE_EXCLUDE among them) are not cleared, and the freeze state
+                                        and the adaptation clock stay as they were.
    cfg_rst_n    8 cfg_clk cycles        clears the register port's cfg side: reg_ack and reg_rdata go low.
                                         An access in progress is either completed in full in the core or
-                                        not at all, and is not acknowledged.
+                                        not at all, and is not acknowledged. LANE_EXCLUDE is not
+                                        cleared.
    ===========  ======================  ====================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Converter

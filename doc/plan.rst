@@ -25,12 +25,12 @@ converter lane, with the same RTL and no parameter override. It also holds
 the history SRAMs, the adaptation logic and the register port. The Hilbert
 filter length ``HILBERT_TAPS`` may be 11, 13, 15 or 17. It was planned at 15
 and is set to 11, the length whose first synthesis came nearest the estimate
-of 27,000 cells a partition (section 10). What is seen at the ports and registers is
+of 27,000 cells a partition (section 11). What is seen at the ports and registers is
 specified in the Detmold-KKR interface, and this document gives the
 implementation behind it.
 
 The main figures are listed below with their targets. Figures that depend on
-runs not yet made are collected in section 10.
+runs not yet made are collected in section 11.
 
 .. table:: Main figures
 
@@ -328,8 +328,10 @@ register is clocked from the trunk.
 
 Each enable comes straight from one register, with no logic between the
 register and the gate. The register sits beside its gate on the ungated leaf
-tree. It is set while the synchronized ``core_rst`` or ``lane_rst`` is high,
-so synchronous resets reach the gated registers. A partition's run enable
+tree. A partition's run enable is set while the synchronized ``core_rst``
+or ``lane_rst`` is high, and the adaptation enable while ``core_rst`` is
+high, so synchronous resets reach the gated registers. ``lane_rst`` leaves
+the freeze state and the adaptation gate as they are. A partition's run enable
 falls at the same edge as ``fld_valid`` and never earlier, so no word is
 marked valid after its partition clock has stopped. The test enable of every
 gate is ``test_mode``.
@@ -916,7 +918,123 @@ gate open. The falling-edge capture registers (SDFL) come first in the lane
 chain, ahead of the rising-edge flops, so that the chain shifts one bit per
 flop.
 
-10. Datasheet
+10. Release 1.1: lane exclusion
+===============================
+
+Release 1.1 adds one function to release 1.0: the errors of a lane whose
+converter is marginal can be kept out of the coefficient update while the
+other seven lanes keep adapting (Detmold-KKR interface, section 4.4). It is
+made as a functional ECO on release 1.0's routed top database. The partition
+and its views are not touched, and release 1.0's RTL, constraints and flow
+still rebuild release 1.0.
+
+10.1 Function
+-------------
+
+The register ``LANE_EXCLUDE`` (0x02C, bits [7:0]) holds one bit a lane. An
+error falls in lane k when bits [5:3] of its sample index are k. While the
+bit of its lane is set, the error is given a radial error of zero at E1.
+Its projected error eI and the rounding bit that travels apart from it are
+then both zero, so it adds no term to G_0 to G_3. The tag check, the drop
+causes and the counters see the word as before. ``ID`` reads 0x4B4B5202.
+
+10.2 Where the exclusion acts
+-----------------------------
+
+The exclusion acts in the step into E1, between the ``err_data`` port
+registers (E0) and the radial error register ``e1_radial``. The table
+compares the stages in which it could act.
+
+.. table:: Choice of stage for the exclusion
+
+   ======  ==================================================  ====================================================
+   Stage   What the exclusion would need there                 Judgement
+   ======  ==================================================  ====================================================
+   E0      a select and a gate on each port input              the ``err_data`` inputs have +9.8 ps of setup at SS
+                                                               (run R17), so no logic can be added in front of them
+   E1      a 1-of-8 select of EXCLUDE by index[5:3] and an     chosen: the E0 to E1 radial paths are one register
+           AND on the 16 radial bits, from E0 registers        to another with most of the period free, and their
+                                                               hold is the thinnest of the top (+1.8 ps at FF), so
+                                                               added delay helps
+   E2, E3  the same select, with index[5:3] carried on in      12 to 24 new flops, and no gain
+           new flops
+   E4      zeroing eI and its rounding bit after the           the projection stage holds the top's own critical
+           projection, with the index carried to E4            register (``e4_round``), and the carry adds flops
+   ======  ==================================================  ====================================================
+
+At E1 the select reads the index bits that ``e1_select`` already decodes and
+the eight new ``LANE_EXCLUDE`` flops. The flops stand beside the error input
+registers at the north end of the spine, so that path is the flop's
+clock-to-output, a 1-of-8 select and the gate, about 120 ps at SS against
+the 913 ps that the period leaves after the setup uncertainty. Two paths
+cross the spine instead, about 215 µm each way with repeaters: the write
+from the register file in the south strip, which starts at the register
+port's hold registers and takes the 900 ps bound of the ``cfg_clk`` to
+``core_clk`` crossings, and the read-back into ``core_read_data``, a
+``core_clk`` path of one cycle. The exclusion
+adds no stage, so the coefficient loop stays at 10 cycles (section 6.2) and
+the converter to field latency at 18.4 cycles at most (section 6.1; 17
+measured in run R17).
+
+10.3 Value applied to a word
+----------------------------
+
+A word takes the value that ``LANE_EXCLUDE`` holds in the cycle of its
+acceptance check, which is the value seen at the E1 edge. A write is
+performed in the core at the end of its core cycle, so a write in the same
+cycle as a word's check applies from the next word on. Words past E1 keep
+the value they were checked with, because the exclusion is then already in
+their radial error. No word is accepted during a freeze, so the first word
+accepted after the unfreeze takes the value written.
+
+10.4 New flops, clocks, resets and scan
+---------------------------------------
+
+The table lists the registers that the patch adds or changes.
+
+.. table:: Registers of the patch
+
+   ==================================  =====  ====================  ======================================================
+   Register                            Flops  Clock                 Change
+   ==================================  =====  ====================  ======================================================
+   ``u_reg_file.lane_exclude``         8      ``top_clk``           new, cleared by ``core_rst_n``, written at 0x02C
+   ``u_err_input.e1_radial``           64     ``adapt_clk``         input gated by the exclusion
+   ``u_reg_file.core_read_data``       19     ``top_clk``           read multiplexer with the new address and ``ID``
+   ==================================  =====  ====================  ======================================================
+
+The new flops are on the ungated branch of ``core_clk``, as ``CTRL`` is, and
+take their clock from the leaf net of the error input register
+``err_data_q[19]`` beside them. They are reset only by ``core_rst_n``,
+through the same synchronized reset as the rest of the register file, so
+``lane_rst_n`` and ``cfg_rst_n`` keep them. They are scan flops (SDFH) and
+join the top's ``core_clk`` chain that holds ``err_data_q[19]``, just ahead
+of it. That chain grows by 8 flops and keeps its parity, because each SDFH
+inverts.
+
+10.5 ECO flow
+-------------
+
+The ECO is a scripted stage on release 1.0's final top database.
+
+1. The patched RTL is synthesized with the release's own synthesis script.
+2. Generic netlists of both releases, taken before technology mapping,
+   show which register inputs changed. The mapped netlists then give those
+   registers' input cones. Registers are matched by name and, where
+   synthesis numbered an array's words differently, by the function of
+   their inputs.
+3. The old cones are removed from the database, fill first. The new cones
+   go in under new names, the new flops are placed beside their loads, and
+   only new cells are legalized, with every other cell locked.
+4. The changed nets are routed again. Then the release's own stages run on
+   the ECO's folder: threshold swaps on the routed wires, functional and
+   shift hold, clock-pin slew and slew with their nets routed again, setup
+   swaps on a fresh extraction, taps, fill and the final database.
+5. The ECO has its own sign-off configuration with the same limits, a
+   frozen table against release 1.0's database that lists every change by
+   cause, and its own goals, among them the size of the change and hold of
+   3 ps at every endpoint.
+
+11. Datasheet
 =============
 
 The figures below are those of run R17 (runs/r_release3.rst), the release

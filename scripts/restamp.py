@@ -13,7 +13,7 @@ import subprocess
 import sys
 
 SOURCE_DIRS = ("rtl", "flow", "constraints", "scripts", "model", "tests", "tb",
-               "signoff", "designs")
+               "signoff", "designs", "eco")
 SOURCE_FILES = ("design.json",)
 
 
