@@ -15,7 +15,9 @@ core cycles (941 ps) unless a unit is given. It describes release 1.1, which
 adds the lane exclusion of the adaptation (section 4.4) to release 1.0. The
 two releases differ only in that function, its register ``LANE_EXCLUDE``,
 the value of ``ID``, and at the scan ports one of the top's ``core_clk``
-chains, which holds 8 flops more.
+chains, which holds 8 flops more. Address 0x02C read as zero and ignored
+writes in release 1.0, so software that wrote to it there excludes lanes in
+release 1.1.
 
 1. Top-level ports
 ==================
@@ -265,7 +267,7 @@ bits read 0.
    adapting                                   0           0           accepted
    freezing, update pipeline not yet empty    1           0           dropped
    frozen, adaptation clock stopped           0           1           dropped
-   reopening, two cycles after the unfreeze   0           0           dropped
+   reopening, first two cycles after restart  0           0           dropped
    =========================================  ==========  ==========  ===============
 
 A register read is performed in the core at the earliest about 15 cycles

@@ -2,7 +2,10 @@
 # detmold_kkr_eco1.toml : sign-off of release 1.1's top, an ECO
 # =============================================================================
 
-include = ["signoff/detmold_kkr.limits.toml", "signoff/detmold_kkr_bumps.toml"]
+# The frozen table is generated from the ECO's stage records by
+# flow/eco1/frozen_toml.py (make eco1-frozen-table)
+include = ["signoff/detmold_kkr.limits.toml", "signoff/detmold_kkr_bumps.toml",
+           "signoff/detmold_kkr_eco1_frozen.toml"]
 name = "detmold_kkr_eco1"
 design = "build/eco1/src/design.json"
 patience = 4
@@ -131,12 +134,47 @@ min = 229.536
 max = 229.536
 
 # =============================================================================
-# Change against release 1.0
+# Faults in the new logic
 # =============================================================================
 
-[frozen]
-start = "build/detmold_kkr/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-layers = ["M8", "V8", "M9"]
-except = []
-reason = "release 1.1 adds the lane exclusion to release 1.0's routed top by flow/eco1/patch.tcl"
+# Each fault is planted in the patched copy of the RTL and must fail the bench
+
+[[fault]]
+patch = "eco/faults/exclude_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_lane_decode_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_lane_of_error0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_lanes_reversed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_one_word_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_read_missing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_tag_check_skipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_write_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/exclude_write_alias.patch"
+fails = "bench"
