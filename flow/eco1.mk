@@ -162,3 +162,9 @@ eco1-scan-sim:
 
 eco1-reset-sim: $(ECO1_SRC)/design.json
 	$(RESET_SIM) --name reset_eco1 $(foreach file,$(ECO1_RTL),--replace $(file))
+
+# The frozen table of the ECO's sign-off, from its stage records. It is
+# committed, and made again by hand when the ECO changes.
+.PHONY: eco1-frozen-table
+eco1-frozen-table: flow/eco1/frozen_toml.py $(ECO1_BUILD)/6_final.odb
+	python3 $< $(ECO1_BUILD) signoff/detmold_kkr_eco1_frozen.toml

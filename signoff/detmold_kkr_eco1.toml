@@ -178,3 +178,36 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/exclude_write_alias.patch"
 fails = "bench"
+
+# =============================================================================
+# Goals of the ECO
+# =============================================================================
+
+# Size of the change against release 1.0, counted by the frozen check: the
+# patch adds 333 cells and removes 242, and the repair stages add hold and
+# slew buffers and swap threshold voltages. No old cell may move.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "cells_resized"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+# Hold of 3 ps at every endpoint in both modes and every corner, the swap
+# stage's own margin
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003

@@ -138,12 +138,20 @@ puts "patch: $removed_cells cells of the old cones removed"
 # -----------------------------------------------------------------------------
 
 # Each new flop is a scan flop of the same drive from the start. It stands
-# beside the error input registers that its value gates, on their clock
-# leaf and in their scan chain, so that the long wire from the register
-# file's write logic is on the write path, not on the path into E1.
-set neighbour [find_inst {u_err_input.err_data_q[19]$_DFF_P_}]
-if {$neighbour eq "NULL"} {
-  error "patch: the error input register err_data_q\[19\] is not in the database"
+# beside the register file's FREEZE flop, on its clock leaf and in its scan
+# chain. The write and read-back logic then stay in the south strip, and
+# the wire up the spine is the one from the flops to the exclusion select,
+# a core_clk path of a whole cycle. Run R18a placed the flops beside the
+# error input registers instead: the read-back multiplexer was drawn up
+# the spine after them and missed setup by 508 ps.
+set neighbour ""
+foreach inst [$block getInsts] {
+  if {[string match {u_reg_file.freeze$*} [$inst getName]]} {
+    set neighbour $inst
+  }
+}
+if {$neighbour eq ""} {
+  error "patch: the register file's FREEZE flop is not in the database"
 }
 set clock_net [[$neighbour findITerm CLK] getNet]
 set enable_net [[$neighbour findITerm SE] getNet]
@@ -291,8 +299,11 @@ puts "patch: [dict size $renamed] registers renamed"
 # Placement
 # -----------------------------------------------------------------------------
 
-# A new cell starts at the mean place of the placed cells on its nets, and
-# a cell that sees only new cells at the mean of theirs, over a few rounds
+# A new cell starts at the mean place of the placed loads on its output
+# nets, so that each cone gathers beside the registers that it feeds, and
+# a cell whose loads are new cells follows them once they are placed. The
+# cells nearest the registers are placed in the first round, those in
+# front of them in the next, and so on.
 set new_insts [concat $new_flops $new_cells]
 set new_names [dict create]
 foreach inst $new_insts {
@@ -309,19 +320,24 @@ foreach inst [$block getInsts] {
 foreach flop $new_flops {
   dict set placed [$flop getName] 1
 }
-for {set round 0} {$round < 6} {incr round} {
+set found {}
+for {set round 0} {$round < 40} {incr round} {
+  set progress 0
   foreach inst $new_cells {
+    if {[dict exists $placed [$inst getName]]} {
+      continue
+    }
     set xs 0.0
     set ys 0.0
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $::enable_net} {
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
         continue
       }
       foreach other [$net getITerms] {
         set peer [$other getInst]
-        if {$peer eq $inst || ![dict exists $placed [$peer getName]]} {
+        if {$peer eq $inst || [$other isOutputSignal] || ![dict exists $placed [$peer getName]]} {
           continue
         }
         set box [$other getBBox]
@@ -331,12 +347,22 @@ for {set round 0} {$round < 6} {incr round} {
       }
     }
     if {$count > 0} {
-      $inst setLocation [expr {round($xs / $count)}] [expr {round($ys / $count)}]
-      $inst setPlacementStatus PLACED
-      dict set placed [$inst getName] 1
+      lappend found [list $inst [expr {round($xs / $count)}] [expr {round($ys / $count)}]]
     }
   }
+  foreach entry $found {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+    incr progress
+  }
+  set found {}
+  if {$progress == 0} {
+    break
+  }
 }
+
 # On the site grid of the row below, in the row's orientation, so that the
 # legalizer moves each cell only where it overlaps another
 set rows {}
