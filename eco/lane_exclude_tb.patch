@@ -386,16 +386,8 @@ diff -ruN a/tb/kkr_tb_registers.svh b/tb/kkr_tb_registers.svh
      model_mu = value;
 diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
 --- a/tb/kkr_tb_tests.svh	2026-12-26 04:56:21.400164447 +0000
-+++ b/tb/kkr_tb_tests.svh	2026-12-26 05:07:10.884439724 +0000
-@@ -10,6 +10,7 @@
-     reg_expect(ADDR_ID, ID_VALUE, what);
-     reg_expect(ADDR_CTRL, CTRL_RESET, what);
-     reg_expect(ADDR_TAG, 32'h0, what);
-+    reg_expect(ADDR_LANE_EXCLUDE, 32'h0, what);
-     expect_coefficients(what);
-     expect_counters(what);
-   endtask
-@@ -214,6 +215,7 @@
++++ b/tb/kkr_tb_tests.svh	2026-12-26 06:12:55.407457526 +0000
+@@ -214,6 +214,7 @@
    // Registers as a core reset leaves them
    task automatic expect_after_core_reset(input string what);
      reg_expect(ADDR_CTRL, CTRL_RESET, what);
@@ -403,7 +395,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
      expect_coefficients(what);
      expect_counters(what);
    endtask
-@@ -360,31 +362,53 @@
+@@ -360,31 +361,53 @@
      wait_for_run(400, "first run");
      random_activity(12);
  
@@ -460,7 +452,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
      core_middle();
      assert_core_reset();
      assert_lane_reset();
-@@ -712,6 +736,7 @@
+@@ -712,6 +735,7 @@
      wait_for_run(400, "first run");
      expect_continuous = 1'b1;
      write_mu(8);
@@ -468,7 +460,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
      core_cycles(30);
      table_now = TABLE_NONE;
  
-@@ -746,6 +771,13 @@
+@@ -746,6 +770,13 @@
      expect_counters("while frozen");
      clear_counters();
  
@@ -482,7 +474,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
      // Unfreeze with errors in flight, accepted ones a suffix of the burst
      burst_with_write(WORDS, 32'h0000_0800, first);
      reg_read(ADDR_ERR_ACCEPT, accepted);
-@@ -865,6 +897,7 @@
+@@ -865,6 +896,7 @@
      end
      check(saturated_high && saturated_low, "the lms case reaches both +32767 and -32768");
      expect_counters("after the lms words");
@@ -490,7 +482,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1044,10 +1077,10 @@
+@@ -1044,15 +1076,16 @@
      int          values [4];
      int          upper;
      int          lower;
@@ -505,6 +497,12 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
  
      watchdog_ps = 30_000_000;
      load_workload();
+     bring_up(-1, 0, 1'b0);
+     expect_reset_registers("reset values");
++    reg_expect(ADDR_LANE_EXCLUDE, 32'h0, "reset values");
+     reg_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+ 
+     // Read-only registers
 @@ -1071,6 +1104,7 @@
      reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b1, 1'b0), "STATUS frozen with an empty pipeline");
      reg_write(ADDR_CTRL, CTRL_RESET);
