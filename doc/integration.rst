@@ -91,6 +91,11 @@ After ``cfg_rst_n`` the master must lower ``reg_req`` and repeat any access
 that it still needs, because the access in progress may or may not have been
 performed.
 
+Release 1.1 reads ``ID`` as 0x4B4B5202 and adds ``LANE_EXCLUDE`` at 0x02C,
+which reset clears (interface, section 4.4). Release 1.0 reads 0x4B4B5201
+and ignores writes to 0x02C, so software that must serve both releases
+tells them apart by ``ID`` and writes 0x02C only on release 1.1.
+
 4. Resets
 =========
 
@@ -129,9 +134,10 @@ in functional operation. A start from power-up or from scan runs as below.
 The port budgets of functional mode are listed below, from the
 ``func`` constraints. Every port is timed with a ``BUFx4_ASAP7_75t_R``
 driver and a load of 4 fF, with 28 ps of setup and 8 ps of hold uncertainty.
-Budgets on ``core_clk`` and ``cfg_clk`` count from the block's mean clock
-arrival at its registers (section 7.1), and those on ``lane_clk[k]`` from the
-pin.
+Budgets on ``core_clk`` and ``cfg_clk`` count from the clock pin of the
+register nearest the block's mean clock arrival at its registers (section
+7.1), which is another register at each corner (section 10.1), and those on
+``lane_clk[k]`` from the pin.
 
 .. table:: Functional mode
 
@@ -418,7 +424,9 @@ pins below.
 
 ``core_clk``, ``cfg_clk`` and the reset pins are not used in shift. The 45
 chains are listed below with their lengths and their inversion parity (scan
-shift simulation of run R11, make scan-sim). The scan flops have only an
+shift simulation of run R11, make scan-sim). In release 1.1 chain 40 holds
+the eight ``LANE_EXCLUDE`` flops ahead of the ``FREEZE`` flop, 830 flops in
+all (run R18, make eco1-scan-sim). The scan flops have only an
 inverted output, so a chain of odd parity inverts its data.
 
 .. table:: Scan chains (run R11)
@@ -431,6 +439,7 @@ inverted output, so a chain of odd parity inverts its data.
    5k+4                partition k, ``lane_clk``  448       even
    40 to 43            top, ``core_clk``          822       even
    44                  top, ``cfg_clk``           80        even
+   40, release 1.1     top, ``core_clk``          830       even
    ==================  =========================  ========  ======
 
 A lane chain starts with 49 falling-edge flops, so its first bit reaches
@@ -444,37 +453,207 @@ in an arbitrary state, so all three resets must be applied after
 ``make handoff`` builds the views below from the final databases and the
 sign-off parasitics into build/handoff, and writes their checksums to
 build/handoff/SHA256SUMS. ``make signoff`` ends with it. No view is kept in
-the repository. The views listed are those of run R17, built by its
-``make signoff`` at commit 56dacc0; each top Liberty view
-and the top LEF were written in a session of their own corner
-(flow/handoff/top_views.tcl), from the constraints without
-``set_driving_cell``, as the partition's views are (flow/lane/views.tcl).
+the repository. The databases and the sign-off runs that judged them are
+named by HANDOFF_TOP_BUILD, HANDOFF_TOP_SIGNOFF, HANDOFF_LANE_BUILD and
+HANDOFF_LANE_SIGNOFF (build/detmold_kkr, build/signoff/detmold_kkr,
+build/kkr_lane and build/signoff/kkr_lane by default), and the folder by
+HANDOFF_DIR, so that an ECO of the top is handed off from its own folders.
+No view needs a file outside the kit and the hand-off folder.
 
-.. table:: Hand-off views (make handoff, run R17)
+.. table:: Hand-off views (make handoff)
 
-   ====================================  ===========  =============================================
-   File                                  Corners      Content and source
-   ====================================  ===========  =============================================
-   detmold_kkr.gds                                    layout, partitions and SRAMs merged
-   detmold_kkr.lef                                    abstract with pins, blockages and supply
-   detmold_kkr_{ss,tt,ff}.lib            SS, TT, FF   timing model of the ports, one session each
-   detmold_kkr.v                                      final netlist, scan inserted
-   detmold_kkr_{ss,tt,ff}.spef           SS, TT, FF   parasitics extracted by the top's sign-off
-   detmold_kkr.func.sdc, .shift.sdc                   constraints of the two modes
-   kkr_lane.gds                                       partition layout
-   kkr_lane.lef                                       partition abstract, as the top reads it
-   kkr_lane_{ss,tt,ff}.lib               SS, TT, FF   partition timing model, one session each
-   kkr_lane.v                                         partition netlist, scan inserted
-   kkr_lane_{ss,tt,ff}.spef              SS, TT, FF   parasitics extracted by the partition's sign-off
-   kkr_lane.func.sdc, .shift.sdc                      partition constraints of the two modes
-   SHA256SUMS                                         checksums of the files above
-   ====================================  ===========  =============================================
+   ==========================================  ===========  ==============================================
+   File                                        Corners      Content and source
+   ==========================================  ===========  ==============================================
+   detmold_kkr.gds                                          layout, partitions and SRAMs merged
+   detmold_kkr.lef                                          abstract with pins, blockages and supply
+   detmold_kkr_{ss,tt,ff}.lib                  SS, TT, FF   timing model of the ports, from flat timing
+   detmold_kkr.v                                            final netlist, scan inserted
+   detmold_kkr_{ss,tt,ff}.spef                 SS, TT, FF   parasitics extracted by the top's sign-off
+   detmold_kkr_{ss,tt,ff}.{func,shift}.sdc     SS, TT, FF   constraints of each mode, budgets resolved
+   kkr_lane.gds                                             partition layout
+   kkr_lane.lef                                             partition abstract, as the top reads it
+   kkr_lane_{ss,tt,ff}.lib                     SS, TT, FF   partition timing model, as the top reads it
+   kkr_lane.v                                               partition netlist, scan inserted
+   kkr_lane_{ss,tt,ff}.spef                    SS, TT, FF   parasitics extracted by the partition's sign-off
+   kkr_lane_{ss,tt,ff}.{func,shift}.sdc        SS, TT, FF   partition constraints, budgets resolved
+   SHA256SUMS                                               checksums of the files above
+   ==========================================  ===========  ==============================================
 
 The corners are SS (0.63 V, 100 °C), TT (0.7 V, 25 °C) and FF (0.77 V,
 0 °C). The kit has one set of extraction rules, so the three SPEF files of
 a level hold the same parasitics. The trunk-latency and clock-gating
 reports at SS and FF are in the repository (runs/reports, clock report at
 SS and at FF, run R17).
+
+10.1 Constraints
+----------------
+
+Each port budget on ``core_clk``, ``cfg_clk`` and ``scan_clk`` (and on
+``lane_clk`` in the partition) counts from the clock pin of one register,
+the one whose arrival is nearest the mean arrival over the level's
+registers in the sign-off of that mode and corner. flow/handoff/constraints.tcl
+writes the committed constraints of each level, mode and corner with that
+register named as ``-reference_pin``, for timing on the netlist and SPEF,
+and with its arrival as a number in the comment above the budgets. A
+``-max`` budget counts from the late arrival and a ``-min`` budget from
+the early one, with the 5% derates of the constraints. The files also set
+every clock propagated, because the final netlists hold the built trees.
+A session took 40 to 50 s and under 1 GB, and the twelve took 4.3 min two
+at a time.
+The reference registers are listed below with the late and early arrival
+at their clock pin (CLK), counted from the level's clock port (make handoff
+on the databases of run R17).
+
+.. table:: Port budget reference registers, detmold_kkr
+
+   =====  ========  ======  ===========================================  ========  ========
+   Mode   Clock     Corner  Reference register                           Late      Early
+   =====  ========  ======  ===========================================  ========  ========
+   func   core_clk  SS      ``u_lms.e4_round[2]$_DFF_P_``                508.4 ps  437.1 ps
+   func   core_clk  TT      ``u_err_input.e1_select[2][10]$_SDFF_PP0_``  388.0 ps  335.0 ps
+   func   core_clk  FF      ``u_err_input.err_data_q[5]$_DFF_P_``        319.5 ps  277.5 ps
+   func   cfg_clk   SS      ``u_reg_port.reg_rdata[1]$_SDFFE_PP0P_``     556.3 ps  484.1 ps
+   func   cfg_clk   TT      ``u_reg_port.reg_rdata[15]$_SDFFE_PP0P_``    403.9 ps  352.7 ps
+   func   cfg_clk   FF      ``u_reg_port.reg_rdata[5]$_SDFFE_PP0P_``     314.8 ps  275.7 ps
+   shift  scan_clk  SS      ``u_err_input.e1_select[0][45]$_SDFF_PN0_``  586.1 ps  504.9 ps
+   shift  scan_clk  TT      ``u_err_input.e1_select[3][60]$_SDFF_PN0_``  437.4 ps  378.6 ps
+   shift  scan_clk  FF      ``u_history.write_data_q2[234]$_DFF_P_``     353.9 ps  306.9 ps
+   =====  ========  ======  ===========================================  ========  ========
+
+.. table:: Port budget reference registers, kkr_lane
+
+   =====  ========  ======  ===================================================================  ========  ========
+   Mode   Clock     Corner  Reference register                                                   Late      Early
+   =====  ========  ======  ===================================================================  ========  ========
+   func   core_clk  SS      ``u_log_sqrt.g_sample[3].g_step[6].g_registered.root_q[2]$_DFF_P_``  270.9 ps  235.2 ps
+   func   core_clk  TT      ``u_hilbert.own_block[23]$_DFF_P_``                                  202.6 ps  176.1 ps
+   func   core_clk  FF      ``u_log_sqrt.log_intensity[58]$_DFF_P_``                             165.7 ps  144.4 ps
+   func   lane_clk  SS      ``u_lane_rx.ring[343]$_DFFE_PP_``                                    148.8 ps  124.2 ps
+   func   lane_clk  TT      ``u_lane_rx.ring[151]$_DFFE_PP_``                                    107.2 ps  89.6 ps
+   func   lane_clk  FF      ``u_lane_rx.ring[39]$_DFFE_PP_``                                     83.9 ps   70.8 ps
+   shift  scan_clk  SS      ``u_hilbert.phase_rows[3]$_DFF_P_``                                  272.3 ps  236.2 ps
+   shift  scan_clk  TT      ``u_linearizer.partial_sum[992]$_DFF_P_``                            203.8 ps  178.1 ps
+   shift  scan_clk  FF      ``u_linearizer.partial_sum[739]$_DFF_P_``                            167.4 ps  146.3 ps
+   =====  ========  ======  ===================================================================  ========  ========
+
+The budgets on ``lane_clk[k]`` at the top's converter ports, and the reset
+pins' zero input delays, count from the clock pin of the block and need no
+reference.
+
+``make handoff-slacks`` (scripts/handoff_slacks.tcl) reads only the hand-off
+files and the kit's Liberty in a fresh sta session for each level, mode and
+corner, at SS and FF. Each is timed once with the hand-off constraints and
+once with the constraints as the sign-off read them, and the setup and hold
+slack of every port must agree within 0.01 ps. Where the sign-off report
+names a worst path that starts or ends at a port, that port's slack must
+also be the reported one, to the report's five digits. The results are
+listed below (make handoff-slacks on the hand-off of run R17's databases).
+
+.. table:: Port slacks from the hand-off views against the sign-off
+
+   ===========  =====  ======  ======  ==========  ========================================================
+   Level        Mode   Corner  Slacks  Largest     Worst port paths of the sign-off, hand-off slack
+                                       difference
+   ===========  =====  ======  ======  ==========  ========================================================
+   detmold_kkr  func   SS      3,417   0.0001 ps   setup ``err_data[31]`` 9.794 ps, output setup
+                                                   ``scan_out[19]`` 55.276 ps, output hold
+                                                   ``scan_out[42]`` 93.075 ps
+   detmold_kkr  func   FF      3,417   0.0001 ps   setup ``adc_data[125]`` 46.230 ps, output setup
+                                                   ``scan_out[19]`` 237.770 ps, output hold
+                                                   ``scan_out[42]`` 34.845 ps
+   detmold_kkr  shift  SS      2,601   0.0002 ps   setup ``lane_rst_n`` 706.554 ps, output setup
+                                                   ``reg_rdata[29]`` 6,426.927 ps, output hold
+                                                   ``scan_out[42]`` 90.732 ps
+   detmold_kkr  shift  FF      2,601   0.0010 ps   setup ``lane_rst_n`` 793.086 ps, output setup
+                                                   ``reg_rdata[26]`` 6,720.243 ps, output hold
+                                                   ``scan_out[42]`` 34.369 ps
+   kkr_lane     func   SS      1,217   0.0001 ps   hold ``east_head[15]`` 41.913 ps, output setup
+                                                   ``raw_data[0]`` 16.945 ps, output hold
+                                                   ``fld_data[120]`` 76.649 ps
+   kkr_lane     func   FF      1,217   0.0001 ps   setup ``adc_data[4]`` 66.898 ps, output setup
+                                                   ``raw_data[12]`` 177.290 ps, output hold
+                                                   ``fld_data[120]`` 33.367 ps
+   kkr_lane     shift  SS      1,217   0.0010 ps   setup ``lane_rst_n`` 714.151 ps, hold ``east_head[15]``
+                                                   32.911 ps, output setup ``raw_data[0]`` 6,547.327 ps,
+                                                   output hold ``fld_data[120]`` 65.651 ps
+   kkr_lane     shift  FF      1,217   0.0010 ps   setup ``lane_rst_n`` 786.755 ps, output setup
+                                                   ``raw_data[12]`` 6,707.962 ps, output hold
+                                                   ``fld_data[120]`` 21.528 ps
+   ===========  =====  ======  ======  ==========  ========================================================
+
+A session of the top took 35 s and 0.6 GB, one of the partition 53 s and
+0.8 GB, and the 16 sessions took 6 to 8 min with the two corners side by
+side.
+The TT constraints are written in the same way but not compared.
+
+10.2 Top timing view
+--------------------
+
+flow/handoff/top_views.tcl writes each top Liberty view in an sta session
+of its own corner, from both final netlists linked flat with both levels'
+sign-off parasitics, as flat timing reads them (scripts/flat_load.tcl).
+The partitions' clock wires therefore count as wires. In the views of
+release 1.0, written on the partition's own view, they were lumped pin
+capacitance, and the partition's outputs read 20 ps late at FF (run R10,
+record of run R11) and 29 ps late at SS (``fld_data[0]``, against the flat
+view). The view is written from the ``func`` constraints of its corner
+without ``set_driving_cell``, since the model would count an input's driver
+into every arc of that input, and without derates. The partition's own
+views (flow/lane/views.tcl) are copied unchanged, because the top's flow
+and sign-off read them.
+
+write_timing_model gives each clock-to-output arc the arrival with nothing
+outside the pin and adds the driver's table along the load axis as if the
+output net had no load of its own, which puts a long output net too early.
+Each clock-to-output table is therefore moved to pass through the flat
+arrival and slew at the constraints' 4 fF, and keeps the driver's slope.
+In the views of run R17's databases the largest move was 77.5 ps at SS
+(``fld_valid``). A Liberty arc holds one value, so the SS and TT views carry
+the late paths, for setup, and the FF view carries the early ones, for
+hold. A view took 9 to 10 min and 4.2 GB, of which 4.5 min in
+write_timing_model.
+
+``make top-view-check`` (scripts/top_view_check.tcl) loads the hand-off
+netlists and SPEF flat at SS and at FF through scripts/flat_load.tcl and
+takes every port arc as the model does, without derates or port budgets:
+the setup and hold margin of each input, from the input at zero on the
+default clock, and the clock-to-output of each output at 4 fF. It compares
+them with the view's arcs at 4 fF, and an arc on one side only fails. The
+input margins and the clock-to-output side that the corner's view carries
+must agree within 2.0 ps. The other side is listed and not judged. The
+results are listed below, as the view less flat timing (make top-view-check
+on the hand-off of run R17's databases).
+
+.. table:: Top view against flat timing
+
+   ========================  =====  =======================  =======================
+   Arcs                      Count  SS, lowest to highest    FF, lowest to highest
+   ========================  =====  =======================  =======================
+   setup at inputs           1,198  0.00 to 0.00 ps          0.00 to 0.00 ps
+   hold at inputs            1,176  0.00 to 0.00 ps          0.00 to 0.00 ps
+   clock to output, late     2,206  0.00 to 0.00 ps          −19.40 to −6.96 ps,
+                                                             listed
+   clock to output, early    2,206  +14.32 to +39.38 ps,     0.00 to 0.00 ps
+                                    listed
+   ========================  =====  =======================  =======================
+
+A corner took 19 to 26 min and 4.5 GB, 16 to 22 min of it in the path
+searches of the 609 data inputs, with the two corners side by side. The largest
+differences on the listed sides belong to ``fld_valid``, whose output net
+crosses the die.
+
+``make handoff-check`` runs both checks. ``make handoff-check-bad``
+(tests/cases/handoff_bad.tcl) gives them a copy of the SS constraints whose
+``core_clk`` budgets count from the FF reference register, and a copy of the
+FF view with ``fld_data[130]`` 20 ps late, the hold arc of ``err_data[7]`` on
+a falling input 10 ps short and no setup arc at ``adc_data[17]``. Each must
+fail with its own line, and each did. With the FF register at SS, 2,436 of
+the 3,417 slacks moved, by up to 15.3 ps, and ``err_data[31]`` read 25.112 ps
+of setup slack against the sign-off's 9.794 ps. The spoiled view read
+``fld_data[130]`` 20.0 ps above the flat early path and ``err_data[7]``
+10.0 ps short, and lacked the two setup arcs of ``adc_data[17]`` (make
+handoff-check-bad on the hand-off of run R17's databases).
 
 The abstracts leave out what is listed below, so the chip must take these
 items from this document or from the full views.
@@ -493,15 +672,12 @@ items from this document or from the full views.
    Liberty   power and leakage
    Liberty   the reset pins' 900 ps bound without clock latency: they appear only as
              setup arcs to their clocks
-   Liberty   the partitions' lane trees: the ``lane_clk`` tree paths end at the
-             partitions (34.4 ps at SS, run R1)
    Liberty   the crossings between clocks, which are bounded to 900 ps inside the block
-   Liberty   the partition's clock wires as wires: kkr_lane's ``core_clk`` and ``scan_clk``
-             carry them as lumped pin capacitance (24.6 and 31.1 fF at FF), so the gate
-             that drives them reads 41.9 ps on the view against 24.1 ps flat, and the
-             partition's outputs look 20 ps later than they are (run R10, record of
-             run R11); the top's own ``core_clk`` pin drives its root mux beside
-             it (0.8 fF of load in run R10), so its view is not affected
+   Liberty   the other side of each clock-to-output arc: at SS the early paths are 14
+             to 39 ps sooner than the view, and at FF the late ones 7 to 19 ps later
+   Liberty   kkr_lane only: the partition's clock wires, which its view carries as
+             lumped pin capacitance on ``core_clk`` and ``scan_clk`` (24.6 and 31.1 fF
+             at FF, run R10), which the top's view no longer reads
    ========  ==============================================================================
 
 11. Status and open items
@@ -517,11 +693,22 @@ except the scan shift simulation, whose build of the top failed at the
 link (a race in its parallel build); with the script fixed (commit
 95a6a2f), ``make scan-sim`` on the same build shifted every chain.
 Nothing that the sign-off judges is open, and no pending item stands.
+
+The hand-off of release 1.0 had two faults, which the hand-off described
+in section 10 corrects on the same databases. Its constraints read their
+port budgets through a file that only this project's machine holds, and one
+file per mode could not give the reference register of every corner. Its
+top Liberty view was written from the partition's view, which put the
+partition's outputs about 20 ps late at FF, so that the chip's hold check on
+``fld_data`` at the equalizer was about 20 ps optimistic. ``make
+handoff-check`` and ``make handoff-check-bad`` hold both to the sign-off and
+to flat timing, and ``make signoff`` does not yet run them.
+
 Open for the chip:
 
-- the partition's timing view puts the partition's clock about 20 ps
-  late for hold at FF (section 10); the top covers it with hold margin,
-  and the boundary comparison of each run lists the difference;
+- the top view's clock-to-output arcs carry the late paths at SS and TT
+  and the early ones at FF (section 10.2), so setup at FF and hold at SS
+  read the view's value on the other side;
 - the SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates;
 - the top's functional hold at FF is +1.8 ps at its worst endpoint

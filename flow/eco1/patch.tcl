@@ -299,11 +299,12 @@ puts "patch: [dict size $renamed] registers renamed"
 # Placement
 # -----------------------------------------------------------------------------
 
-# A new cell starts at the mean place of the placed loads on its output
-# nets, so that each cone gathers beside the registers that it feeds, and
-# a cell whose loads are new cells follows them once they are placed. The
-# cells nearest the registers are placed in the first round, those in
-# front of them in the next, and so on.
+# A new cell starts at the mean place of the placed cells on its nets, and
+# a cell that sees only new cells at the mean of theirs, over six rounds.
+# Run R18b placed each cell at the mean of its loads instead: every cone
+# then stood on top of the registers that it feeds, and detailed routing
+# of that crowd still had 2,709 violations after four iterations (run
+# R18a, with the same places as here, had 670 after two).
 set new_insts [concat $new_flops $new_cells]
 set new_names [dict create]
 foreach inst $new_insts {
@@ -320,24 +321,19 @@ foreach inst [$block getInsts] {
 foreach flop $new_flops {
   dict set placed [$flop getName] 1
 }
-set found {}
-for {set round 0} {$round < 40} {incr round} {
-  set progress 0
+for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_cells {
-    if {[dict exists $placed [$inst getName]]} {
-      continue
-    }
     set xs 0.0
     set ys 0.0
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $enable_net} {
         continue
       }
       foreach other [$net getITerms] {
         set peer [$other getInst]
-        if {$peer eq $inst || [$other isOutputSignal] || ![dict exists $placed [$peer getName]]} {
+        if {$peer eq $inst || ![dict exists $placed [$peer getName]]} {
           continue
         }
         set box [$other getBBox]
@@ -347,19 +343,10 @@ for {set round 0} {$round < 40} {incr round} {
       }
     }
     if {$count > 0} {
-      lappend found [list $inst [expr {round($xs / $count)}] [expr {round($ys / $count)}]]
+      $inst setLocation [expr {round($xs / $count)}] [expr {round($ys / $count)}]
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
     }
-  }
-  foreach entry $found {
-    lassign $entry inst x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
-    incr progress
-  }
-  set found {}
-  if {$progress == 0} {
-    break
   }
 }
 
