@@ -1,6 +1,6 @@
 diff -ruN a/tb/detmold_kkr_tb.sv b/tb/detmold_kkr_tb.sv
---- a/tb/detmold_kkr_tb.sv	2026-12-26 04:56:21.399587376 +0000
-+++ b/tb/detmold_kkr_tb.sv	2026-12-26 05:06:48.526207534 +0000
+--- a/tb/detmold_kkr_tb.sv	2026-12-26 07:17:06.112320534 +0000
++++ b/tb/detmold_kkr_tb.sv	2026-12-26 07:17:06.141751420 +0000
 @@ -126,6 +126,7 @@
    `include "kkr_tb_monitor.svh"
    `include "kkr_tb_registers.svh"
@@ -10,8 +10,8 @@ diff -ruN a/tb/detmold_kkr_tb.sv b/tb/detmold_kkr_tb.sv
  
    // ---------------------------------------------------------------------------
 diff -ruN a/tb/kkr_tb_errors.svh b/tb/kkr_tb_errors.svh
---- a/tb/kkr_tb_errors.svh	2026-12-26 04:56:21.399960749 +0000
-+++ b/tb/kkr_tb_errors.svh	2026-12-26 05:02:37.712207017 +0000
+--- a/tb/kkr_tb_errors.svh	2026-12-26 07:17:06.116935548 +0000
++++ b/tb/kkr_tb_errors.svh	2026-12-26 07:17:06.142154345 +0000
 @@ -16,6 +16,7 @@
    int           model_accept = 0;
    int           model_drop = 0;
@@ -68,7 +68,7 @@ diff -ruN a/tb/kkr_tb_errors.svh b/tb/kkr_tb_errors.svh
    endfunction
 diff -ruN a/tb/kkr_tb_exclude.svh b/tb/kkr_tb_exclude.svh
 --- a/tb/kkr_tb_exclude.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/kkr_tb_exclude.svh	2026-12-26 05:07:10.883164959 +0000
++++ b/tb/kkr_tb_exclude.svh	2026-12-26 07:17:06.146730281 +0000
 @@ -0,0 +1,272 @@
 +// =============================================================================
 +// kkr_tb_exclude.svh : lane exclusion of the adaptation
@@ -343,8 +343,8 @@ diff -ruN a/tb/kkr_tb_exclude.svh b/tb/kkr_tb_exclude.svh
 +    restore_workload_coefficients();
 +  endtask
 diff -ruN a/tb/kkr_tb_registers.svh b/tb/kkr_tb_registers.svh
---- a/tb/kkr_tb_registers.svh	2026-12-26 04:56:21.400097802 +0000
-+++ b/tb/kkr_tb_registers.svh	2026-12-26 05:14:26.490657150 +0000
+--- a/tb/kkr_tb_registers.svh	2026-12-26 07:17:06.117042306 +0000
++++ b/tb/kkr_tb_registers.svh	2026-12-26 07:17:06.147291257 +0000
 @@ -2,16 +2,17 @@
  // kkr_tb_registers.svh : register port requester and handshake checker
  // =============================================================================
@@ -385,8 +385,8 @@ diff -ruN a/tb/kkr_tb_registers.svh b/tb/kkr_tb_registers.svh
      reg_write(ADDR_CTRL, {20'h0, 4'(value), 8'h00});
      model_mu = value;
 diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
---- a/tb/kkr_tb_tests.svh	2026-12-26 04:56:21.400164447 +0000
-+++ b/tb/kkr_tb_tests.svh	2026-12-26 06:12:55.407457526 +0000
+--- a/tb/kkr_tb_tests.svh	2026-12-26 07:17:06.117114513 +0000
++++ b/tb/kkr_tb_tests.svh	2026-12-26 07:51:11.171288176 +0000
 @@ -214,6 +214,7 @@
    // Registers as a core reset leaves them
    task automatic expect_after_core_reset(input string what);
@@ -474,7 +474,78 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
      // Unfreeze with errors in flight, accepted ones a suffix of the burst
      burst_with_write(WORDS, 32'h0000_0800, first);
      reg_read(ADDR_ERR_ACCEPT, accepted);
-@@ -865,6 +896,7 @@
+@@ -784,6 +815,70 @@
+     restore_workload_coefficients();
+     core_cycles(80);
+     check(table_now == TABLE_WORKLOAD, "output back on table A");
++
++    // Freeze held across a minimum lane reset
++    // Set B is loaded first, because set A equals the coefficients' reset values.
++    for (int k = 0; k < 4; k++)
++      values[k] = int'($signed(workload_coef_b[k]));
++    table_now = TABLE_NONE;
++    write_coefficients(values);
++    expect_table_after(TABLE_WORKLOAD_B, 20);
++    write_lane_exclude(8'h84);
++    reg_write(ADDR_CTRL, 32'h0000_0801);
++    model_frozen = 1'b1;
++    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b1, 1'b0), "STATUS frozen before the lane reset");
++    clear_counters();
++    check(table_now == TABLE_WORKLOAD_B, "output on table B before the lane reset");
++    expect_continuous = 1'b0;
++    core_middle();
++    assert_lane_reset();
++    fork
++      begin
++        delay_ps(16 * longint'(period_ps));
++        release_lane_reset();
++      end
++      begin
++        core_cycles(10);
++        send_error(random_error_word(tag_of_age(random_range(2, 30)), 3000));
++      end
++    join
++    fork
++      begin
++        reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b1, 1'b0), "first access after the minimum lane reset: STATUS frozen");
++        reg_expect(ADDR_CTRL, 32'h0000_0801, "lane reset while frozen keeps CTRL");
++        reg_expect(ADDR_LANE_EXCLUDE, 32'h0000_0084, "lane reset while frozen keeps LANE_EXCLUDE");
++      end
++      begin
++        for (int index = 0; index < 3; index++)
++          send_error(random_error_word(tag_of_age(random_range(2, 30)), 3000));
++      end
++    join
++    settle_errors("word while frozen with no run");
++    check(model_drop == 4 && model_cause == 4'(CAUSE_FROZEN | CAUSE_NOT_RUNNING),
++          $sformatf("bench arithmetic drops the four words as FROZEN and NOT_RUNNING, %0d words, causes %b", model_drop, model_cause));
++    expect_counters("words while frozen across the lane reset");
++    check(model_coef == values, "bench model keeps the coefficients across the lane reset");
++    expect_coefficients("lane reset while frozen keeps the coefficients");
++
++    // Unfreeze, then a run under the kept LANE_EXCLUDE
++    clear_counters();
++    reg_write(ADDR_CTRL, 32'h0000_0800);
++    model_frozen = 1'b0;
++    reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b0, 1'b0), "STATUS after unfreeze with the lanes stopped");
++    send_aged(random_range(2, 30), 3000, 4'(CAUSE_NOT_RUNNING), "word after unfreeze with no run");
++    expect_counters("after unfreeze with no run");
++    converter_start(CASE_WORKLOAD, random_range(1, 900), 1'b1);
++    wait_for_run(400, "run after the lane reset while frozen");
++    expect_continuous = 1'b1;
++    core_cycles(20);
++    exclusion_traffic(8'h00, "word after the lane reset while frozen, LANE_EXCLUDE kept");
++    for (int index = 0; index < 4; index++)
++      send_aged(random_range(1, 20), 3000, 4'h0, "word after the lane reset while frozen");
++    expect_coefficients("updates after the lane reset while frozen");
++    expect_counters("after the lane reset while frozen");
++    restore_workload_coefficients();
++    core_cycles(80);
++    check(table_now == TABLE_WORKLOAD, "output back on table A after the lane reset");
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -865,6 +960,7 @@
      end
      check(saturated_high && saturated_low, "the lms case reaches both +32767 and -32768");
      expect_counters("after the lms words");
@@ -482,7 +553,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1044,15 +1076,16 @@
+@@ -1044,15 +1140,16 @@
      int          values [4];
      int          upper;
      int          lower;
@@ -503,7 +574,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
      reg_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
  
      // Read-only registers
-@@ -1071,6 +1104,7 @@
+@@ -1071,6 +1168,7 @@
      reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b1, 1'b0), "STATUS frozen with an empty pipeline");
      reg_write(ADDR_CTRL, CTRL_RESET);
      reg_expect(ADDR_STATUS, 32'h0, "STATUS after unfreeze");
@@ -511,7 +582,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
  
      // Coefficients are 16 bits, read sign-extended
      for (int k = 0; k < 4; k++) begin
-@@ -1093,15 +1127,18 @@
+@@ -1093,15 +1191,18 @@
      settle_one(4'(CAUSE_NOT_RUNNING | CAUSE_TAG_WINDOW | CAUSE_TAG_MISMATCH), "mismatched word with nothing issued");
      expect_counters("drops with no run");
  
@@ -533,7 +604,7 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
      reg_expect(ADDR_CTRL, CTRL_RESET, "CTRL after writes to unused addresses");
      expect_coefficients("coefficients after writes to unused addresses");
      expect_counters("counters after writes to unused addresses");
-@@ -1153,6 +1190,10 @@
+@@ -1153,6 +1254,10 @@
      coefficient_meet();
      wait_for_table(TABLE_WORKLOAD);
      expect_counters("after the meeting writes");
@@ -545,8 +616,8 @@ diff -ruN a/tb/kkr_tb_tests.svh b/tb/kkr_tb_tests.svh
    endtask
  
 diff -ruN a/tb/kkr_tb_vectors.svh b/tb/kkr_tb_vectors.svh
---- a/tb/kkr_tb_vectors.svh	2026-12-26 04:56:21.400312696 +0000
-+++ b/tb/kkr_tb_vectors.svh	2026-12-26 05:02:45.447951336 +0000
+--- a/tb/kkr_tb_vectors.svh	2026-12-26 07:17:06.117194365 +0000
++++ b/tb/kkr_tb_vectors.svh	2026-12-26 07:17:06.151533280 +0000
 @@ -36,6 +36,7 @@
    int error_radial [MAX_ERROR_WORDS][4];
    int error_after [MAX_ERROR_WORDS][4];
