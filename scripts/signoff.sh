@@ -58,8 +58,11 @@ step pin_report make eco1-pin-report
 step scan_shift make eco1-scan-sim
 step reset_four_state make eco1-reset-sim
 
-# Hand-off views of release 1.1
-step handoff make handoff HANDOFF_TOP_BUILD=build/detmold_kkr_eco1 HANDOFF_TOP_SIGNOFF=build/signoff/detmold_kkr_eco1
+# Hand-off views of release 1.1, and their port slacks and arcs against
+# the sign-off and flat timing
+release11="HANDOFF_TOP_BUILD=build/detmold_kkr_eco1 HANDOFF_TOP_SIGNOFF=build/signoff/detmold_kkr_eco1"
+step handoff make handoff $release11
+step handoff_check make handoff-check $release11
 wait "$flat_job" "$boundary_job" "$clock_job" "$bench_job"
 
 echo "=== results"
