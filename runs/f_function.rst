@@ -46,6 +46,19 @@ that one cycle, which no register read can reach, because a read starts
 only after the unfreeze write has been acknowledged. No port test can catch
 it, so it stays listed here as a survivor.
 
+Release 1.1's interface (section 4.3) now states what ``STATUS`` reads in
+the two reopening cycles: FREEZING and FROZEN both read 0, and the errors of
+those cycles are dropped as FROZEN. It also derives why no read can see
+them: a read is performed in the core at the earliest about 15 cycles after
+the write that cleared ``CTRL.FREEZE``, because the write's acknowledge
+must cross to ``cfg_clk`` and the next request back. The bench of release
+1.1 was written against that statement and no port-level test reaches the
+two cycles (its requests take about 21 core cycles from request to
+acknowledge). The ECO's mutant check (``signoff run
+signoff/detmold_kkr_eco1.toml --only lock,design,bench,coverage,mutants,faults``
+on the patched copy of commit bf60c59, 2,340 s for the mutants) drew the same survivor, number
+100 in its draw, and it stays listed with this reasoning.
+
 At RTL freeze (the error path with its E3 table stage and the lane reset of
 the FIFO valid bits) the bench gives the figures below, with the coefficient
 loop at 10 cycles against the limit of 10.

@@ -22,37 +22,64 @@ step() {
   fi
 }
 
-# Flow through global placement of the partition, and the top's constraints
-flow_steps() {
+# Partition flow through global placement, then its early sign-off and the
+# floorplan checks on the placed database
+lane_flow() {
   step lane_gpl make lane-gpl
-  step lane_early signoff run signoff/kkr_lane.toml -j 4 --early build/kkr_lane/3_place_gp.odb --out build/ci/signoff_lane_early
+  step lane_early signoff run signoff/kkr_lane.toml -j 4 --early build/kkr_lane/3_place_gp.odb --out build/ci/signoff_lane_early &
   step floorplan_check make check-floorplan-lane
   step floorplan_check_bad make check-floorplan-bad
+  wait
+}
+
+# The top's netlist holds the partition as a black box, so its synthesis
+# and early sign-off need no layout of the partition
+top_netlist() {
   step top_synth make top-synth
   step top_early signoff run signoff/detmold_kkr.toml -j 4 --early build/detmold_kkr/1_synth.v --out build/ci/signoff_top_early
 }
 
-# Model, reset simulation, bench, coverage and mutants
-function_steps() {
+# Model and reset simulation
+short_steps() {
   step model_selfcheck python3 -m unittest -v model.test_model
   step lock signoff lock
   step reset_four_state make reset-sim-lane
-  step top_function signoff run signoff/detmold_kkr.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 }
 
-# The partition's bench and coverage, on four threads of their own
-lane_steps() {
-  step lane_function signoff run signoff/kkr_lane.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff_lane_function
+# Bench and coverage of the partition, with mutants at the top
+lane_function() {
+  step lane_function signoff run signoff/kkr_lane.toml -j 6 --only lock,design,bench,coverage --out build/ci/signoff_lane_function
 }
 
-# The flow and the partition's checks run on four threads each beside the
-# top's function checks
-flow_steps &
-flow_pid=$!
-lane_steps &
-lane_pid=$!
-function_steps
-wait "$flow_pid" "$lane_pid"
+top_function() {
+  step top_function signoff run signoff/detmold_kkr.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
+}
+
+# Wait until a sign-off run has compiled its coverage bench, or has ended
+coverage_compiled() {
+  until [ -x "build/ci/signoff_$1/coverage/line0/obj/bench" ] || grep -q " $1 " "$log_dir/results" 2>/dev/null; do
+    sleep 10
+  done
+}
+
+# The ECO's checks start once both coverage benches above are compiled.
+# Each of these compiles takes about 14 GB, and a third one beside them
+# would not fit in the machine's 48 GB.
+eco_function() {
+  step eco1_src make eco1-src
+  coverage_compiled lane_function
+  coverage_compiled top_function
+  step eco1_function signoff run signoff/detmold_kkr_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco1_function
+}
+
+# All groups side by side
+lane_flow &
+top_netlist &
+short_steps &
+lane_function &
+top_function &
+eco_function &
+wait
 
 for log in "$log_dir"/*.log; do
   echo "=== $(basename "$log" .log)"
@@ -63,4 +90,4 @@ cat "$log_dir/results"
 passed=$(grep -c '^PASS' "$log_dir/results")
 failed=$(grep -c '^FAIL' "$log_dir/results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]

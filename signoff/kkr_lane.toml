@@ -4,6 +4,9 @@
 
 include = "signoff/kkr_lane.limits.toml"
 design = "designs/kkr_lane.json"
+# Its coverage runs take up to 16 minutes on a loaded machine (the CI run
+# of commit bf60c59: resets_min 974 s), near the 20-minute time-out
+patience = 2
 
 [files]
 synth = "build/kkr_lane/1_synth.v"
