@@ -20,94 +20,85 @@ cells (red) in the spine and the south strip, and the core_clk trunk
 
 ## Status
 
-**Release 1.0.** Both levels are signed off in run R17 (record
-runs/r_release3.rst), `make signoff` on a clean checkout of commit 56dacc0
-whose build folder began empty: **SIGNOFF PASS kkr_lane: 26 passed** and
-**SIGNOFF PASS detmold_kkr: 29 passed**, and `signoff run --release` on the
-same databases gives SIGNOFF PASS at both levels (kkr_lane: 27 passed,
-detmold_kkr: 30 passed). `make signoff` ended with 13 passed and 1
-failed: the scan shift simulation's build of the top failed at its link,
-before it simulated (a race in its parallel hierarchical build, which left
-the partition's library empty). Commit 95a6a2f builds it one job at a time,
-and `make scan-sim` at that commit on run R17's build then shifted every
-bit through all 45 chains. The full `make signoff` was not repeated after
-that fix.
+**Release 1.1** adds lane exclusion to the adaptation: the register
+`LANE_EXCLUDE` (0x02C) keeps the errors of chosen lanes out of the
+coefficient update while the other lanes adapt, and `ID` reads 0x4B4B5202
+(the interface, section 4.4). It is a functional ECO on release 1.0's
+routed top database (the plan, section 10): the RTL and bench changes are
+patches in eco/, applied by make to a copy under build/eco1/src, and
+flow/eco1 moves the changed registers' cones into release 1.0's final
+database, routes them and reruns the release's own repair and finishing
+stages. The partition is not touched, and release 1.0's RTL, constraints
+and scripts are unchanged, so `make` still rebuilds release 1.0.
 
-The figures below come from commit 56dacc0. Release 1.0 is the head of
-main after it: commit 95a6a2f changes only the scan shift script, commit
-70f285d only the CI script (it exports PATH), and the others only this
-README, doc/ and runs/, so the release's design, constraints and flow are
-those of commit 56dacc0.
+**Release 1.1 is not signed off.** Its function passes the sign-off's
+function checks on the patched copy (`signoff run
+signoff/detmold_kkr_eco1.toml --only lock,design,bench,coverage,mutants,faults`
+on the copy of commit bf60c59): bench 25 of 25 with the figures of release
+1.0 (64 samples per cycle, 17 cycles converter to field, 10 cycles error
+to coefficients), coverage passed, mutants passed with the one known
+survivor, and 7 of the 10 planted faults in the new logic were seen to fail
+the bench before that run reached its own one-hour limit. The four-state
+reset simulation passes on the patched RTL (`make eco1-reset-sim`, 10
+cases). The ECO's layout has not yet reached a signed-off database (record
+runs/r_eco1.rst):
 
-Run R17 rebuilt every stage of both levels from the committed files. Its
-partition netlist and views are the same to the byte as those of run R12
-(the last clean build of the partition), and its figures are those of run
-R16, which had continued run R12's build folder (runs/r_release2.rst):
-the flow's thread counts are pinned, so its stages repeat.
+- Run R18a put the new flops beside the error input registers. It routed
+  clean, but the read-back multiplexer followed the flops up the spine
+  and missed setup by 508 ps (`core_read_data[30]`).
+- Run R18b put the flops beside the register file and each cone cell at
+  its loads. Detailed routing did not converge (2,709 violations after
+  four iterations) and was stopped.
+- Run R18, with the cells at the mean of their pins again, reads +354 ps,
+  +536 ps and +506 ps of setup on the three changed groups at placement,
+  but its detailed routing had 12,022 violations after three iterations.
+  The cause is taken to be the read-back and write logic crowding the
+  south strip beside the register file; it is not yet shown.
 
-How the closure reached it, each fix at its cause (records
-runs/r_release1.rst and runs/r_release2.rst):
+**Release 1.0** is signed off in run R17 (record runs/r_release3.rst),
+`make signoff` on a clean checkout of commit 56dacc0 whose build folder
+began empty: SIGNOFF PASS kkr_lane (26 passed) and detmold_kkr (29
+passed), and `signoff run --release` at both levels (27 and 30 passed).
+Its figures are those of the targets table below.
 
-- R13's hold misses at the top (−3.3 ps functional at FF, −9.8 ps in
-  shift mode) came from the ECO stage's own estimate; the ECO stages now
-  keep wider margins behind their own clock buffers and swap threshold
-  voltages for hold on their own extraction (commit bd81f6a).
-- R13's trunk spread (29.4 ps at SS against 25 ps) came from four trim
-  buffers that the tune stage had put ahead of partitions 4 to 7 on a
-  global route that the global route stage later replaced; on the routed
-  extraction the trunk was balanced to 3 ps without them. The ECO stage
-  now judges the trims again on the routed database's extraction and
-  removes or adds them (flow/top/trunk_correct.tcl, commit 6ceec58).
-- R14's setup miss (−31.0 ps at SS, 380 ps of slew at
-  u_lane_status.lane_gate_enable[0]) came from a slew buffer beside a
-  strong driver 190 µm away; on a signal net it now stands halfway
-  (801355b). R15 showed that on a clock net the same move shifts a tree
-  after hold has been judged (−10.8 ps), so a clock net's buffer stays
-  beside its driver (5a9f8e2).
+The hand-off now serves both releases (the integration notes, section 10).
+Its constraints are written per level, mode and corner with every port
+budget resolved to the sign-off's reference register and its arrival, and
+fresh sta sessions that read only the hand-off files give the sign-off's
+port slacks at SS and FF (release 1.0, run R17's databases: 3,417 top and
+1,217 partition slacks, within 0.001 ps, `make handoff-slacks`). The top's
+Liberty views are written from both netlists linked flat with both levels'
+parasitics, so the partitions' outputs no longer read about 20 ps late for
+hold at FF, and every port arc agrees with flat timing within 2 ps at SS
+and FF (`make top-view-check`). Both checks fail on spoiled inputs (`make
+handoff-check-bad`).
 
-Run R17's figures:
+Open items:
 
-- **kkr_lane**: setup +10.1 ps at SS, hold +11.9 ps (shift mode at FF),
-  IR 0.25%, 6,875.4 µm², 24.46 mW.
-- **detmold_kkr**: setup +9.8 ps at SS, hold +1.8 ps at FF in both
-  modes and +9.6 ps in shift mode at SS, 0 DRC markers, LVS clean, IR
-  2.06% VDD and 2.13% VSS, 331.35 mW at TT, 3,998.3 µm² of cells and
-  28,948 placed cells at the top.
-- Own checks: flat timing (+9.8 ps setup at SS, +1.8 ps hold at FF
-  in both modes), the clock report at SS and FF (trunk spread 10.8 ps and
-  6.8 ps, insertion 529.3 ps, block skew 80.3 ps at SS), the design
-  report (SLVT 9.8% of the block, IR 2.263% and 2.380% over both levels),
-  the floorplan check, the pin report, the scan shift simulation (45
-  chains), the four-state reset simulation, the boundary comparison and
-  `make handoff` (25 views) all pass; the scan shift simulation passed
-  in the rerun after commit 95a6a2f, as above. Each committed report
-  (runs/reports) is the same as run R16's.
-
-Open items (signoff/pending is empty; nothing that the sign-off judges is
-open):
-
-- The release run's scan shift step failed at its build; it passed only in
-  the rerun with the fixed script on the same build, not in a whole
-  `make signoff` at commit 95a6a2f.
-- Functional hold at the top is +1.8 ps at FF. The last swap stage left
-  three endpoints under its own 3 ps margin without a swap on them.
-- The partition's timing view lumps its clock wires into pin
-  capacitance, so the top reads the partition's outputs about 20 ps late
-  for hold at FF (the boundary comparison, up to 21.1 ps at
-  u_lane7/raw_data in run R17). The ECO covers it with a 35 ps hold
-  margin on paths from the partitions; the view itself is not fixed (the
-  integration notes, section 10).
+- Release 1.1 is not signed off (above). Its hand-off views, own checks
+  on its database and `signoff run --release` wait for a signed-off ECO
+  database, and `make signoff` from an empty build folder, which now
+  builds release 1.0, the ECO and all three sign-offs, has not been run.
+- Functional hold at the top of release 1.0 is +1.8 ps at FF, with three
+  endpoints (`u_err_input.e1_radial`) under the swap stage's 3 ps margin.
+  The ECO replaces those registers' input cones and holds 3 ps as a goal
+  of its sign-off, which has not yet run.
+- CI takes 42 min 55 s with the ECO's function checks (commit bf60c59,
+  clean clone, empty HOME, beside other sessions using about 8 cores),
+  against its 20-minute aim; without other sessions about 30 minutes are
+  expected (not measured). Coverage runs simulate about 200 times slower
+  than the bench, and all three levels' coverage benches are the same
+  190 MB model. A split of the two longest bench runs would take about
+  5 minutes off each coverage chain and is not made.
 - The SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates.
-- One control mutant of the top survives the bench (19 of 20 caught, run
-  R17): the freeze condition inverted in the reopening state. It passes
-  through the freezing state for one cycle and reaches the same state in
-  the same cycle, so only the freezing status bit differs for that cycle,
-  which no register read can reach (runs/f_function.rst).
-- CI takes about 22 to 25 minutes, over its 20-minute aim (the
-  partition's coverage run alone takes about 17 minutes).
+- One control mutant of the top survives the bench in both releases: the
+  freeze condition inverted in the reopening state. The interface now
+  states that FREEZING and FROZEN both read 0 in those two cycles, and no
+  register read can be performed in them (runs/f_function.rst).
 
-The targets are listed below against the measured results.
+The targets are listed below against release 1.0's measured results (run
+R17); release 1.1 has no layout figures yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -157,8 +148,10 @@ lock,design,bench,coverage` on the partition and with mutants on the top,
 the flow of `kkr_lane` through global placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, `signoff run --early` at both levels, and the floorplan check on the
-placed partition and on a deliberately spoiled copy. It ends with a line
-`N passed, N failed`.
+placed partition and on a deliberately spoiled copy. It also makes the
+patched copy of release 1.1 (`make eco1-src`) and runs `signoff run --only
+lock,design,bench,coverage,mutants` of its configuration,
+signoff/detmold_kkr_eco1.toml. It ends with a line `N passed, N failed`.
 
 ## Layout of the repository
 
@@ -172,13 +165,19 @@ placed partition and on a deliberately spoiled copy. It ends with a line
 | flow/ | Yosys, OpenROAD and KLayout scripts by stage, make fragments |
 | scripts/ | CI and sign-off drivers, floorplan check, own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
+| eco/ | release 1.1's patches to the RTL, bench and model, planted faults |
 | doc/ | plan (datasheet), interface, integration notes, design review |
 | runs/ | table of runs, run records and layout pictures |
 
 `make place` builds both levels through detailed placement from the committed
 files, and `make lane-gds top-gds` through GDS. `make function` runs the
-sign-off function checks of both levels. `make signoff` rebuilds both levels
-to GDS, runs `signoff run` at both levels, the own checks and the counter
-saturation run of the bench, and builds the hand-off views; it takes hours.
-`make handoff` collects GDS, LEF, Liberty for SS, TT and FF, netlists, SPEF
-and SDC of both levels in build/handoff.
+sign-off function checks of both levels. `make eco1-gds` builds release
+1.1's top from release 1.0's final database, and `make eco1-signoff` signs it
+off. `make signoff` rebuilds both levels and the ECO to GDS, runs `signoff
+run` on kkr_lane, on release 1.0's top and on the ECO, the own checks on the
+ECO's database and the counter saturation run of the bench, and builds and
+checks release 1.1's hand-off views; it takes hours. `make handoff` collects
+GDS, LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC of both levels
+in build/handoff, for release 1.0 by default and for release 1.1 with
+`HANDOFF_TOP_BUILD=build/detmold_kkr_eco1
+HANDOFF_TOP_SIGNOFF=build/signoff/detmold_kkr_eco1`.
