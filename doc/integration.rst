@@ -683,7 +683,7 @@ items from this document or from the full views.
 11. Status and open items
 =========================
 
-This is release 1.0. Run R17 (runs/r_release3.rst), ``make signoff`` on
+The views handed off are those of release 1.0. Run R17 (runs/r_release3.rst), ``make signoff`` on
 a clean checkout of commit 56dacc0 whose build folder began empty, gave
 SIGNOFF PASS at both levels (kkr_lane 26 passed, detmold_kkr 29 passed),
 and ``signoff run --release`` on the same databases passed at both levels
@@ -702,7 +702,13 @@ top Liberty view was written from the partition's view, which put the
 partition's outputs about 20 ps late at FF, so that the chip's hold check on
 ``fld_data`` at the equalizer was about 20 ps optimistic. ``make
 handoff-check`` and ``make handoff-check-bad`` hold both to the sign-off and
-to flat timing, and ``make signoff`` does not yet run them.
+to flat timing, and ``make signoff`` runs both checks on release 1.1's
+views.
+
+Release 1.1 (lane exclusion, interface section 4.4) is not yet signed
+off: its ECO's layout has not reached a final database (runs/r_eco1.rst),
+so no view of release 1.1 is handed off. Its register map, ``ID`` and the
+longer scan chain are given in sections 3 and 9.
 
 Open for the chip:
 

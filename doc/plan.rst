@@ -1037,8 +1037,9 @@ The ECO is a scripted stage on release 1.0's final top database.
 11. Datasheet
 =============
 
-The figures below are those of run R17 (runs/r_release3.rst), the release
-run of release 1.0: ``make signoff`` on a clean checkout of commit 56dacc0
+The figures below are release 1.0's, since release 1.1's ECO (section 10)
+has not yet reached a signed-off database. They are those of run R17
+(runs/r_release3.rst), the release run of release 1.0: ``make signoff`` on a clean checkout of commit 56dacc0
 whose build folder began empty. Setup is judged at SS (0.63
 V, 100 °C) and hold at FF (0.77 V, 0 °C), power at TT (0.7 V, 25 °C). Timing
 and power figures come from the ``signoff`` command at each level; flat
