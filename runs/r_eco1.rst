@@ -68,9 +68,9 @@ Its detailed routing converged far more slowly than run R18a's:
 .. code-block:: text
 
    R18a  5,686   670   472    27    24    24     0
-   R18  11,782 2,771 12,022 2,727 2,106
+   R18  11,782 2,771 12,022 2,727 2,106 1,556 1,400
 
-The violations of its fifth iteration are mostly shorts and end-of-line
+The violations of its fifth iteration were mostly shorts and end-of-line
 keep-outs on M2 to M4 (574 shorts on M2, 233 on M4). Of the 333 new cells,
 91 stand in one square of 20 µm at x = 200 µm in the south strip, beside
 ``core_read_data`` and the ``FREEZE`` flop, at the root of the core_clk
@@ -80,11 +80,12 @@ followed the flops up the spine.
 4. Run R18c
 ===========
 
-Run R18c moves each cone cell from its mean place to the nearest free
-place of a removed cell within 20 µm, so that the new cones spread over
-the old cones' sites. The old read-back multiplexer stood in the same
-square, so 96 of the new cells still stand there. Its route runs beside
-run R18's.
+Run R18c moved each cone cell from its mean place to the nearest free
+place of a removed cell within 20 µm, so that the new cones would spread
+over the old cones' sites. The old read-back multiplexer had stood in the
+same square, so 96 of the new cells still stood there, and its first
+routing iteration ended with 12,322 violations, as run R18's did. It gave
+nothing over run R18 and was stopped; the patch script is run R18's.
 
 5. State
 ========

@@ -67,8 +67,8 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
          beside the error input      stopped
    R18b  detmold_kkr_eco1, cells at  detailed route      n/a       n/a        n/a     n/a       2,709  n/a            r_eco1.rst
          their loads                 stopped
-   R18   detmold_kkr_eco1, cells at  detailed route      +354 est  n/a        n/a     n/a       2,106  n/a            r_eco1.rst
+   R18   detmold_kkr_eco1, cells at  detailed route      +354 est  n/a        n/a     n/a       1,400  n/a            r_eco1.rst
          the mean of their pins      running
-   R18c  detmold_kkr_eco1, cells on  detailed route      n/a       n/a        n/a     n/a       n/a    n/a            r_eco1.rst
-         removed cells' places       running
+   R18c  detmold_kkr_eco1, cells on  detailed route      n/a       n/a        n/a     n/a       12.3k  n/a            r_eco1.rst
+         removed cells' places       stopped
    ====  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

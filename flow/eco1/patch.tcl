@@ -87,7 +87,6 @@ proc is_logic {inst} {
 
 set removed_cells 0
 set removed_names {}
-set removed_places {}
 while {[llength $dead_nets] > 0} {
   set net [lindex $dead_nets 0]
   set dead_nets [lrange $dead_nets 1 end]
@@ -127,7 +126,6 @@ while {[llength $dead_nets] > 0} {
     }
   }
   lappend removed_names [$driver getName]
-  lappend removed_places [$driver getLocation]
   dict unset ::touched [$net getName]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
@@ -349,32 +347,6 @@ for {set round 0} {$round < 6} {incr round} {
       $inst setPlacementStatus PLACED
       dict set placed [$inst getName] 1
     }
-  }
-}
-
-# Each cone cell then takes the nearest free place of a removed cell
-# within 20 um, so that the new cones spread over the old cones' sites as
-# global placement had spread those. Run R18 kept the cells at the means:
-# 91 of them stood in one square of 20 um at the trunk's root in the south
-# strip, and detailed routing there had 12,022 violations after three
-# iterations.
-set free_places $removed_places
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  set best -1
-  set best_distance [expr {20.0 * $dbu}]
-  set index 0
-  foreach place $free_places {
-    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  if {$best >= 0} {
-    $inst setLocation {*}[lindex $free_places $best]
-    set free_places [lreplace $free_places $best $best]
   }
 }
 

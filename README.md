@@ -51,9 +51,11 @@ runs/r_eco1.rst):
   four iterations) and was stopped.
 - Run R18, with the cells at the mean of their pins again, reads +354 ps,
   +536 ps and +506 ps of setup on the three changed groups at placement,
-  but its detailed routing had 12,022 violations after three iterations.
-  The cause is taken to be the read-back and write logic crowding the
-  south strip beside the register file; it is not yet shown.
+  but its detailed routing converges slowly (1,400 violations after seven
+  iterations, mostly M2 shorts). 91 of the new cells stand in one 20 µm
+  square at the trunk's root beside `core_read_data`, which is taken to be
+  the cause; it is not yet shown. Run R18c, which put the cells on the
+  removed cells' places, crowded the same square and was stopped.
 
 **Release 1.0** is signed off in run R17 (record runs/r_release3.rst),
 `make signoff` on a clean checkout of commit 56dacc0 whose build folder
