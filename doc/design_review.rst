@@ -172,15 +172,18 @@ the interface sections that it changes were reviewed in the same way by a
 reviewer who had no part in that plan, working cases through normal
 operation, register writes in mid-traffic, freezes, each reset and the loop
 and timing budgets. The review found no fault in the datapath. Its findings
-are listed below, and the last column gives the covering check in run R18,
-the ECO on run R17's release 1.0 databases (runs/r_eco1.rst).
+are listed below. The last column gives the covering check's result on
+the patched copy of commit 8c38197 (``signoff run --only lock,design,bench``)
+where the check needs no layout. The checks that need the ECO's final
+database have not run, because run R18, the ECO on run R17's release 1.0
+databases, has not reached it (runs/r_eco1.rst).
 
 .. table:: Release 1.1 review
 
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Run R18                          |
+   | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Result                           |
    +=====+==========================================+==========+==========================================+==========================+==================================+
-   | E1  | A write of LANE_EXCLUDE was placed by    | medium   | The interface states the outcome in port | ``bench`` registers      | to be run                        |
+   | E1  | A write of LANE_EXCLUDE was placed by    | medium   | The interface states the outcome in port | ``bench`` registers      | ``bench`` pass (registers)       |
    |     | the core cycle in which it is performed, |          | terms (sections 4.4 and 5.1): words      |                          |                                  |
    |     | which no port shows: the request crosses |          | checked before reg_req rises take the    |                          |                                  |
    |     | a synchronizer, so the write lands in    |          | old value, words checked after reg_ack   |                          |                                  |
@@ -188,47 +191,47 @@ the ECO on run R17's release 1.0 databases (runs/r_eco1.rst).
    |     | three words around it may or may not     |          | once between.                            |                          |                                  |
    |     | exclude.                                 |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E2  | The reset table said that cfg_rst_n and  | medium   | The table says the register is not       | ``bench`` resets_min     | to be run                        |
+   | E2  | The reset table said that cfg_rst_n and  | medium   | The table says the register is not       | ``bench`` resets_min     | ``bench`` pass (resets_min)      |
    |     | lane_rst_n keep LANE_EXCLUDE, while an   |          | cleared by either reset, and an access   |                          |                                  |
    |     | access in progress at cfg_rst_n may      |          | in progress is completed in full or not  |                          |                                  |
    |     | still complete and change it.            |          | at all.                                  |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E3  | The coefficient loop meets its 10 cycles | medium   | No change. The loop is counted from the  | ``bench`` lms, ``goals`` | to be run                        |
-   |     | only when counted from the edge that     |          | capture edge, as the interface (section  | bench_coef_loop_cycles   |                                  |
+   | E3  | The coefficient loop meets its 10 cycles | medium   | No change. The loop is counted from the  | ``bench`` lms, ``goals`` | ``bench`` pass, loop 10 cycles;  |
+   |     | only when counted from the edge that     |          | capture edge, as the interface (section  | bench_coef_loop_cycles   | ``goals`` not run                |
    |     | captures err_valid. From the equalizer's |          | 4.2) and the plan (section 6.2) state    |                          |                                  |
    |     | launch edge it is 11 cycles.             |          | for both releases; the 500 ps from the   |                          |                                  |
    |     |                                          |          | equalizer's launch to the pin is the     |                          |                                  |
    |     |                                          |          | input delay of its budget.               |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E4  | The plan said every gate enable is set   | medium   | The plan now says that only the          | the RTL of the freeze    | to be run                        |
-   |     | while lane_rst is high, which would open |          | partitions' run enables follow lane_rst. | sequence, read; no bench |                                  |
-   |     | the adaptation gate during a freeze and  |          | The adaptation enable follows core_rst   | run freezes during       |                                  |
-   |     | leave STATUS.FROZEN undefined there.     |          | alone, and the interface says lane_rst_n | lane_rst_n               |                                  |
+   | E4  | The plan said every gate enable is set   | medium   | The plan now says that only the          | ``bench`` freeze         | ``bench`` pass (freeze)          |
+   |     | while lane_rst is high, which would open |          | partitions' run enables follow lane_rst. |                          |                                  |
+   |     | the adaptation gate during a freeze and  |          | The adaptation enable follows core_rst   |                          |                                  |
+   |     | leave STATUS.FROZEN undefined there.     |          | alone, and the interface says lane_rst_n |                          |                                  |
    |     |                                          |          | keeps the freeze state and the           |                          |                                  |
    |     |                                          |          | adaptation clock.                        |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E5  | The interface put the first register     | low      | The interface derives the figure from    | ``bench`` freeze         | to be run                        |
+   | E5  | The interface put the first register     | low      | The interface derives the figure from    | ``bench`` freeze         | ``bench`` pass (freeze)          |
    |     | read after an unfreeze about 12 cycles   |          | the handshake (section 4.3).             |                          |                                  |
    |     | later without a basis, and the handshake |          |                                          |                          |                                  |
    |     | gives at least about 15.                 |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E6  | Two long paths of the change had no      | low      | The plan (section 10.2) budgets both: a  | ``slack`` setup at SS,   | to be run                        |
-   |     | budget: the read-back from the new flops |          | core_clk path of one cycle and the 900   | ``exceptions``           |                                  |
-   |     | in the north of the spine to             |          | ps bound of the cfg_clk to core_clk      |                          |                                  |
+   | E6  | Two long paths of the change had no      | low      | The plan (section 10.2) budgets both: a  | ``slack`` setup at SS,   | not run: no final ECO database   |
+   |     | budget: the read-back from the new flops |          | core_clk path of one cycle and the 900   | ``exceptions``           | yet (R18a missed it, R18 +354 ps |
+   |     | in the north of the spine to             |          | ps bound of the cfg_clk to core_clk      |                          | placed)                          |
    |     | core_read_data in the south strip, and   |          | crossings, each about 215 µm with        |                          |                                  |
    |     | the write from the register port's hold  |          | repeaters.                               |                          |                                  |
    |     | registers.                               |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E7  | The plan gave the converter to field     | low      | The plan gives both figures.             | ``goals`` bench_field_la | to be run                        |
-   |     | latency as 17 cycles, the measured       |          |                                          | tency_cycles             |                                  |
+   | E7  | The plan gave the converter to field     | low      | The plan gives both figures.             | ``goals`` bench_field_la | ``bench`` 17 cycles; ``goals``   |
+   |     | latency as 17 cycles, the measured       |          |                                          | tency_cycles             | not run                          |
    |     | figure, where its bound is 18.4.         |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E8  | Bits of LANE_EXCLUDE above bit 7 had no  | low      | Bits that a register does not list read  | ``bench`` registers      | to be run                        |
+   | E8  | Bits of LANE_EXCLUDE above bit 7 had no  | low      | Bits that a register does not list read  | ``bench`` registers      | ``bench`` pass (registers)       |
    |     | stated behaviour.                        |          | as zero and ignore writes (interface,    |                          |                                  |
    |     |                                          |          | section 5.2).                            |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E9  | Release 1.1 was said to differ from      | low      | The interface names the longer chain,    | ``scan-sim``             | to be run                        |
-   |     | release 1.0 only in the function, its    |          | and the integration notes list the       |                          |                                  |
+   | E9  | Release 1.1 was said to differ from      | low      | The interface names the longer chain,    | ``scan-sim``             | not run: no final ECO database   |
+   |     | release 1.0 only in the function, its    |          | and the integration notes list the       |                          | yet                              |
    |     | register and ID, while one top scan      |          | chains of release 1.1.                   |                          |                                  |
    |     | chain holds 8 flops more, so a release   |          |                                          |                          |                                  |
    |     | 1.0 shift pattern fails on it.           |          |                                          |                          |                                  |
