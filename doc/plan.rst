@@ -999,7 +999,8 @@ The table lists the registers that the patch adds or changes.
    ==================================  =====  ====================  ======================================================
    ``u_reg_file.lane_exclude``         8      ``top_clk``           new, cleared by ``core_rst_n``, written at 0x02C
    ``u_err_input.e1_radial``           64     ``adapt_clk``         input gated by the exclusion
-   ``u_reg_file.core_read_data``       19     ``top_clk``           read multiplexer with the new address and ``ID``
+   ``u_reg_file.core_read_data``       8      ``top_clk``           bits [7:0] of the read multiplexer, with the new
+                                                                    address and ``ID``
    ==================================  =====  ====================  ======================================================
 
 The new flops are on the ungated branch of ``core_clk``, as ``CTRL`` is, and
@@ -1018,10 +1019,13 @@ The ECO is a scripted stage on release 1.0's final top database.
 
 1. The patched RTL is synthesized with the release's own synthesis script.
 2. Generic netlists of both releases, taken before technology mapping,
-   show which register inputs changed. The mapped netlists then give those
-   registers' input cones. Registers are matched by name and, where
-   synthesis numbered an array's words differently, by the function of
-   their inputs.
+   show which register inputs changed in structure, and z3 proves the next
+   state of each such register against its release 1.0 namesake, so that
+   a cone that synthesis only reshaped keeps its cells (11 bits of the
+   read multiplexer). The mapped netlists then give the changed registers'
+   input cones. Registers are matched by name and, where synthesis
+   numbered an array's words differently, by the function of their
+   inputs.
 3. The old cones are removed from the database, fill first. The new cones
    go in under new names, the new flops are placed beside their loads, and
    only new cells are legalized, with every other cell locked.

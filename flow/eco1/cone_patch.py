@@ -15,6 +15,7 @@ import gzip
 import hashlib
 import os
 import random
+import subprocess
 import re
 import sys
 
@@ -368,6 +369,83 @@ def brace(parts):
     return "{" + " ".join("{" + part + "}" for part in parts) + "}"
 
 
+# -----------------------------------------------------------------------------
+# Proof of an unchanged cone
+# -----------------------------------------------------------------------------
+
+SMT_GATES = {"$_AND_": "(and {A} {B})", "$_OR_": "(or {A} {B})", "$_XOR_": "(xor {A} {B})",
+             "$_NOT_": "(not {A})", "$_MUX_": "(ite {S} {B} {A})"}
+
+
+def smt_cone(netlist, net, rename, side, lines, memo):
+    """The SMT term of a generic netlist's net, its gates defined in lines."""
+    if net in memo:
+        return memo[net]
+    if net in ("1'b0", "1'b1"):
+        return "true" if net.endswith("1") else "false"
+    edge = netlist.boundary(net)
+    if edge is not None:
+        if edge[0] == "iterm":
+            name = f"r {rename.get(edge[1], 'new ' + edge[1])} {edge[2]}"
+        else:
+            name = f"n {edge[1]}"
+        term = "|" + name.replace("|", "_") + "|"
+        lines.setdefault(("declare", term), f"(declare-const {term} Bool)")
+    else:
+        cell, out_pin = netlist.driver[net]
+        master, pins = netlist.cells[cell]
+        if master not in SMT_GATES:
+            raise SystemExit(f"{netlist.path}: no proof for a {master} cell")
+        inputs = {pin: smt_cone(netlist, source, rename, side, lines, memo)
+                  for pin, source in pins.items() if pin not in netlist.functions[master]}
+        term = f"|{side} {net}|".replace("\\", "")
+        lines[("define", term)] = f"(define-fun {term} () Bool {SMT_GATES[master].format(**inputs)})"
+    memo[net] = term
+    return term
+
+
+def next_state(netlist, cell, rename, side, lines, own):
+    """The SMT term of a generic flop's next state, its own output as own."""
+    master, pins = netlist.cells[cell]
+    term = {pin: smt_cone(netlist, net, rename, side, lines, {}) for pin, net in pins.items()
+            if pin in ("D", "R", "E") and net}
+    kind = re.match(r"^\$_(DFF|DFFE|SDFF|SDFFE|SDFFCE)_P([PN]?)([01]?)([PN]?)_$", master)
+    if not kind:
+        raise SystemExit(f"{netlist.path}: no proof for a {master} flop")
+    flavour, first, value, last = kind.groups()
+    if flavour == "DFF":
+        return term["D"]
+    if flavour == "DFFE":
+        enable = term["E"] if first == "P" else f"(not {term['E']})"
+        return f"(ite {enable} {term['D']} {own})"
+    reset = term["R"] if first == "P" else f"(not {term['R']})"
+    constant = "true" if value == "1" else "false"
+    if flavour == "SDFF":
+        return f"(ite {reset} {constant} {term['D']})"
+    enable = term["E"] if last == "P" else f"(not {term['E']})"
+    if flavour == "SDFFE":
+        return f"(ite {reset} {constant} (ite {enable} {term['D']} {own}))"
+    return f"(ite {enable} (ite {reset} {constant} {term['D']}) {own})"
+
+
+def proved_equal(old, old_cell, new, new_cell, old_rename, new_rename, work):
+    """True when z3 proves both registers' next states equal for every value
+    of the boundary and of the register itself."""
+    lines = {}
+    own = "|r " + old_rename[old_cell] + " Q|"
+    lines[("declare", own)] = f"(declare-const {own} Bool)"
+    old_term = next_state(old, old_cell, old_rename, "old", lines, own)
+    new_term = next_state(new, new_cell, new_rename, "new", lines, own)
+    declares = [text for (kind, _), text in lines.items() if kind == "declare"]
+    defines = [text for (kind, _), text in lines.items() if kind == "define"]
+    path = os.path.join(work, re.sub(r"[^\w.]", "_", new_cell) + ".smt2")
+    with open(path, "w") as out:
+        out.write("\n".join(declares + defines))
+        out.write(f"\n(assert (not (= {old_term} {new_term})))\n(check-sat)\n")
+    result = subprocess.run(["z3", "-T:120", path], capture_output=True, text=True).stdout.strip()
+    return result == "unsat"
+
+
 def main():
     old_generic_path, new_generic_path, old_path, new_path, out_path = sys.argv[1:6]
 
@@ -389,6 +467,26 @@ def main():
         if old_sink not in old_generic_sinks or \
                 new_generic.structure(net) != old_generic.structure(old_generic_sinks[old_sink]):
             touched.add(sink[0] if sink[0] != "port" else f"port/{sink[1]}")
+
+    # A register whose next state z3 proves unchanged keeps its cone, since
+    # synthesis may restructure a cone that the patch does not change (the
+    # read multiplexer gained one address, which reshaped it for bits that
+    # the new value never reaches)
+    work = out_path + ".proofs"
+    os.makedirs(work, exist_ok=True)
+    proved = []
+    old_rename = {name: name for name in old_generic.registers()}
+    for key in sorted(touched):
+        if key in generic_added or key.startswith("port/"):
+            continue
+        if not new_generic.cells[key][0].startswith("$_"):
+            continue
+        if proved_equal(old_generic, generic_rename[key], new_generic, key, old_rename, generic_rename, work):
+            proved.append(key)
+    touched -= set(proved)
+    print(f"cone_patch: {len(proved)} registers whose cones synthesis reshaped proved unchanged")
+    for key in proved:
+        print(f"cone_patch: unchanged {key}")
 
     # The same registers in the mapped netlists, whose names the database has
     functions = liberty_functions()
