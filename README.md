@@ -133,8 +133,8 @@ typical-only SRAM model derated by 10%, and are estimates in that sense.
 
 The project needs the `signoff` command (the sign-off of this project; only
 SIGNOFF PASS is signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3 and the OpenROAD flow scripts'
-ASAP7 platform in `$FLOW_HOME/platforms/asap7`, which the flow reads in
+Verilator, Icarus Verilog, KLayout, Python 3, z3 (the ECO's proofs of
+unchanged registers) and the OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`, which the flow reads in
 place. The project's own scripts cover only what the command does not
 measure: the scan shift simulation, the four-state reset simulation, flat
 timing across the hierarchy with a comparison of the partition views on the
