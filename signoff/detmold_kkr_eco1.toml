@@ -184,7 +184,7 @@ fails = "bench"
 # =============================================================================
 
 # Size of the change against release 1.0, counted by the frozen check: the
-# patch adds 333 cells and removes 242, and the repair stages add hold and
+# patch adds 267 cells and removes 141, and the repair stages add hold and
 # slew buffers and swap threshold voltages. No old cell may move.
 [[goal]]
 figure = "cells_added"
