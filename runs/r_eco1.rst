@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =========================================
-Runs R18a to R18c: the lane exclusion ECO
+Runs R18a to R18d: the lane exclusion ECO
 =========================================
 
 Release 1.1's ECO starts from run R17's final top database (release 1.0)
@@ -87,11 +87,24 @@ same square, so 96 of the new cells still stood there, and its first
 routing iteration ended with 12,322 violations, as run R18's did. It gave
 nothing over run R18 and was stopped; the patch script is run R18's.
 
-5. State
+5. Run R18d: only the changed cones
+===================================
+
+The generic netlists flag all 19 kept bits of ``core_read_data``, because
+the new address reshapes the sync reset of the read multiplexer. Only bits
+[7:0] read a new value. The patch now has z3 prove each flagged register's
+next state against its release 1.0 namesake (the check answers sat for
+bits [7:0] and for all 64 bits of ``e1_radial``, and unsat for the other
+11 bits), and keeps the old cones where it answers unsat. The patch then
+moves 80 cones: it removes 141 cells and adds 259 cone cells and the
+eight flops, and 43 of the new cells stand in the crowded square at the
+trunk's root instead of 91. Its route runs at the time of this record.
+
+6. State
 ========
 
-Neither run has reached the ECO's final database at the time of this
-record, so release 1.1 has no sign-off run yet. What was run:
+No run has reached the ECO's final database at the time of this record,
+so release 1.1 has no sign-off run yet. What was run:
 
 .. table:: Checks run on release 1.1
 

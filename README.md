@@ -56,6 +56,10 @@ runs/r_eco1.rst):
   square at the trunk's root beside `core_read_data`, which is taken to be
   the cause; it is not yet shown. Run R18c, which put the cells on the
   removed cells' places, crowded the same square and was stopped.
+- Run R18d keeps the cones that z3 proves unchanged (11 bits of the read
+  multiplexer, which synthesis only reshaped), so the patch moves 80
+  cones with 259 cells, and 43 new cells instead of 91 stand in that
+  square. Its route was running when this status was written.
 
 **Release 1.0** is signed off in run R17 (record runs/r_release3.rst),
 `make signoff` on a clean checkout of commit 56dacc0 whose build folder
