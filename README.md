@@ -89,10 +89,11 @@ Open items:
   endpoints (`u_err_input.e1_radial`) under the swap stage's 3 ps margin.
   The ECO replaces those registers' input cones and holds 3 ps as a goal
   of its sign-off, which has not yet run.
-- CI takes 42 min 55 s with the ECO's function checks (commit bf60c59,
-  clean clone, empty HOME, beside other sessions using about 8 cores),
-  against its 20-minute aim; without other sessions about 30 minutes are
-  expected (not measured). Coverage runs simulate about 200 times slower
+- CI takes about 40 minutes with the ECO's function checks, against its
+  20-minute aim: 13 passed, 0 failed in 40 min 31 s on a clean clone of
+  commit 9eca50f with an empty HOME, beside one 8-thread detailed route
+  (42 min 55 s at commit bf60c59 beside other runs on about 8 cores).
+  Without other runs about 30 minutes are expected (not measured). Coverage runs simulate about 200 times slower
   than the bench, and all three levels' coverage benches are the same
   190 MB model. A split of the two longest bench runs would take about
   5 minutes off each coverage chain and is not made.
