@@ -98,7 +98,18 @@ bits [7:0] and for all 64 bits of ``e1_radial``, and unsat for the other
 11 bits), and keeps the old cones where it answers unsat. The patch then
 moves 80 cones: it removes 141 cells and adds 259 cone cells and the
 eight flops, and 43 of the new cells stand in the crowded square at the
-trunk's root instead of 91. Its route runs at the time of this record.
+trunk's root instead of 91. Its route started as run R18a's had and then
+rose again in its third iteration, as run R18's did:
+
+.. code-block:: text
+
+   R18d  5,644   676 5,822
+
+The route was still running when this record was written, so whether it
+converges is not known. The next step is to see where its markers lie
+and to give the read-back and write cells room outside that square,
+for example by soft blockages over the trunk's root while they are
+legalized.
 
 6. State
 ========

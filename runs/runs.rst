@@ -71,6 +71,6 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
          the mean of their pins      running
    R18c  detmold_kkr_eco1, cells on  detailed route      n/a       n/a        n/a     n/a       12.3k  n/a            r_eco1.rst
          removed cells' places       stopped
-   R18d  detmold_kkr_eco1, proved    detailed route      n/a       n/a        n/a     n/a       n/a    n/a            r_eco1.rst
+   R18d  detmold_kkr_eco1, proved    detailed route      n/a       n/a        n/a     n/a       5,822  n/a            r_eco1.rst
          unchanged cones kept        running
    ====  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

@@ -59,7 +59,9 @@ runs/r_eco1.rst):
 - Run R18d keeps the cones that z3 proves unchanged (11 bits of the read
   multiplexer, which synthesis only reshaped), so the patch moves 80
   cones with 259 cells, and 43 new cells instead of 91 stand in that
-  square. Its route was running when this status was written.
+  square. Its route went from 5,644 to 676 violations, as run R18a's
+  did, and then rose to 5,822 in its third iteration; it was still
+  running when this status was written.
 
 **Release 1.0** is signed off in run R17 (record runs/r_release3.rst),
 `make signoff` on a clean checkout of commit 56dacc0 whose build folder
