@@ -49,7 +49,6 @@ include flow/lane.mk
 include flow/top.mk
 include scripts/checks_sim.mk
 include scripts/checks_reports.mk
-include flow/eco1.mk
 
 floorplan: lane-floorplan top-floorplan
 

@@ -265,6 +265,121 @@ def case_lms(directory, rng, blocks):
 
 
 # -----------------------------------------------------------------------------
+# Case exclude
+# -----------------------------------------------------------------------------
+
+EXCLUDE_MASKS = [1 << lane for lane in range(model.LANES)] + [0x36, 0xFF, 0x00]
+
+
+def lane_indices(lanes, samples):
+    """Indices of the lanes whose sample is 8 or more, so each error moves all four terms."""
+    return [j for j in range(BLOCK) if model.error_lane(j) in lanes and samples[j] >= 8]
+
+
+def decoded_errors(errors, lane_exclude, decode):
+    return [error for n, error in enumerate(errors) if not (lane_exclude >> decode(errors, n)) & 1]
+
+
+# Wrong readings of the exclusion that every group must tell apart from the
+# right one. Lane 8 stands for no lane, so that no error is excluded.
+WRONG_DECODES = {
+    "exclusion ignored": lambda errors, n: 8,
+    "index[4:2]": lambda errors, n: (errors[n][0] >> 2) & 7,
+    "index[2:0]": lambda errors, n: errors[n][0] & 7,
+    "lanes reversed": lambda errors, n: 7 - model.error_lane(errors[n][0]),
+    "lane of error 0": lambda errors, n: model.error_lane(errors[0][0]),
+    "lane of the next error": lambda errors, n: model.error_lane(errors[(n + 1) % 4][0]),
+    "lane of the previous error": lambda errors, n: model.error_lane(errors[(n - 1) % 4][0]),
+}
+
+
+def group_update(coefficients, samples, words, masks, decode=None):
+    for errors, mask in zip(words, masks):
+        if decode is None:
+            kept = model.kept_errors(errors, mask)
+        else:
+            kept = decoded_errors(errors, mask, decode)
+        coefficients = model.update_coefficients(
+            coefficients, [samples[index] for index, _ in kept], [radial for _, radial in kept], model.RESET_MU)
+    return coefficients
+
+
+def group_words(rng, samples, mask):
+    """Four words on one block: one that mixes excluded and kept lanes, one whose
+    errors are all excluded and two at random, the mixed word first."""
+    excluded = [lane for lane in range(model.LANES) if (mask >> lane) & 1]
+    kept = [lane for lane in range(model.LANES) if not (mask >> lane) & 1]
+    everywhere = lane_indices(range(model.LANES), samples)
+
+    def radial():
+        return rng.choice((-1, 1)) * rng.randrange(6000, 20000)
+
+    def pick(lanes):
+        return rng.choice(lane_indices(lanes, samples) or everywhere)
+
+    mixed = [pick(excluded or kept), pick(kept or excluded), pick(excluded or kept), pick(range(model.LANES))]
+    rng.shuffle(mixed)
+    words = [[(index, radial()) for index in mixed]]
+    words.append([(pick(excluded or kept), radial()) for _ in range(4)])
+    for _ in range(2):
+        words.append([(rng.choice(everywhere), radial()) for _ in range(4)])
+    return [words[0]] + rng.sample(words[1:], 3)
+
+
+def case_exclude(directory, rng, blocks):
+    """Error words against the workload stream under each LANE_EXCLUDE value.
+
+    Each group holds four words on one block at MU 6. Every group's result
+    differs from that of each wrong reading of the exclusion, and from the
+    group run with the previous value in its first word.
+    """
+    coefficients = model.RESET_COEFFICIENTS
+    lines = [ERROR_HEADER, "# exclude: LANE_EXCLUDE for the words below", init_line(coefficients, model.RESET_MU)]
+    previous = model.RESET_LANE_EXCLUDE
+    used = []
+    for group, mask in enumerate(EXCLUDE_MASKS):
+        # The bench spends about 200 cycles on a group and its register
+        # accesses, so each block reaches the output soon after the group before
+        block = 40 + (200 * group) % 1140
+        used.append(block)
+        samples = blocks[block]
+        for _ in range(200):
+            words = group_words(rng, samples, mask)
+            right = group_update(coefficients, samples, words, [mask] * 4)
+            wrong = {name: group_update(coefficients, samples, words, [mask] * 4, decode)
+                     for name, decode in WRONG_DECODES.items()}
+            wrong["previous value in the first word"] = group_update(coefficients, samples, words, [previous] + [mask] * 3)
+            wrong["value inverted"] = group_update(coefficients, samples, words, [mask ^ 0xFF] * 4)
+            # Decodes that send every error to an excluded lane cannot differ
+            if mask == 0xFF:
+                wrong = {name: value for name, value in wrong.items() if name not in WRONG_DECODES or name == "exclusion ignored"}
+            if mask == 0x00:
+                wrong = {name: value for name, value in wrong.items() if name not in WRONG_DECODES}
+            if all(value != right for value in wrong.values()):
+                break
+        else:
+            raise RuntimeError(f"no group of words tells LANE_EXCLUDE {mask:#04x} from its wrong readings")
+
+        lines.append(f"exclude {mask}")
+        for errors in words:
+            after = model.apply_error_word(coefficients, blocks, block, errors, model.RESET_MU, mask)
+            if all(model.error_excluded(index, mask) for index, _ in errors) and after != coefficients:
+                raise RuntimeError("a word with every error excluded moves the coefficients")
+            coefficients = after
+            lines.append(error_line(block, errors, coefficients))
+        previous = mask
+
+    write_lines(os.path.join(directory, "exclude.err.txt"), lines)
+    return [
+        "case exclude",
+        row("stream", "workload.in.hex, blocks " + " ".join(str(block) for block in used)),
+        row("LANE_EXCLUDE values", " ".join(f"{mask:02x}" for mask in EXCLUDE_MASKS)),
+        row("error words", f"{4 * len(EXCLUDE_MASKS)} at MU {model.RESET_MU}, four a value"),
+        row("final coefficients", coefficient_text(coefficients)),
+    ]
+
+
+# -----------------------------------------------------------------------------
 # Case phase
 # -----------------------------------------------------------------------------
 
@@ -405,6 +520,7 @@ def generate(directory):
     summary += lines + [""]
     summary += case_datapath(directory, random.Random(4002)) + [""]
     summary += case_lms(directory, random.Random(5003), workload_blocks) + [""]
+    summary += case_exclude(directory, random.Random(6004), workload_blocks) + [""]
     summary += case_phase(directory, random.Random(1024)) + [""]
 
     mantissas_seen = [set() for _ in range(BLOCK)]

@@ -17,6 +17,7 @@ HILBERT_TAPS = 11
 
 RESET_COEFFICIENTS = (0, 16384, 0, 0)
 RESET_MU = 6
+RESET_LANE_EXCLUDE = 0
 
 Y_MIN = 1
 Y_MAX = 4095
@@ -292,8 +293,30 @@ def update_coefficients(coefficients, samples, radials, mu):
     return tuple(saturate16(c + step) for c, step in zip(coefficients, steps))
 
 
-def apply_error_word(coefficients, blocks, block, errors, mu):
+# -----------------------------------------------------------------------------
+# Lane exclusion
+# -----------------------------------------------------------------------------
+
+def error_lane(index):
+    return (index >> 3) & 7
+
+
+def error_excluded(index, lane_exclude):
+    return (lane_exclude >> error_lane(index)) & 1 == 1
+
+
+def kept_errors(errors, lane_exclude):
+    return [(index, radial) for index, radial in errors if not error_excluded(index, lane_exclude)]
+
+
+def apply_error_word(coefficients, blocks, block, errors, mu, lane_exclude=RESET_LANE_EXCLUDE):
+    """Coefficients after one accepted word.
+
+    An excluded error adds no term, so a word whose errors are all excluded
+    leaves the coefficients as they are.
+    """
     row = history_row(blocks, block)
-    samples = [row[index] for index, _ in errors]
-    radials = [radial for _, radial in errors]
+    kept = kept_errors(errors, lane_exclude)
+    samples = [row[index] for index, _ in kept]
+    radials = [radial for _, radial in kept]
     return update_coefficients(coefficients, samples, radials, mu)

@@ -311,6 +311,68 @@ class Adaptation(StageCase):
 
 
 # -----------------------------------------------------------------------------
+# Lane exclusion
+# -----------------------------------------------------------------------------
+
+class LaneExclusion(StageCase):
+
+    def setUp(self):
+        self.blocks = [[(3 * j + 17) % 64 for j in range(64)], [63 - (j % 56) for j in range(64)]]
+        self.errors = [(5, 9000), (18, -7000), (45, 12000), (61, -15000)]
+
+    def test_error_lane(self):
+        cases = [((0,), 0), ((7,), 0), ((8,), 1), ((23,), 2), ((36,), 4), ((63,), 7)]
+
+        def one_bit_low(index):
+            return (index >> 2) & 7
+
+        self.check_stage(model.error_lane, one_bit_low, cases)
+
+    def test_each_lane_alone(self):
+        samples = self.blocks[1]
+        for lane in range(model.LANES):
+            kept = [(index, radial) for index, radial in self.errors if index // 8 != lane]
+            expected = model.update_coefficients(RESET, [samples[index] for index, _ in kept],
+                                                 [radial for _, radial in kept], 6)
+            self.assertEqual(model.apply_error_word(RESET, self.blocks, 1, self.errors, 6, 1 << lane), expected)
+
+        # Lanes 1, 3, 4 and 6 hold no error of the word
+        plain = model.apply_error_word(RESET, self.blocks, 1, self.errors, 6)
+        self.assertNotEqual(model.apply_error_word(RESET, self.blocks, 1, self.errors, 6, 0x01), plain)
+        self.assertEqual(model.apply_error_word(RESET, self.blocks, 1, self.errors, 6, 0x5A), plain)
+
+    def test_all_and_none(self):
+        self.assertEqual(model.apply_error_word((5, 6, 7, 8), self.blocks, 1, self.errors, 0, 0xFF), (5, 6, 7, 8))
+        self.assertEqual(
+            model.apply_error_word(RESET, self.blocks, 1, self.errors, 6, 0x00),
+            model.update_coefficients(RESET, [self.blocks[1][index] for index, _ in self.errors], [r for _, r in self.errors], 6),
+        )
+
+    def test_excluded_error_adds_nothing(self):
+        # An excluded error is the same as a radial of zero, whose eI rounds to zero
+        for mask in range(256):
+            zeroed = [(index, 0 if model.error_excluded(index, mask) else radial) for index, radial in self.errors]
+            self.assertEqual(model.apply_error_word(RESET, self.blocks, 0, self.errors, 3, mask),
+                             model.apply_error_word(RESET, self.blocks, 0, zeroed, 3))
+
+    def test_word_update(self):
+        cases = [
+            ((RESET, self.blocks, 1, self.errors, 6, 0x01), model.apply_error_word(RESET, self.blocks, 1, self.errors[1:], 6)),
+            ((RESET, self.blocks, 1, self.errors, 6, 0xA0), model.apply_error_word(RESET, self.blocks, 1, self.errors[:2], 6)),
+            ((RESET, self.blocks, 1, self.errors, 6, 0xFF), RESET),
+        ]
+
+        def exclusion_ignored(coefficients, blocks, block, errors, mu, lane_exclude):
+            return model.apply_error_word(coefficients, blocks, block, errors, mu)
+
+        self.check_stage(model.apply_error_word, exclusion_ignored, cases)
+
+    def test_acceptance_unchanged(self):
+        self.assertEqual(model.drop_causes((4, 4, 4, 4), 10, 10), 0)
+        self.assertEqual(model.drop_causes((4, 4, 5, 4), 10, 10), model.DROP_TAG_MISMATCH)
+
+
+# -----------------------------------------------------------------------------
 # Generated vectors
 # -----------------------------------------------------------------------------
 
@@ -347,6 +409,34 @@ class Vectors(unittest.TestCase):
             rows = [line.split() for line in handle if not line.startswith("#")]
         self.assertEqual(rows[0][0], "init")
         self.assertTrue(all(len(row) in (6, 13) for row in rows))
+
+
+    def test_exclude_file(self):
+        with open(os.path.join(ROOT, "tests", "cases", "workload.in.hex"), encoding="ascii") as handle:
+            blocks = [model.unpack_samples(int(line, 16)) for line in handle.read().split()]
+        with open(os.path.join(ROOT, "tests", "cases", "exclude.err.txt"), encoding="ascii") as handle:
+            rows = [line.split() for line in handle if not line.startswith("#")]
+        self.assertEqual(rows[0][0], "init")
+        coefficients = tuple(int(value) for value in rows[0][1:5])
+        mu = int(rows[0][5])
+        mask = None
+        masks = []
+        words = 0
+        for row in rows[1:]:
+            if row[0] == "exclude":
+                mask = int(row[1])
+                masks.append(mask)
+                continue
+            self.assertEqual(len(row), 13)
+            numbers = [int(value) for value in row]
+            errors = list(zip(numbers[1:9:2], numbers[2:9:2]))
+            coefficients = model.apply_error_word(coefficients, blocks, numbers[0], errors, mu, mask)
+            self.assertEqual(coefficients, tuple(numbers[9:13]))
+            words += 1
+        self.assertEqual(sorted(masks[:8]), [1 << lane for lane in range(8)])
+        self.assertIn(0xFF, masks)
+        self.assertEqual(masks[-1], 0)
+        self.assertEqual(words, 4 * len(masks))
 
 
 if __name__ == "__main__":

@@ -79,6 +79,7 @@ module detmold_kkr (
   logic [67:0]          e7_step;
   logic                 freeze;
   logic [3:0]           mu;
+  logic [7:0]           lane_exclude;
   logic                 adapt_blocked;
   logic                 frozen;
   logic                 freezing;
@@ -191,6 +192,7 @@ module detmold_kkr (
     .issued           (issued),
     .running          (running),
     .adapt_blocked    (adapt_blocked),
+    .lane_exclude     (lane_exclude),
     .read_enable      (read_enable),
     .read_address     (read_address),
     .read_row_bank0   (read_row_bank0),
@@ -286,6 +288,7 @@ module detmold_kkr (
     .drop_cause_event (drop_cause_event),
     .freeze           (freeze),
     .mu               (mu),
+    .lane_exclude     (lane_exclude),
     .coef_write       (coef_write),
     .coef_write_data  (coef_write_data)
   );

@@ -12,6 +12,7 @@ module kkr_err_input (
   input  logic [8:0]   issued,
   input  logic         running,
   input  logic         adapt_blocked,
+  input  logic [7:0]   lane_exclude,
   output logic         read_enable,
   output logic [6:0]   read_address,
   input  logic [383:0] read_row_bank0,
@@ -42,6 +43,7 @@ module kkr_err_input (
   logic [63:0]      row_terms [4][6];
   logic [5:0]       sample [4];
   logic [17:0]      radial_wide [4];
+  logic [3:0]       excluded;
 
   // E0 port registers
   always_ff @(posedge top_clk) begin
@@ -86,6 +88,11 @@ module kkr_err_input (
     end
   end
 
+  // Lane k holds sample indices 8k to 8k+7
+  for (genvar n = 0; n < 4; n++) begin : g_exclude
+    assign excluded[n] = lane_exclude[err_data_q[30*n+19 +: 3]];
+  end
+
   // E1 accepted word
   always_ff @(posedge adapt_clk) begin
     if (core_rst) begin
@@ -97,11 +104,13 @@ module kkr_err_input (
 
   // The sample index is decoded here, one-hot, so that the select after the
   // SRAM read is a single AND-OR level and the macro output has most of E2.
+  // An excluded error enters E1 with a zero radial error, so its eI and
+  // rounding bit are zero and it adds nothing to any gradient.
   always_ff @(posedge adapt_clk) begin
     e1_bank <= tag[0][0];
     for (int n = 0; n < 4; n++) begin
       e1_select[n]          <= 64'd1 << err_data_q[30*n+16 +: 6];
-      e1_radial[16*n +: 16] <= err_data_q[30*n +: 16];
+      e1_radial[16*n +: 16] <= excluded[n] ? 16'd0 : err_data_q[30*n +: 16];
     end
   end
 

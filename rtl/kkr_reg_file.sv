@@ -24,6 +24,7 @@ module kkr_reg_file (
   input  logic [3:0]  drop_cause_event,
   output logic        freeze,
   output logic [3:0]  mu,
+  output logic [7:0]  lane_exclude,
   output logic [3:0]  coef_write,
   output logic [15:0] coef_write_data
 );
@@ -39,8 +40,9 @@ module kkr_reg_file (
   localparam logic [11:0] ADDR_ERR_ACCEPT = 12'h020;
   localparam logic [11:0] ADDR_ERR_DROP   = 12'h024;
   localparam logic [11:0] ADDR_DROP_CAUSE = 12'h028;
+  localparam logic [11:0] ADDR_LANE_EXCL  = 12'h02C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B4B5201;
+  localparam logic [31:0] ID_VALUE = 32'h4B4B5202;
 
   logic        request_sync;
   logic        access;
@@ -79,6 +81,15 @@ module kkr_reg_file (
     end else if (write & (hold_addr == ADDR_CTRL)) begin
       freeze <= hold_wdata[0];
       mu     <= hold_wdata[11:8];
+    end
+  end
+
+  // Lane exclusion
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      lane_exclude <= 8'd0;
+    end else if (write & (hold_addr == ADDR_LANE_EXCL)) begin
+      lane_exclude <= hold_wdata[7:0];
     end
   end
 
@@ -135,6 +146,7 @@ module kkr_reg_file (
       ADDR_ERR_ACCEPT: read_value = {16'd0, accept_count_q};
       ADDR_ERR_DROP:   read_value = {16'd0, drop_count_q};
       ADDR_DROP_CAUSE: read_value = {28'd0, drop_cause_q};
+      ADDR_LANE_EXCL:  read_value = {24'd0, lane_exclude};
       default:         read_value = 32'd0;
     endcase
   end

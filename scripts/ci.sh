@@ -55,30 +55,12 @@ top_function() {
   step top_function signoff run signoff/detmold_kkr.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 }
 
-# Wait until a sign-off run has compiled its coverage bench, or has ended
-coverage_compiled() {
-  until [ -x "build/ci/signoff_$1/coverage/line0/obj/bench" ] || grep -q " $1 " "$log_dir/results" 2>/dev/null; do
-    sleep 10
-  done
-}
-
-# The ECO's checks start once both coverage benches above are compiled.
-# Each of these compiles takes about 14 GB, and a third one beside them
-# would not fit in the machine's 48 GB.
-eco_function() {
-  step eco1_src make eco1-src
-  coverage_compiled lane_function
-  coverage_compiled top_function
-  step eco1_function signoff run signoff/detmold_kkr_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco1_function
-}
-
 # All groups side by side
 lane_flow &
 top_netlist &
 short_steps &
 lane_function &
 top_function &
-eco_function &
 wait
 
 for log in "$log_dir"/*.log; do
@@ -90,4 +72,4 @@ cat "$log_dir/results"
 passed=$(grep -c '^PASS' "$log_dir/results")
 failed=$(grep -c '^FAIL' "$log_dir/results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# signoff.sh : both levels and the ECO to GDS, sign-off, checks
+# signoff.sh : both levels to GDS, sign-off and own checks
 # =============================================================================
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -28,46 +28,38 @@ step() {
 step bench_counters env BENCH_JOBS=2 tb/run_bench.sh counters &
 bench_job=$!
 
-# Partition, then its sign-off beside release 1.0's top layout. Every
-# sign-off run renews its rows of runs/signoff.csv.
+# Partition, then its sign-off beside the top's layout. Both sign-off runs
+# renew runs/signoff.csv.
 step lane_layout make lane-gds lane-views lane-routed-image
 step lane_signoff signoff run signoff/kkr_lane.toml --out build/signoff/kkr_lane --record &
 lane_job=$!
 step top_layout make top-gds top-routed-image
+wait "$lane_job"
+step top_signoff signoff run signoff/detmold_kkr.toml --out build/signoff/detmold_kkr --record
 
-# Release 1.0's top sign-off beside the ECO's layout, which starts from
-# release 1.0's final database
-step top_signoff signoff run signoff/detmold_kkr.toml --out build/signoff/detmold_kkr --record &
-top_job=$!
-step eco1_layout make eco1-gds eco1-routed-image
-wait "$lane_job" "$top_job"
-step eco1_signoff signoff run signoff/detmold_kkr_eco1.toml --out build/signoff/detmold_kkr_eco1 --record
-
-# Own checks on release 1.1's database. The three flat sessions' checks run
-# side by side (each sta session holds about 5 GB), the short ones and the
-# views beside them.
-step flat_timing make eco1-flat-timing &
+# Own checks. The three flat sessions' checks run side by side (each sta
+# session holds about 5 GB), the short ones and the views beside them.
+step flat_timing make flat-timing &
 flat_job=$!
-step boundary_paths make eco1-boundary-paths &
+step boundary_paths make boundary-paths &
 boundary_job=$!
-step clock_report make eco1-clock-report &
+step clock_report make clock-report &
 clock_job=$!
-step floorplan_check make eco1-check-floorplan
-step design_report make eco1-design-report
-step pin_report make eco1-pin-report
-step scan_shift make eco1-scan-sim
-step reset_four_state make eco1-reset-sim
+step floorplan_check make check-floorplan
+step design_report make design-report
+step pin_report make pin-report
+step scan_shift make scan-sim
+step reset_four_state make reset-sim
 
-# Hand-off views of release 1.1, and their port slacks and arcs against
-# the sign-off and flat timing
-release11="HANDOFF_TOP_BUILD=build/detmold_kkr_eco1 HANDOFF_TOP_SIGNOFF=build/signoff/detmold_kkr_eco1"
-step handoff make handoff $release11
-step handoff_check make handoff-check $release11
+# Hand-off views, and their port slacks and arcs against the sign-off and
+# flat timing
+step handoff make handoff
+step handoff_check make handoff-check
 wait "$flat_job" "$boundary_job" "$clock_job" "$bench_job"
 
 echo "=== results"
 cat "$results"
-grep -h "^SIGNOFF" "$log_dir"/lane_signoff.log "$log_dir"/top_signoff.log "$log_dir"/eco1_signoff.log
+grep -h "^SIGNOFF" "$log_dir"/lane_signoff.log "$log_dir"/top_signoff.log
 failed=$(grep -c '^FAIL' "$results")
 echo "$(grep -c '^PASS' "$results") passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -126,6 +126,7 @@ module detmold_kkr_tb;
   `include "kkr_tb_monitor.svh"
   `include "kkr_tb_registers.svh"
   `include "kkr_tb_errors.svh"
+  `include "kkr_tb_exclude.svh"
   `include "kkr_tb_tests.svh"
 
   // ---------------------------------------------------------------------------

@@ -16,6 +16,7 @@
   int           model_accept = 0;
   int           model_drop = 0;
   logic [3:0]   model_cause = 4'h0;
+  logic [7:0]   model_exclude = 8'h00;
 
   function automatic void model_core_reset();
     for (int k = 0; k < 4; k++)
@@ -25,6 +26,7 @@
     model_accept = 0;
     model_drop = 0;
     model_cause = 4'h0;
+    model_exclude = 8'h00;
     error_log_judged = error_log_count;
   endfunction
 
@@ -128,13 +130,28 @@
     return int'(value);
   endfunction
 
+  // Errors whose lane bit is clear in the exclusion value, as index[5:3] decodes it
+  function automatic logic [3:0] kept_errors(input logic [119:0] word, input logic [7:0] exclude);
+    logic [3:0] kept;
+    for (int n = 0; n < 4; n++)
+      kept[n] = !exclude[word[30 * n + 19 +: 3]];
+    return kept;
+  endfunction
+
   function automatic void lms_step(input int samples [4], input int radials [4], input int mu, inout int coef [4]);
+    lms_step_kept(samples, radials, 4'hf, mu, coef);
+  endfunction
+
+  function automatic void lms_step_kept(input int samples [4], input int radials [4], input logic [3:0] kept, input int mu,
+                                        inout int coef [4]);
     int gradient [4];
     int error_intensity;
     int power [4];
     for (int k = 0; k < 4; k++)
       gradient[k] = 0;
     for (int n = 0; n < 4; n++) begin
+      if (!kept[n])
+        continue;
       error_intensity = (projection_root(samples[n]) * radials[n] + 4096) >>> 13;
       power[0] = 256;
       power[1] = 4 * samples[n];
@@ -197,7 +214,7 @@
     word_samples(word, samples, radials, known);
     if (!known)
       fail($sformatf("%s: the bench has no block for a tag of an accepted word", what));
-    lms_step(samples, radials, model_mu, model_coef);
+    lms_step_kept(samples, radials, kept_errors(word, model_exclude), model_mu, model_coef);
     if (model_accept < 65535)
       model_accept++;
   endfunction

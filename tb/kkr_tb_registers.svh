@@ -2,16 +2,17 @@
 // kkr_tb_registers.svh : register port requester and handshake checker
 // =============================================================================
 
-  localparam logic [11:0] ADDR_ID         = 12'h000;
-  localparam logic [11:0] ADDR_CTRL       = 12'h004;
-  localparam logic [11:0] ADDR_STATUS     = 12'h008;
-  localparam logic [11:0] ADDR_TAG        = 12'h00c;
-  localparam logic [11:0] ADDR_COEF0      = 12'h010;
-  localparam logic [11:0] ADDR_ERR_ACCEPT = 12'h020;
-  localparam logic [11:0] ADDR_ERR_DROP   = 12'h024;
-  localparam logic [11:0] ADDR_DROP_CAUSE = 12'h028;
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CTRL         = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_TAG          = 12'h00c;
+  localparam logic [11:0] ADDR_COEF0        = 12'h010;
+  localparam logic [11:0] ADDR_ERR_ACCEPT   = 12'h020;
+  localparam logic [11:0] ADDR_ERR_DROP     = 12'h024;
+  localparam logic [11:0] ADDR_DROP_CAUSE   = 12'h028;
+  localparam logic [11:0] ADDR_LANE_EXCLUDE = 12'h02c;
 
-  localparam logic [31:0] ID_VALUE   = 32'h4b4b_5201;
+  localparam logic [31:0] ID_VALUE   = 32'h4b4b_5202;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0600;
 
   localparam int CAUSE_TAG_MISMATCH = 1;
@@ -159,6 +160,11 @@
     model_accept = 0;
     model_drop = 0;
     model_cause = 4'h0;
+  endtask
+
+  task automatic write_lane_exclude(input logic [7:0] value);
+    reg_write(ADDR_LANE_EXCLUDE, {24'h0, value});
+    model_exclude = value;
   endtask
 
   task automatic write_mu(input int value);

@@ -214,6 +214,7 @@
   // Registers as a core reset leaves them
   task automatic expect_after_core_reset(input string what);
     reg_expect(ADDR_CTRL, CTRL_RESET, what);
+    reg_expect(ADDR_LANE_EXCLUDE, 32'h0, what);
     expect_coefficients(what);
     expect_counters(what);
   endtask
@@ -360,31 +361,53 @@
     wait_for_run(400, "first run");
     random_activity(12);
 
-    // core_rst_n alone
+    // core_rst_n alone, LANE_EXCLUDE set before it
+    write_lane_exclude(8'h12);
+    reg_expect(ADDR_LANE_EXCLUDE, 32'h0000_0012, "LANE_EXCLUDE before the core reset");
     pulse_core_reset(16);
+    reg_expect(ADDR_LANE_EXCLUDE, 32'h0, "first access after the minimum core reset: LANE_EXCLUDE cleared");
     expect_table(TABLE_WORKLOAD);
     expect_after_core_reset("core reset at its minimum");
     wait_for_run(400, "run after the minimum core reset");
+    core_cycles(20);
+    exclusion_traffic(8'h12, "word after the core reset, LANE_EXCLUDE cleared");
 
     // lane_rst_n alone
     write_mu(9);
     send_aged(4, 6000, 4'h0, "accepted word");
     restore_workload_coefficients();
-    restart_lanes(16, CASE_WORKLOAD, random_range(1, 900), 1'b1);
+    write_lane_exclude(8'h12);
+    core_middle();
+    assert_lane_reset();
+    delay_ps(16 * longint'(period_ps));
+    release_lane_reset();
+    fork
+      reg_expect(ADDR_LANE_EXCLUDE, 32'h0000_0012, "first access after the minimum lane reset: LANE_EXCLUDE kept");
+      begin
+        delay_ps(16 * longint'(period_ps));
+        converter_start(CASE_WORKLOAD, random_range(1, 900), 1'b1);
+      end
+    join
     wait_for_run(400, "run after the minimum lane reset");
     reg_expect(ADDR_CTRL, 32'h0000_0900, "lane reset keeps CTRL");
     expect_counters("lane reset keeps the counters");
+    core_cycles(20);
+    exclusion_traffic(8'h00, "word after the lane reset, LANE_EXCLUDE kept");
 
     // cfg_rst_n alone, the run going on
+    write_lane_exclude(8'h90);
     expect_continuous = 1'b1;
     pulse_cfg_reset(8);
     reg_start_now = 1'b1;
-    reg_expect(ADDR_CTRL, 32'h0000_0900, "first access after the minimum cfg reset");
+    reg_expect(ADDR_LANE_EXCLUDE, 32'h0000_0090, "first access after the minimum cfg reset: LANE_EXCLUDE kept");
+    reg_expect(ADDR_CTRL, 32'h0000_0900, "cfg reset keeps CTRL");
     expect_coefficients("cfg reset keeps the coefficients");
+    exclusion_traffic(8'h00, "word after the cfg reset, LANE_EXCLUDE kept");
     expect_continuous = 1'b0;
 
     // All three together, each at its minimum
     random_activity(12);
+    write_lane_exclude(8'hc3);
     core_middle();
     assert_core_reset();
     assert_lane_reset();
@@ -712,6 +735,7 @@
     wait_for_run(400, "first run");
     expect_continuous = 1'b1;
     write_mu(8);
+    write_lane_exclude(8'h0f);
     core_cycles(30);
     table_now = TABLE_NONE;
 
@@ -744,6 +768,13 @@
     write_coefficients(values);
     expect_coefficients("coefficient write while frozen");
     expect_counters("while frozen");
+    clear_counters();
+
+    // LANE_EXCLUDE written while frozen applies to the first words accepted after the unfreeze
+    write_lane_exclude(8'hf0);
+    reg_expect(ADDR_LANE_EXCLUDE, 32'h0000_00f0, "LANE_EXCLUDE written while frozen");
+    send_aged(4, 3000, 4'(CAUSE_FROZEN), "word after the LANE_EXCLUDE write while frozen");
+    expect_coefficients("LANE_EXCLUDE write while frozen");
     clear_counters();
 
     // Unfreeze with errors in flight, accepted ones a suffix of the burst
@@ -784,6 +815,70 @@
     restore_workload_coefficients();
     core_cycles(80);
     check(table_now == TABLE_WORKLOAD, "output back on table A");
+
+    // Freeze held across a minimum lane reset
+    // Set B is loaded first, because set A equals the coefficients' reset values.
+    for (int k = 0; k < 4; k++)
+      values[k] = int'($signed(workload_coef_b[k]));
+    table_now = TABLE_NONE;
+    write_coefficients(values);
+    expect_table_after(TABLE_WORKLOAD_B, 20);
+    write_lane_exclude(8'h84);
+    reg_write(ADDR_CTRL, 32'h0000_0801);
+    model_frozen = 1'b1;
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b1, 1'b0), "STATUS frozen before the lane reset");
+    clear_counters();
+    check(table_now == TABLE_WORKLOAD_B, "output on table B before the lane reset");
+    expect_continuous = 1'b0;
+    core_middle();
+    assert_lane_reset();
+    fork
+      begin
+        delay_ps(16 * longint'(period_ps));
+        release_lane_reset();
+      end
+      begin
+        core_cycles(10);
+        send_error(random_error_word(tag_of_age(random_range(2, 30)), 3000));
+      end
+    join
+    fork
+      begin
+        reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b1, 1'b0), "first access after the minimum lane reset: STATUS frozen");
+        reg_expect(ADDR_CTRL, 32'h0000_0801, "lane reset while frozen keeps CTRL");
+        reg_expect(ADDR_LANE_EXCLUDE, 32'h0000_0084, "lane reset while frozen keeps LANE_EXCLUDE");
+      end
+      begin
+        for (int index = 0; index < 3; index++)
+          send_error(random_error_word(tag_of_age(random_range(2, 30)), 3000));
+      end
+    join
+    settle_errors("word while frozen with no run");
+    check(model_drop == 4 && model_cause == 4'(CAUSE_FROZEN | CAUSE_NOT_RUNNING),
+          $sformatf("bench arithmetic drops the four words as FROZEN and NOT_RUNNING, %0d words, causes %b", model_drop, model_cause));
+    expect_counters("words while frozen across the lane reset");
+    check(model_coef == values, "bench model keeps the coefficients across the lane reset");
+    expect_coefficients("lane reset while frozen keeps the coefficients");
+
+    // Unfreeze, then a run under the kept LANE_EXCLUDE
+    clear_counters();
+    reg_write(ADDR_CTRL, 32'h0000_0800);
+    model_frozen = 1'b0;
+    reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b0, 1'b0), "STATUS after unfreeze with the lanes stopped");
+    send_aged(random_range(2, 30), 3000, 4'(CAUSE_NOT_RUNNING), "word after unfreeze with no run");
+    expect_counters("after unfreeze with no run");
+    converter_start(CASE_WORKLOAD, random_range(1, 900), 1'b1);
+    wait_for_run(400, "run after the lane reset while frozen");
+    expect_continuous = 1'b1;
+    core_cycles(20);
+    exclusion_traffic(8'h00, "word after the lane reset while frozen, LANE_EXCLUDE kept");
+    for (int index = 0; index < 4; index++)
+      send_aged(random_range(1, 20), 3000, 4'h0, "word after the lane reset while frozen");
+    expect_coefficients("updates after the lane reset while frozen");
+    expect_counters("after the lane reset while frozen");
+    restore_workload_coefficients();
+    core_cycles(80);
+    check(table_now == TABLE_WORKLOAD, "output back on table A after the lane reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -865,6 +960,7 @@
     end
     check(saturated_high && saturated_low, "the lms case reaches both +32767 and -32768");
     expect_counters("after the lms words");
+    exclusion_words();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1044,15 +1140,16 @@
     int          values [4];
     int          upper;
     int          lower;
-    logic [11:0] undefined [12] = '{12'h02c, 12'h030, 12'h03c, 12'h040, 12'h100, 12'h410, 12'h800, 12'h810,
-                                    12'hffc, 12'h014 | 12'h400, 12'h204, 12'h08c};
-    logic [11:0] misaligned [10] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h007, 12'h011, 12'h012, 12'h016,
-                                     12'h021, 12'h02a};
+    logic [11:0] undefined [15] = '{12'h06c, 12'h030, 12'h03c, 12'h040, 12'h100, 12'h410, 12'h800, 12'h810,
+                                    12'hffc, 12'h014 | 12'h400, 12'h204, 12'h08c, 12'h0ac, 12'h42c, 12'h82c};
+    logic [11:0] misaligned [13] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h007, 12'h011, 12'h012, 12'h016,
+                                     12'h021, 12'h02a, 12'h02d, 12'h02e, 12'h02f};
 
     watchdog_ps = 30_000_000;
     load_workload();
     bring_up(-1, 0, 1'b0);
     expect_reset_registers("reset values");
+    reg_expect(ADDR_LANE_EXCLUDE, 32'h0, "reset values");
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
 
     // Read-only registers
@@ -1071,6 +1168,7 @@
     reg_expect(ADDR_STATUS, status_value(8'h00, 1'b0, 1'b0, 1'b1, 1'b0), "STATUS frozen with an empty pipeline");
     reg_write(ADDR_CTRL, CTRL_RESET);
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after unfreeze");
+    exclusion_register();
 
     // Coefficients are 16 bits, read sign-extended
     for (int k = 0; k < 4; k++) begin
@@ -1093,15 +1191,18 @@
     settle_one(4'(CAUSE_NOT_RUNNING | CAUSE_TAG_WINDOW | CAUSE_TAG_MISMATCH), "mismatched word with nothing issued");
     expect_counters("drops with no run");
 
-    // Undefined and misaligned addresses
-    for (int index = 0; index < 12; index++) begin
+    // Undefined and misaligned addresses, with LANE_EXCLUDE set so that none reads it
+    write_lane_exclude(8'ha5);
+    for (int index = 0; index < 15; index++) begin
       reg_expect(undefined[index], 32'h0, "undefined address reads zero");
       reg_write(undefined[index], 32'hffff_ffff);
     end
-    for (int index = 0; index < 10; index++) begin
+    for (int index = 0; index < 13; index++) begin
       reg_expect(misaligned[index], 32'h0, "misaligned address reads zero");
       reg_write(misaligned[index], 32'hffff_ffff);
     end
+    reg_expect(ADDR_LANE_EXCLUDE, 32'h0000_00a5, "LANE_EXCLUDE after writes to unused addresses");
+    write_lane_exclude(8'h00);
     reg_expect(ADDR_CTRL, CTRL_RESET, "CTRL after writes to unused addresses");
     expect_coefficients("coefficients after writes to unused addresses");
     expect_counters("counters after writes to unused addresses");
@@ -1153,6 +1254,10 @@
     coefficient_meet();
     wait_for_table(TABLE_WORKLOAD);
     expect_counters("after the meeting writes");
+
+    exclusion_write_in_traffic(8'h0f, 8'hf0, "LANE_EXCLUDE 0f to f0 in mid-traffic");
+    exclusion_write_in_traffic(8'hf0, 8'h66, "LANE_EXCLUDE f0 to 66 in mid-traffic");
+    wait_for_table(TABLE_WORKLOAD);
     core_cycles(40);
   endtask
 

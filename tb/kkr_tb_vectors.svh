@@ -36,6 +36,7 @@
   int error_radial [MAX_ERROR_WORDS][4];
   int error_after [MAX_ERROR_WORDS][4];
   int error_mu [MAX_ERROR_WORDS];
+  int error_exclude [MAX_ERROR_WORDS];
 
   function automatic int count_lines(input string path);
     int    file;
@@ -82,16 +83,18 @@
     read_coefficients("tests/cases/datapath.coef.hex", datapath_coef);
   endfunction
 
-  // A later init line changes MU for the words below it
+  // A later init line changes MU and an exclude line LANE_EXCLUDE for the words below it
   function automatic void load_errors(input string path);
     int    file;
     int    fields;
     int    mu;
+    int    exclude;
     int    value [13];
     string text;
     string word;
     error_words = 0;
     mu = 6;
+    exclude = 0;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -113,6 +116,11 @@
         mu = value[4];
         continue;
       end
+      if (word == "exclude") begin
+        fields = $sscanf(text, "exclude %d", exclude);
+        check(fields == 1 && exclude >= 0 && exclude <= 255, $sformatf("%s: exclude line holds one value of 0 to 255", path));
+        continue;
+      end
       fields = $sscanf(text, "%d %d %d %d %d %d %d %d %d %d %d %d %d", value[0], value[1], value[2], value[3], value[4],
                        value[5], value[6], value[7], value[8], value[9], value[10], value[11], value[12]);
       if (fields != 13) begin
@@ -128,6 +136,7 @@
         error_after[error_words][n]  = value[9 + n];
       end
       error_mu[error_words] = mu;
+      error_exclude[error_words] = exclude;
       error_words++;
     end
     $fclose(file);
