@@ -147,11 +147,40 @@ write positions then hold the same sample cycle.
 
 Each lane's Gray write pointer is synchronized into the ungated core domain
 and compared every cycle with a reference that advances one word per core
-cycle. A lane becomes healthy after its pointer has stayed within one word of
-the reference, either way, for 8 consecutive cycles. It is unhealthy from the
-first cycle in which the difference exceeds one word, and it then acquires a
-new reference. A lane whose ``lane_clk`` stops is therefore unhealthy within
-6 cycles of its last edge.
+cycle; the pointer less the reference is the lane's offset. After a reset,
+and after each fault below, the reference is set one word ahead of the
+pointer in every cycle in which the pointer has not advanced by exactly one
+word. Once the pointer has advanced by one word in two consecutive cycles,
+the lane's home is fixed at offset 0. A sound lane then keeps offset 0, or,
+where its edge lies within the synchronizer's aperture of the core edge,
+takes offset 0 and one neighbour, +1 or −1.
+
+A lane becomes healthy once its home is fixed and its offset has then
+stayed within one word of home, either way, for 8 consecutive cycles.
+With its home fixed, the lane has lost or gained words, is unhealthy and
+latches a lane fault (section 3.3), whether or not a run is in progress,
+in the cycle after its offset
+
+- is more than one word from home, or
+- is one word from home on the other side from an earlier step away, or
+- has been away from home for 32 consecutive cycles without having yet
+  come back from any step away since its home was fixed.
+
+A lane that has not yet come back from any step away is unhealthy from the
+cycle after its 8th consecutive cycle away, and no run starts in a cycle
+that follows one in which it is away. So a lane whose ``lane_clk`` stops is unhealthy
+within 6 cycles of its last edge, and any stop or restart that shifts its
+writes by one or more words is detected
+
+- at a lane whose offset has kept its home: within 8 cycles of its shifted
+  offset, ending a run, or keeping one from starting and latching the fault
+  within 32 cycles;
+- at a lane whose offset has taken two values: in the first cycle in which
+  its offset takes a value other than those two, which waits for as many
+  cycles as its edge stays on one side of the core edge.
+
+A stop within the first two words of a lane's ring, before its home is
+fixed, is detected only by the alignment of the lanes (section 3.3).
 
 3.3 Runs
 --------

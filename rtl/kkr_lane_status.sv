@@ -24,6 +24,8 @@ module kkr_lane_status (
   logic       reset_level;
   logic [2:0] pointer [8];
   logic [7:0] healthy_next;
+  logic [7:0] lane_pending;
+  logic [7:0] lane_lost;
   logic [7:0] candidate_ok;
   logic       aligned;
   logic [2:0] oldest;
@@ -46,7 +48,9 @@ module kkr_lane_status (
       .wr_gray      (wr_gray[3*k+2:3*k]),
       .pointer      (pointer[k]),
       .healthy_next (healthy_next[k]),
-      .healthy      (lane_healthy[k])
+      .healthy      (lane_healthy[k]),
+      .pending      (lane_pending[k]),
+      .fault        (lane_lost[k])
     );
   end
 
@@ -71,17 +75,20 @@ module kkr_lane_status (
 
   assign aligned = |candidate_ok;
 
-  // Run control. The first word of a run is in P1 two cycles after the start
-  // and leaves fld_data twelve cycles later. That word is never valid, so
-  // fld_valid rises at age 15 and the history starts with the second word.
+  // Run control. No run starts while a lane that has so far kept its home
+  // is away from it, and a lane that has lost or gained words latches a
+  // fault whether or not a run is in progress. The first word of a run is
+  // in P1 two cycles after the start and leaves fld_data twelve cycles
+  // later. That word is never valid, so fld_valid rises at age 15 and the
+  // history starts with the second word.
   assign all_healthy   = &lane_healthy;
   assign all_stay      = &healthy_next;
   assign words_checked = (run_age_q >= 4'd2);
 
-  assign start     = ~running & ~reset_level & ~lane_fault & all_healthy & all_stay & aligned;
+  assign start     = ~running & ~reset_level & ~lane_fault & all_healthy & all_stay & aligned & ~|lane_pending;
   assign run_keep  = running & ~reset_level & all_stay & (~words_checked | (&word_ok));
   assign run_next  = start | run_keep;
-  assign fault_set = (running & ~run_keep) | (~running & all_healthy & all_stay & ~aligned);
+  assign fault_set = (running & ~run_keep) | (~running & all_healthy & all_stay & ~aligned) | (|lane_lost);
 
   always_ff @(posedge clk) begin
     running <= run_next;
