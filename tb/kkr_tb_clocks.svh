@@ -15,6 +15,9 @@
   int      lane_jitter_ps [8];
   bit      lane_halted [8];
   int      lane_skip_edges [8];
+  int      lane_hold_edges [8];
+  bit      lane_moved [8];
+  longint  lane_edges [8];
 
   longint  core_cycle = 0;
   longint  core_edge_ps = 0;
@@ -26,6 +29,9 @@
       lane_jitter_ps[lane]  = 0;
       lane_halted[lane]     = 1'b0;
       lane_skip_edges[lane] = 0;
+      lane_hold_edges[lane] = 0;
+      lane_moved[lane]      = 1'b0;
+      lane_edges[lane]      = 0;
       lane_phase_ps[lane]   = random_range(0, period_ps - 1);
     end
 
@@ -51,6 +57,15 @@
 
     for (int lane = 0; lane < 8; lane++)
       $display("lane %0d phase %0d ps jitter %0d ps", lane, lane_phase_ps[lane], lane_jitter_ps[lane]);
+  endfunction
+
+  // A moved lane takes its new phase after its next edge, and stays low for
+  // at least half a period before the first edge at that phase
+  function automatic void move_lane(input int lane, input longint phase_ps, input int jitter_ps);
+    lane_phase_ps[lane] = phase_ps;
+    lane_jitter_ps[lane] = jitter_ps;
+    lane_moved[lane] = 1'b1;
+    $display("lane %0d moves to phase %0d ps jitter %0d ps", lane, phase_ps, jitter_ps);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -104,7 +119,9 @@
     return (time_ps - clock_origin_ps) / period_ps + 1;
   endfunction
 
-  // A halted lane keeps its schedule, so it resumes at its old phase
+  // A halted lane keeps its schedule, so it resumes at its old phase. A
+  // skipped edge leaves lane_clk low for the period. A held edge leaves it
+  // high instead, and it falls half a period after the last held edge.
   for (genvar lane = 0; lane < 8; lane++) begin : lane_clock
     initial begin
       longint edge_ps;
@@ -115,14 +132,32 @@
       forever begin
         jitter = (lane_jitter_ps[lane] > 0) ? random_range(-lane_jitter_ps[lane], lane_jitter_ps[lane]) : 0;
         delay_ps(edge_ps + jitter - now_ps());
-        if (lane_skip_edges[lane] > 0)
+        if (lane_skip_edges[lane] > 0) begin
           lane_skip_edges[lane]--;
-        else if (!lane_halted[lane]) begin
-          lane_clk[lane] = 1'b1;
+          converter_lost_edge(lane);
+        end
+        else if (lane_clk[lane]) begin
+          lane_hold_edges[lane]--;
+          converter_lost_edge(lane);
           delay_ps(period_ps / 2);
-          lane_clk[lane] = 1'b0;
+          if (lane_hold_edges[lane] == 0)
+            lane_clk[lane] = 1'b0;
+        end
+        else if (lane_halted[lane])
+          converter_lost_edge(lane);
+        else begin
+          lane_clk[lane] = 1'b1;
+          lane_edges[lane]++;
+          delay_ps(period_ps / 2);
+          if (lane_hold_edges[lane] == 0)
+            lane_clk[lane] = 1'b0;
         end
         edge_ps += period_ps;
+        if (lane_moved[lane]) begin
+          lane_moved[lane] = 1'b0;
+          edge_ps = clock_origin_ps + lane_phase_ps[lane];
+          edge_ps += ((now_ps() + period_ps / 2 - edge_ps + period_ps - 1) / period_ps) * period_ps;
+        end
       end
     end
   end

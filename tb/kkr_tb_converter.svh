@@ -16,6 +16,10 @@
   int      lane_drop_edges = 0;
   longint  launch_ps [8][256];
 
+  // A converter that keeps time loses the sample cycle of every missing
+  // lane_clk edge, so the lane resumes with the samples of the present cycle
+  bit      converter_keeps_time = 1'b0;
+
   int      stream_case = CASE_WORKLOAD;
   int      stream_first_line = 0;
   bit      stream_looped = 1'b0;
@@ -74,6 +78,13 @@
     lane_drop_edges = edges;
     for (int lane = 0; lane < 8; lane++)
       lane_drop_index[lane] = index;
+  endfunction
+
+  function automatic void converter_lost_edge(input int lane);
+    if (converter_keeps_time && lane_state[lane] == LANE_STREAM) begin
+      launch_ps[lane][lane_next[lane] % 256] = now_ps();
+      lane_next[lane]++;
+    end
   endfunction
 
   for (genvar lane = 0; lane < 8; lane++) begin : lane_driver
