@@ -66,7 +66,9 @@ module detmold_kkr_tb;
 
   int     failures = 0;
   int     checks = 0;
+  int     fail_lines = 40;
   string  test_name = "workload";
+  string  test_list [$];
 
   function automatic longint now_ps();
     real now;
@@ -81,7 +83,7 @@ module detmold_kkr_tb;
 
   function automatic void fail(input string message);
     failures++;
-    if (failures <= 40)
+    if (failures <= fail_lines)
       $display("BENCH FAIL %s (at %0d ps)", message, now_ps());
   endfunction
 
@@ -95,6 +97,7 @@ module detmold_kkr_tb;
     if (reset_lag_seen > 0)
       $display("fld_valid stayed high for up to %0d core edges after a reset pin fell", reset_lag_seen);
     $display("%s: %0d checks, %0d failed", test_name, checks, failures);
+    $display("%s: %0d core cycles, %0d ns simulated", test_name, core_cycle, now_ps() / 1000);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -154,15 +157,41 @@ module detmold_kkr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("fail_lines=%d", fail_lines));
+    split_tests(test_name);
     period_ps = int'(period_ns * 1000.0);
-    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b) ^ test_seed(test_name);
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b) ^ test_seed(test_list[0]);
     if (random_state == 0)
       random_state = 1;
 
-    place_lanes(test_name);
+    place_lanes(test_list[0]);
     clocks_ready = 1'b1;
 
-    case (test_name)
+    // Tests after the first start from the state that the one before left
+    foreach (test_list[index]) begin
+      if (index > 0) begin
+        expect_continuous = 1'b0;
+        expect_no_run = 1'b0;
+      end
+      run_test(test_list[index]);
+    end
+    check(latency_worst <= 20, $sformatf("field latency %0d cycles within 20", latency_worst));
+    finish_run();
+  end
+
+  // One run may hold several tests, as in +test=lane_stop+lane_slip
+  function automatic void split_tests(input string names);
+    int first;
+    first = 0;
+    for (int index = 0; index <= names.len(); index++)
+      if (index == names.len() || names[index] == "+") begin
+        test_list.push_back(names.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "workload"     : test_workload();
       "datapath"     : test_datapath();
       "resets_alone" : test_resets_alone();
@@ -176,11 +205,9 @@ module detmold_kkr_tb;
       "phase"        : test_phase();
       "rounding"     : test_rounding();
       "counters"     : test_counters();
-      default        : fail($sformatf("unknown test %s", test_name));
+      default        : fail($sformatf("unknown test %s", name));
     endcase
-    check(latency_worst <= 20, $sformatf("field latency %0d cycles within 20", latency_worst));
-    finish_run();
-  end
+  endtask
 
   function automatic int unsigned test_seed(input string name);
     int unsigned value;
