@@ -198,6 +198,7 @@ module detmold_kkr_tb;
       "resets_min"   : test_resets_min();
       "lane_stop"    : test_lane_stop();
       "lanes_apart"  : test_lanes_apart();
+      "lane_slip"    : test_lane_slip();
       "tags"         : test_tags();
       "freeze"       : test_freeze();
       "lms"          : test_lms();

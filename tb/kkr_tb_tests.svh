@@ -612,6 +612,196 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // lane_slip
+  // ---------------------------------------------------------------------------
+
+  // The edges after a given block of a lane's stream are lost, held low or high
+  task automatic lose_lane_edges(input int lane, input int index, input int edges, input bit held_high);
+    while (!(lane_state[lane] == LANE_STREAM && lane_next[lane] >= index)) begin
+      @(posedge lane_clk[lane]);
+      delay_ps(10);
+    end
+    check(lane_next[lane] == index, $sformatf("lane %0d loses its edges from block index %0d, at %0d", lane, index, lane_next[lane]));
+    if (held_high)
+      lane_hold_edges[lane] = edges;
+    else
+      lane_skip_edges[lane] = edges;
+  endtask
+
+  // Every step falls 1 ps before a core edge, so the first edge of every lane
+  // lies in the core cycle after the start, at its phase after the core edge
+  task automatic restart_lanes_aligned(input int reset_cycles, input int idle_cycles, input int first_line);
+    @(posedge core_clk);
+    delay_ps(period_ps - 1);
+    assert_lane_reset();
+    delay_ps(longint'(reset_cycles) * period_ps);
+    release_lane_reset();
+    delay_ps(longint'(idle_cycles) * period_ps);
+    converter_start(CASE_WORKLOAD, first_line, 1'b1);
+  endtask
+
+  task automatic move_lanes(input longint phases [8], input int jitters [8]);
+    core_middle();
+    assert_lane_reset();
+    for (int lane = 0; lane < 8; lane++)
+      move_lane(lane, phases[lane], jitters[lane]);
+    core_cycles(4);
+  endtask
+
+  function automatic void slip_summary(input string what, input int checks_before, input int failures_before);
+    $display("%s: %0d failures in %0d checks", what, failures - failures_before, checks - checks_before);
+  endfunction
+
+  // One edge lost in a run. The run must end before the block of the lost
+  // sample cycle is valid, and no run may start until the next lane reset.
+  task automatic slip_in_run(input int lane, input int index, input bit held_high, input string what);
+    int         checks_before;
+    int         failures_before;
+    int         runs_before;
+    longint     lost_cycle;
+    logic [7:0] healthy;
+
+    checks_before = checks;
+    failures_before = failures;
+    wait_for_run(400, $sformatf("%s: run before the lost edge", what));
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), $sformatf("%s: STATUS in the run", what));
+    lose_lane_edges(lane, index, 1, held_high);
+    lost_cycle = core_edges_until(now_ps() - 10 + period_ps);
+    wait_for_run_end(40, what);
+    $display("%s: lane %0d lost the edge of block index %0d in cycle %0d, the run ended in cycle %0d after block index %0d",
+             what, lane, index, lost_cycle, run_end_cycle, next_index - 1);
+    check(next_index <= index, $sformatf("%s: last valid word is block index %0d, before the lost block index %0d", what, next_index - 1, index));
+
+    // A lane one word behind never comes back to its home, so it stays unhealthy
+    healthy = ~(8'h01 << lane);
+    core_cycles(40);
+    reg_expect(ADDR_STATUS, status_value(healthy, 1'b0, 1'b1, 1'b0, 1'b0), $sformatf("%s: STATUS after the lost edge", what));
+    expect_no_run = 1'b1;
+    runs_before = runs_seen;
+    core_cycles(200);
+    reg_expect(ADDR_STATUS, status_value(healthy, 1'b0, 1'b1, 1'b0, 1'b0), $sformatf("%s: STATUS 200 cycles later", what));
+    check(runs_seen == runs_before, $sformatf("%s: no run after the lost edge, saw %0d", what, runs_seen - runs_before));
+    expect_no_run = 1'b0;
+    slip_summary(what, checks_before, failures_before);
+  endtask
+
+  // Lane 1 stops after its home is fixed and before the lanes have been
+  // healthy for 8 cycles. No run may start until the next lane reset.
+  task automatic stop_before_healthy(input int edges, input bit held_high, input int first_line, input string what);
+    int         checks_before;
+    int         failures_before;
+    int         runs_before;
+    logic [7:0] healthy;
+
+    checks_before = checks;
+    failures_before = failures;
+    wait_for_run(400, $sformatf("%s: run before the lane reset", what));
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), $sformatf("%s: STATUS in the run", what));
+    restart_lanes_aligned(17, 16, first_line);
+    check(!in_run, $sformatf("%s: the lane reset ended the run", what));
+    expect_no_run = 1'b1;
+    runs_before = runs_seen;
+    lose_lane_edges(1, 3, edges, held_high);
+
+    healthy = (edges == 1) ? 8'hfd : 8'hff;
+    core_cycles(80);
+    reg_expect(ADDR_STATUS, status_value(healthy, 1'b0, 1'b1, 1'b0, 1'b0), $sformatf("%s: STATUS after the stop", what));
+    core_cycles(200);
+    reg_expect(ADDR_STATUS, status_value(healthy, 1'b0, 1'b1, 1'b0, 1'b0), $sformatf("%s: STATUS 200 cycles later", what));
+    check(runs_seen == runs_before, $sformatf("%s: no run after the stop, saw %0d", what, runs_seen - runs_before));
+    expect_no_run = 1'b0;
+    slip_summary(what, checks_before, failures_before);
+  endtask
+
+  task automatic test_lane_slip();
+    int     values [4];
+    longint phases [8];
+    int     jitters [8];
+    int     steps [3];
+    int     checks_before;
+    int     failures_before;
+    int     runs_before;
+    longint words_before;
+    longint last_edges;
+
+    watchdog_ps = now_ps() + 40_000_000;
+    converter_keeps_time = 1'b1;
+    load_workload();
+    bring_up(-1, 0, 1'b0);
+    for (int k = 0; k < 4; k++)
+      values[k] = int'($signed(workload_coef[k]));
+    write_coefficients(values);
+    expect_table(TABLE_WORKLOAD);
+    phases = '{744, 254, 85, 674, 823, 92, 734, 674};
+    jitters = '{0, 0, 0, 0, 0, 0, 0, 0};
+    move_lanes(phases, jitters);
+
+    // One edge lost at steady phases, the lanes started 16 and 17 cycles
+    // after the lane reset and in the middle of a core cycle
+    restart_lanes_aligned(20, 16, 0);
+    slip_in_run(5, 292, 1'b1, "lane 5 held high at block 292, start after 16 cycles");
+    restart_lanes_aligned(20, 17, 0);
+    slip_in_run(5, 292, 1'b1, "lane 5 held high at block 292, start after 17 cycles");
+    restart_lanes(20, CASE_WORKLOAD, 300, 1'b1);
+    slip_in_run(2, 350, 1'b0, "lane 2 missing pulse at block 350, start mid-cycle");
+
+    // Lanes 0, 2, 3, 5, 6 and 7 at the core edge, without jitter
+    phases = '{0, 469, 2, 0, 470, 2, 939, 2};
+    move_lanes(phases, jitters);
+
+    // Stops of lane 1 from block 3, three cycles into its ring
+    restart_lanes_aligned(20, 16, 600);
+    stop_before_healthy(1, 1'b0, 100, "lane 1 held low 1 cycle");
+    restart_lanes_aligned(20, 16, 150);
+    stop_before_healthy(7, 1'b0, 200, "lane 1 held low 7 cycles");
+    restart_lanes_aligned(20, 16, 250);
+    stop_before_healthy(9, 1'b0, 300, "lane 1 held low 9 cycles");
+    restart_lanes_aligned(20, 16, 350);
+    stop_before_healthy(1, 1'b1, 400, "lane 1 held high 1 cycle");
+    restart_lanes_aligned(20, 16, 450);
+    stop_before_healthy(7, 1'b1, 500, "lane 1 held high 7 cycles");
+    restart_lanes_aligned(20, 16, 550);
+    stop_before_healthy(9, 1'b1, 600, "lane 1 held high 9 cycles");
+
+    // One edge lost 2 ps after and 2 ps before the core edge
+    restart_lanes_aligned(20, 16, 100);
+    slip_in_run(2, 300, 1'b1, "lane 2 at +2 ps held high at block 300");
+    restart_lanes_aligned(20, 17, 200);
+    slip_in_run(2, 300, 1'b0, "lane 2 at +2 ps missing pulse at block 300");
+    restart_lanes_aligned(20, 16, 300);
+    slip_in_run(6, 300, 1'b1, "lane 6 at -2 ps held high at block 300");
+    restart_lanes_aligned(20, 17, 400);
+    slip_in_run(6, 300, 1'b0, "lane 6 at -2 ps missing pulse at block 300");
+
+    // Lane 0 at the core edge with 3 ps of jitter from edge to edge, so its
+    // synchronized pointer steps by 0, 1 or 2 words. It must stay healthy.
+    checks_before = checks;
+    failures_before = failures;
+    jitters[0] = 3;
+    move_lanes(phases, jitters);
+    restart_lanes_aligned(20, 16, 700);
+    wait_for_run(400, "run with lane 0 jittering at the core edge");
+    expect_continuous = 1'b1;
+    runs_before = runs_seen;
+    words_before = words_checked;
+    steps = '{0, 0, 0};
+    @(posedge core_clk);
+    last_edges = lane_edges[0];
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      @(posedge core_clk);
+      if (lane_edges[0] - last_edges <= 2)
+        steps[lane_edges[0] - last_edges]++;
+      last_edges = lane_edges[0];
+    end
+    $display("lane 0 jitter: %0d, %0d and %0d core cycles with 0, 1 and 2 lane_clk[0] edges", steps[0], steps[1], steps[2]);
+    check(steps[0] > 0 && steps[2] > 0, "lane 0 edges cross the core edge");
+    reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS after 4000 cycles with lane 0 jittering");
+    check(runs_seen == runs_before, "one run all along with lane 0 jittering");
+    check(words_checked - words_before > 3900, $sformatf("%0d words checked with lane 0 jittering", words_checked - words_before));
+    slip_summary("lane 0 jittering at the core edge", checks_before, failures_before);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // tags
   // ---------------------------------------------------------------------------
 

@@ -16,7 +16,7 @@ cd "$root"
 jobs=${BENCH_JOBS:-4}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload datapath resets_alone resets_min lane_stop lanes_apart tags freeze lms registers phase rounding counters)
+  runs=(workload datapath resets_alone resets_min lane_stop lanes_apart lane_slip tags freeze lms registers phase rounding counters)
 fi
 
 # Kit cells of the clock wrappers, as sign-off builds them from Liberty
