@@ -125,7 +125,7 @@
    "+test=datapath",
    "+test=resets_alone",
    "+test=resets_min",
-   "+test=lane_stop",
+   "+test=lane_stop+lane_slip",
    "+test=lanes_apart",
    "+test=tags",
    "+test=freeze",

@@ -13,6 +13,8 @@ cd "$root"
 # The counters run saturates both error counters, 131,000 core cycles. It is
 # run here and left out of design.json, because sign-off's coverage build
 # simulates about 60 core cycles a second and would take about 35 minutes over it.
+# Sign-off takes twelve runs at most, so design.json runs lane_stop and
+# lane_slip one after the other in a single simulation.
 jobs=${BENCH_JOBS:-4}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
