@@ -99,11 +99,11 @@ their run records (runs/runs.rst).
    |     |                                          |          | levels.                                  |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
    | R12 | With 1% in a partition and 2% at the     | medium   | The IR limit is split as 0.5% in a       | ``ir`` at both levels,   | ``ir`` pass at both levels,      |
-   |     | top, the top was short, because it       |          | partition and 2.5% at the top, with      | ``design-report`` IR     | ``design-report`` IR split pass  |
-   |     | carries all the current and the SRAM     |          | bumps of both rails over the SRAM rows   | split                    | (2.263% and 2.380%)              |
-   |     | array at about 8 W/mm², while a          |          | at 35 µm pitch or less.                  |                          |                                  |
-   |     | partition needs about a quarter of its   |          |                                          |                          |                                  |
-   |     | share.                                   |          |                                          |                          |                                  |
+   |     | top, the top was short, because it       |          | partition and 2.5% at the top. One bump  | ``design-report`` IR     | ``design-report`` IR split pass  |
+   |     | carries all the current and the SRAM     |          | of each rail sits on every M9 strap pair | split                    | (2.263% and 2.380%)              |
+   |     | array at about 8 W/mm², while a          |          | in seven rows at 33.6 µm across the      |                          |                                  |
+   |     | partition needs about a quarter of its   |          | whole die, which gives 84 VDD and 91 VSS |                          |                                  |
+   |     | share.                                   |          | bumps.                                   |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
 
 In run R1 the ``clocks`` group of the top failed only on a pending row with

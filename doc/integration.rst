@@ -77,7 +77,8 @@ amplitude minus the received amplitude. At most one error word may arrive per
 cycle, and no error may be older than 240 words, counted as in the
 Detmold-KKR interface, section 4.1. Words that break these rules, or arrive
 while adaptation is frozen or no run is in progress, are dropped and counted.
-Words that arrive during ``core_rst_n`` are ignored.
+The words that are ignored at ``core_rst_n`` are given in the Detmold-KKR
+interface, section 6.
 
 3. Register master
 ==================
@@ -85,8 +86,8 @@ Words that arrive during ``core_rst_n`` are ignored.
 The register master must follow the four-phase handshake of the Detmold-KKR
 interface, section 5.1, on ``cfg_clk``. It holds ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable from the rise of ``reg_req`` until ``reg_ack`` rises,
-and starts a new request only after ``reg_ack`` has fallen. A request is
-neither performed nor acknowledged during ``cfg_rst_n`` or ``core_rst_n``.
+and starts a new request only after ``reg_ack`` has fallen. What happens to
+a request at ``core_rst_n`` is given in the Detmold-KKR interface, section 6.
 After ``cfg_rst_n`` the master must lower ``reg_req`` and repeat any access
 that it still needs, because the access in progress may or may not have been
 performed.

@@ -205,9 +205,10 @@ reaches the previous sample cycle. ``fld_valid`` is high for the second and
 every later word of the run, and falls in the same cycle in which the run
 ends, so no word that follows a fault is marked valid. The partition clock
 gates close in that same cycle and never earlier, so every valid word holds
-the eight lanes' samples of one sample cycle. While no run is in progress and no
-reset is asserted, the partition clocks are stopped and ``fld_data`` holds
-its last word.
+the eight lanes' samples of one sample cycle. When a word read with
+``adc_valid`` low ends a run, the last valid word is the one read 12 cycles
+before it. While no run is in progress and no reset is asserted, the
+partition clocks are stopped and ``fld_data`` holds its last word.
 
 3.5 Tags
 --------
@@ -236,7 +237,8 @@ bit in ``DROP_CAUSE``.
    Cause           Condition for dropping
    ==============  ====================================================================
    TAG_MISMATCH    the four tags of the word differ
-   TAG_WINDOW      age ≥ min(issued, 240), with age = (tag_count − 1 − tag) mod 256
+   TAG_WINDOW      age of the tag of error 0 ≥ min(issued, 240), with
+                   age = (tag_count − 1 − tag) mod 256
    FROZEN          adaptation is frozen, freezing, or reopening (section 4.3)
    NOT_RUNNING     no run is in progress
    ==============  ====================================================================
@@ -270,9 +272,11 @@ received amplitude. Accepted words update the coefficients in the order in
 which they arrive, one word per cycle at most.
 
 The coefficient register takes the update 8 cycles after the edge that
-captures ``err_valid``. The new coefficients reach every lane's coefficient
-register 2 cycles later, in the same cycle in all lanes, so the first
-samples linearized with them are those of cycle 10 after the capture edge.
+captures ``err_valid``. Each word takes the ``MU`` that ``CTRL`` holds 6
+cycles after its acceptance check. The new coefficients reach every lane's
+coefficient register 2 cycles later, in the same cycle in all lanes, so the
+first samples linearized with them are those of cycle 10 after the capture
+edge.
 
 4.3 Freeze
 ----------
@@ -343,11 +347,12 @@ the next.
 
 The port uses a four-phase handshake on ``cfg_clk``. The requester raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
-them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
-``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
-lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. Each
-access crosses into the core domain and completes there in one core cycle,
-which lies between the rise of ``reg_req`` and the rise of ``reg_ack``.
+them until ``reg_ack`` rises. From the assertion of ``cfg_rst_n`` they are
+free. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
+requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new
+request may start once ``reg_ack`` is low. Each access crosses into the core
+domain and completes there in one core cycle, which lies between the rise of
+``reg_req`` and the rise of ``reg_ack``.
 
 5.2 Registers
 -------------
@@ -431,8 +436,11 @@ is listed below with its minimum length.
 
 No port accepts a transfer while the logic behind it is in reset. Converter
 words are discarded until the lane restarts (section 3.1), error words are
-ignored during ``core_rst_n``, and a register request is neither performed
-nor acknowledged while ``cfg_rst_n`` or ``core_rst_n`` is asserted. While
+ignored during ``core_rst_n`` and at the first three ``core_clk`` edges after
+its release, and a register request raised during ``core_rst_n`` is
+performed only after that reset ends. An access that the core performed
+before ``core_rst_n`` reached it can still be acknowledged in the first 3
+``cfg_clk`` cycles of that reset, which then clears what it wrote. While
 ``test_mode`` is 1 every synchronized reset is held inactive.
 
 7. Partition ports

@@ -4,7 +4,8 @@ Detmold-KKR is the receive front end of one wavelength of a 400G
 direct-detection DSP. It takes 64 six-bit intensity samples per core cycle from
 eight converter lanes, linearizes them, rebuilds the optical field by the
 Kramers-Kronig relation and delivers 64 complex samples (8-bit I and Q) per
-cycle to the equalizer. Tagged errors returned by the equalizer adapt the
+cycle to the equalizer. The phase comes from a Hilbert filter of 11 taps,
+planned at 15, with 11 to 17 accepted. Tagged errors returned by the equalizer adapt the
 linearizer and DC coefficients of all lanes through an LMS loop. The block is
 implemented in ASAP7 at 1.0625 GHz (941 ps) as the top level `detmold_kkr`
 holding eight hardened lane partitions `kkr_lane` and twelve
@@ -114,7 +115,7 @@ R17); release 1.1 has no layout figures yet.
 | Throughput | 64 samples per cycle | 64 | R17 (sign-off bench) |
 | Converter sample to field output | ≤ 20 cycles | 17 | R17 (sign-off bench) |
 | Error return to new coefficients | ≤ 10 cycles | 10 | R17 (sign-off bench) |
-| Partition cells (planned size, the plan, section 7.7) | 45,520 | 45,520 synthesized, 53,700 placed | R17 |
+| Partition cells (estimate 27,000) | about 27,000 | 45,520 synthesized, 53,700 placed (the plan, section 7.7) | R17 |
 | Top cells (estimate 15,000) | about 15,000 | 18,902 synthesized, 28,948 placed | R17 |
 | Partition utilization | 58% at start | 58.0% floorplan, 69.1% routed | P2, R17 |
 | Top utilization | 52% at start | 50.9% placed (R4), 51.1% (R6) | R4, R6 |
