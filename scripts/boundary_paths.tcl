@@ -278,132 +278,136 @@ if {$step eq "flat"} {
   puts "BOUNDARY_STEP $step is none of top, flat, compare"
   exit 1
 }
-set side [expr {$corner eq "SS" ? "max" : "min"}]
-set check_name [expr {$side eq "max" ? "setup" : "hold"}]
-
-say ""
-say "$check_name, mode func, corner $corner, step $step"
-
-# -----------------------------------------------------------------------------
-# Step top: slack of every partition pin
-# -----------------------------------------------------------------------------
-
-if {$step eq "top"} {
-  set slacks [pin_slacks $side]
-  if {[dict size $slacks] == 0} {
-    stop "boundary pins timed" "no partition pin is on a timed path"
-  }
-  set stream [open $stem.top.tsv w]
-  dict for {name value} $slacks {
-    puts $stream [join [list $name {*}$value] \t]
-  }
-  close $stream
-  check 1 "boundary pins timed" "[dict size $slacks] partition pins, worst [format %.1f [lindex [dict get $slacks [lindex [worst_pins $slacks 1] 0]] 1]] ps"
-}
-
-# -----------------------------------------------------------------------------
-# Step flat: slack of the same pins, worst ones traced
-# -----------------------------------------------------------------------------
-
-if {$step eq "flat"} {
-  if {![file readable $stem.top.tsv]} {
-    stop "top slacks" "missing $stem.top.tsv"
-  }
-  set top_slacks {}
-  set stream [open $stem.top.tsv]
-  foreach line [split [string trim [read $stream]] \n] {
-    lassign [split $line \t] name direction slack
-    dict set top_slacks $name [list $direction $slack]
-  }
-  close $stream
-
-  set flat_slacks [pin_slacks $side]
-  if {[dict size $flat_slacks] == 0} {
-    stop "boundary pins timed" "no partition pin is on a timed path"
-  }
-  check 1 "boundary pins timed" "[dict size $flat_slacks] partition pins flat, [dict size $top_slacks] at the top"
-
-  set top_worst  [worst_pins $top_slacks $listed]
-  set flat_worst [worst_pins $flat_slacks $listed]
-  set stream [open $stem.flat.tsv w]
-  foreach name [lsort -unique [concat $top_worst $flat_worst]] {
-    set path [trace $name $side]
-    if {$path eq ""} {
-      check 0 "flat path" "none through $name"
-      continue
-    }
-    set top_slack  [expr {[dict exists $top_slacks $name] ? [lindex [dict get $top_slacks $name] 1] : ""}]
-    set flat_slack [expr {[dict exists $flat_slacks $name] ? [lindex [dict get $flat_slacks $name] 1] : ""}]
-    set lists [concat [expr {$name in $top_worst ? "top" : ""}] [expr {$name in $flat_worst ? "flat" : ""}]]
-    set direction [lindex [dict get [expr {[dict exists $flat_slacks $name] ? $flat_slacks : $top_slacks}] $name] 0]
-    puts $stream [join [list $name $direction $top_slack $flat_slack {*}[lrange $path 0 1] [join $lists ,]] \t]
-  }
-  close $stream
-  check [expr {$failures == 0}] "flat paths traced" "[llength [lsort -unique [concat $top_worst $flat_worst]]] partition pins"
-}
-
-# -----------------------------------------------------------------------------
-# Step compare: the same pins traced at the top, table
-# -----------------------------------------------------------------------------
 
 proc slack_text {value} {
   return [expr {$value eq "" ? "untimed" : [format %.1f $value]}]
 }
 
-if {$step eq "compare"} {
-  if {![file readable $stem.flat.tsv]} {
-    stop "flat slacks" "missing $stem.flat.tsv"
-  }
-  set rows {}
-  set stream [open $stem.flat.tsv]
-  foreach line [split [string trim [read $stream]] \n] {
-    lassign [split $line \t] name direction top_slack flat_slack flat_start flat_end lists
-    set path [trace $name $side]
-    if {$path eq ""} {
-      check 0 "top path" "none through $name"
-      continue
-    }
-    lassign $path top_start top_end
-    # Across an input the top path starts where the flat one does, and
-    # across an output it ends where the flat one does
-    set matched [expr {$direction eq "input" ? $top_start eq $flat_start : $top_end eq $flat_end}]
-    lappend rows [list $name $direction $top_slack $flat_slack $top_start $top_end \
-      $flat_start $flat_end $lists $matched]
-  }
-  close $stream
-  if {[llength $rows] == 0} {
-    stop "top paths traced" "no partition pin listed by the flat step"
-  }
-  check [expr {$failures == 0}] "top paths traced" "[llength $rows] partition pins"
+# Setup and hold at every corner, since a partition output's hold at SS is
+# checked nowhere else across the boundary
+foreach side {max min} {
+  set check_name [expr {$side eq "max" ? "setup" : "hold"}]
 
-  foreach {list_name title} {top "Ten worst at the top (view slack)" flat "Ten worst flat"} {
-    # Untimed slacks sort last
-    set keyed {}
-    foreach row $rows {
-      if {$list_name in [split [lindex $row 8] ,]} {
-        set key [lindex $row [expr {$list_name eq "top" ? 2 : 3}]]
-        lappend keyed [list [expr {$key eq "" ? 1e30 : $key}] $row]
+  say ""
+  say "$check_name, mode $::env(FLAT_MODE), corner $corner, step $step"
+
+  # ---------------------------------------------------------------------------
+  # Step top: slack of every partition pin
+  # ---------------------------------------------------------------------------
+
+  if {$step eq "top"} {
+    set slacks [pin_slacks $side]
+    if {[dict size $slacks] == 0} {
+      stop "boundary pins timed" "no partition pin is on a timed path"
+    }
+    set stream [open $stem.top.$side.tsv w]
+    dict for {name value} $slacks {
+      puts $stream [join [list $name {*}$value] \t]
+    }
+    close $stream
+    check 1 "boundary pins timed" "[dict size $slacks] partition pins, worst [format %.1f [lindex [dict get $slacks [lindex [worst_pins $slacks 1] 0]] 1]] ps"
+  }
+
+  # ---------------------------------------------------------------------------
+  # Step flat: slack of the same pins, worst ones traced
+  # ---------------------------------------------------------------------------
+
+  if {$step eq "flat"} {
+    if {![file readable $stem.top.$side.tsv]} {
+      stop "top slacks" "missing $stem.top.$side.tsv"
+    }
+    set top_slacks {}
+    set stream [open $stem.top.$side.tsv]
+    foreach line [split [string trim [read $stream]] \n] {
+      lassign [split $line \t] name direction slack
+      dict set top_slacks $name [list $direction $slack]
+    }
+    close $stream
+
+    set flat_slacks [pin_slacks $side]
+    if {[dict size $flat_slacks] == 0} {
+      stop "boundary pins timed" "no partition pin is on a timed path"
+    }
+    check 1 "boundary pins timed" "[dict size $flat_slacks] partition pins flat, [dict size $top_slacks] at the top"
+
+    set top_worst  [worst_pins $top_slacks $listed]
+    set flat_worst [worst_pins $flat_slacks $listed]
+    set stream [open $stem.flat.$side.tsv w]
+    foreach name [lsort -unique [concat $top_worst $flat_worst]] {
+      set path [trace $name $side]
+      if {$path eq ""} {
+        check 0 "flat path" "none through $name"
+        continue
+      }
+      set top_slack  [expr {[dict exists $top_slacks $name] ? [lindex [dict get $top_slacks $name] 1] : ""}]
+      set flat_slack [expr {[dict exists $flat_slacks $name] ? [lindex [dict get $flat_slacks $name] 1] : ""}]
+      set lists [concat [expr {$name in $top_worst ? "top" : ""}] [expr {$name in $flat_worst ? "flat" : ""}]]
+      set direction [lindex [dict get [expr {[dict exists $flat_slacks $name] ? $flat_slacks : $top_slacks}] $name] 0]
+      puts $stream [join [list $name $direction $top_slack $flat_slack {*}[lrange $path 0 1] [join $lists ,]] \t]
+    }
+    close $stream
+    check [expr {$failures == 0}] "flat paths traced" "[llength [lsort -unique [concat $top_worst $flat_worst]]] partition pins"
+  }
+
+  # ---------------------------------------------------------------------------
+  # Step compare: the same pins traced at the top, table
+  # ---------------------------------------------------------------------------
+
+  if {$step eq "compare"} {
+    if {![file readable $stem.flat.$side.tsv]} {
+      stop "flat slacks" "missing $stem.flat.$side.tsv"
+    }
+    set rows {}
+    set stream [open $stem.flat.$side.tsv]
+    foreach line [split [string trim [read $stream]] \n] {
+      lassign [split $line \t] name direction top_slack flat_slack flat_start flat_end lists
+      set path [trace $name $side]
+      if {$path eq ""} {
+        check 0 "top path" "none through $name"
+        continue
+      }
+      lassign $path top_start top_end
+      # Across an input the top path starts where the flat one does, and
+      # across an output it ends where the flat one does
+      set matched [expr {$direction eq "input" ? $top_start eq $flat_start : $top_end eq $flat_end}]
+      lappend rows [list $name $direction $top_slack $flat_slack $top_start $top_end \
+        $flat_start $flat_end $lists $matched]
+    }
+    close $stream
+    if {[llength $rows] == 0} {
+      stop "top paths traced" "no partition pin listed by the flat step"
+    }
+    check [expr {$failures == 0}] "top paths traced" "[llength $rows] partition pins"
+
+    foreach {list_name title} {top "Ten worst at the top (view slack)" flat "Ten worst flat"} {
+      # Untimed slacks sort last
+      set keyed {}
+      foreach row $rows {
+        if {$list_name in [split [lindex $row 8] ,]} {
+          set key [lindex $row [expr {$list_name eq "top" ? 2 : 3}]]
+          lappend keyed [list [expr {$key eq "" ? 1e30 : $key}] $row]
+        }
+      }
+      say ""
+      say "$title, slack in ps, difference flat less top, * where the top-side register differs"
+      say [format "  %8s  %8s  %8s  %-3s  %-26s  %s" top flat diff dir "partition pin" "flat path"]
+      foreach row [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}] {
+        lassign $row name direction top_slack flat_slack top_start top_end flat_start flat_end lists matched
+        set difference [expr {$top_slack ne "" && $flat_slack ne "" ? [format %.1f [expr {$flat_slack - $top_slack}]] : "-"}]
+        say [format "  %8s  %8s  %8s  %-3s  %-26s  %s -> %s%s" [slack_text $top_slack] [slack_text $flat_slack] \
+          $difference [expr {$direction eq "input" ? "in" : "out"}] $name $flat_start $flat_end \
+          [expr {$matched ? "" : " *"}]]
       }
     }
-    say ""
-    say "$title, slack in ps, difference flat less top, * where the top-side register differs"
-    say [format "  %8s  %8s  %8s  %-3s  %-26s  %s" top flat diff dir "partition pin" "flat path"]
-    foreach row [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}] {
-      lassign $row name direction top_slack flat_slack top_start top_end flat_start flat_end lists matched
-      set difference [expr {$top_slack ne "" && $flat_slack ne "" ? [format %.1f [expr {$flat_slack - $top_slack}]] : "-"}]
-      say [format "  %8s  %8s  %8s  %-3s  %-26s  %s -> %s%s" [slack_text $top_slack] [slack_text $flat_slack] \
-        $difference [expr {$direction eq "input" ? "in" : "out"}] $name $flat_start $flat_end \
-        [expr {$matched ? "" : " *"}]]
-    }
-  }
 
-  set differing [lsearch -all -inline -index 9 $rows 0]
-  if {[llength $differing] > 0} {
-    say ""
-    say "Top path of the starred rows"
-    foreach row $differing {
-      lassign $row name direction top_slack flat_slack top_start top_end
-      say "  $name: $top_start -> $top_end"
+    set differing [lsearch -all -inline -index 9 $rows 0]
+    if {[llength $differing] > 0} {
+      say ""
+      say "Top path of the starred rows"
+      foreach row $differing {
+        lassign $row name direction top_slack flat_slack top_start top_end
+        say "  $name: $top_start -> $top_end"
+      }
     }
   }
 }

@@ -99,7 +99,7 @@ flat_session = env $(flat_env) CHECKS_BUILD=$(3).work FLAT_MODE=$(1) FLAT_CORNER
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) $(5) \
   REPORT_FILE=$(3).rpt EXCERPT_FILE=$(3).txt $(CHECKS_STA) $(4) > $(3).log 2>&1
 
-# Setup at SS and hold at FF in both modes. Every session runs, and the
+# Setup and hold at SS and FF in both modes. Every session runs, and the
 # target fails if any of them fails.
 flat-timing: scripts/flat_timing.tcl scripts/flat_load.tcl $(CHECKS_INPUTS)
 	mkdir -p $(CHECKS_OUT)
@@ -139,29 +139,35 @@ flat-timing-bad: tests/cases/flat_timing_bad.tcl scripts/flat_timing.tcl scripts
 BOUNDARY_LANE_LIB_SS ?= build/kkr_lane/kkr_lane_ss.lib
 BOUNDARY_LANE_LIB_FF ?= build/kkr_lane/kkr_lane_ff.lib
 
-# $(call boundary_session,corner,step): one step of the comparison in
-# functional mode, with its report and log under boundary_paths_corner_step
-boundary_session = env $(flat_env) CHECKS_BUILD=$(CHECKS_OUT)/boundary_paths_$(1)_$(2).work FLAT_MODE=func FLAT_CORNER=$(1) FLAT_SDC=$(FLAT_SDC_func) $(call flat_reference,func,$(1)) \
-  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(1)) \
-  BOUNDARY_LANE_LIB=$(BOUNDARY_LANE_LIB_$(1)) BOUNDARY_STEP=$(2) BOUNDARY_STEM=$(CHECKS_OUT)/boundary_paths_$(1) \
-  REPORT_FILE=$(CHECKS_OUT)/boundary_paths_$(1)_$(2).rpt $(CHECKS_STA) scripts/boundary_paths.tcl \
-  > $(CHECKS_OUT)/boundary_paths_$(1)_$(2).log 2>&1
+# $(call boundary_session,mode,corner,step): one step of the comparison,
+# with its report and log under boundary_paths_mode_corner_step
+boundary_session = env $(flat_env) CHECKS_BUILD=$(CHECKS_OUT)/boundary_paths_$(1)_$(2)_$(3).work FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_SDC=$(FLAT_SDC_$(1)) $(call flat_reference,$(1),$(2)) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) \
+  BOUNDARY_LANE_LIB=$(BOUNDARY_LANE_LIB_$(2)) BOUNDARY_STEP=$(3) BOUNDARY_STEM=$(CHECKS_OUT)/boundary_paths_$(1)_$(2) \
+  REPORT_FILE=$(CHECKS_OUT)/boundary_paths_$(1)_$(2)_$(3).rpt $(CHECKS_STA) scripts/boundary_paths.tcl \
+  > $(CHECKS_OUT)/boundary_paths_$(1)_$(2)_$(3).log 2>&1
 
-# The last report of each corner, the table or the step that failed
+# The last report of each mode and corner, the table or the step that failed
 boundary_last = for step in compare flat top; do \
-  if [ -f $(CHECKS_OUT)/boundary_paths_$(1)_$$step.rpt ]; then cat $(CHECKS_OUT)/boundary_paths_$(1)_$$step.rpt; break; fi; \
+  if [ -f $(CHECKS_OUT)/boundary_paths_$(1)_$(2)_$$step.rpt ]; then cat $(CHECKS_OUT)/boundary_paths_$(1)_$(2)_$$step.rpt; break; fi; \
   done
 
-# Setup at SS and hold at FF, top with the partition views against flat
+boundary_steps = { $(call boundary_session,$(1),$(2),top) && $(call boundary_session,$(1),$(2),flat) && \
+  $(call boundary_session,$(1),$(2),compare); }
+
+# Setup and hold at SS and FF in both modes, top with the partition views
+# against flat
 boundary-paths: scripts/boundary_paths.tcl scripts/flat_load.tcl $(CHECKS_INPUTS)
 	mkdir -p $(CHECKS_OUT)
 	rm -rf $(CHECKS_OUT)/boundary_paths*
 	status=0; \
-	{ $(call boundary_session,SS,top) && $(call boundary_session,SS,flat) && \
-	  $(call boundary_session,SS,compare); } || status=1; \
-	{ $(call boundary_session,FF,top) && $(call boundary_session,FF,flat) && \
-	  $(call boundary_session,FF,compare); } || status=1; \
-	{ $(call boundary_last,SS); $(call boundary_last,FF); } > $(CHECKS_OUT)/boundary_paths.txt; \
+	$(call boundary_steps,func,SS) || status=1; \
+	$(call boundary_steps,func,FF) || status=1; \
+	$(call boundary_steps,shift,SS) || status=1; \
+	$(call boundary_steps,shift,FF) || status=1; \
+	{ $(call boundary_last,func,SS); $(call boundary_last,func,FF); \
+	  $(call boundary_last,shift,SS); $(call boundary_last,shift,FF); } > $(CHECKS_OUT)/boundary_paths.txt; \
 	cat $(CHECKS_OUT)/boundary_paths.txt; \
 	exit $$status
 
