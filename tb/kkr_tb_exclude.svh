@@ -134,7 +134,7 @@
     logic [7:0]   exclude;
     logic [119:0] word;
 
-    load_errors("build/eco1/src/tests/cases/exclude.err.txt");
+    load_errors("tests/cases/exclude.err.txt");
     check(error_words >= 40 && error_words % 4 == 0, $sformatf("exclude.err.txt holds groups of four words, %0d", error_words));
 
     // Reference check of the file against the bench's own update rules
