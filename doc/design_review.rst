@@ -139,10 +139,15 @@ result of the covering check in run R1 and run R2.
    |     | 1, 0, 2, 1.                              |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
    | F3  | One lane_clk stops for a short time. The | high     | Every lane fault is latched in the       | ``bench`` lane_stop      | ``bench`` pass at both levels    |
-   |     | run then restarts by itself with that    |          | ungated domain and blocks the next run   |                          |                                  |
-   |     | lane one word behind, which the one-word |          | until lane_rst_n or core_rst_n.          |                          |                                  |
-   |     | window still accepts, and the field      |          |                                          |                          |                                  |
-   |     | mixes two sample cycles.                 |          |                                          |                          |                                  |
+   |     | run then restarts by itself with that    |          | ungated domain, before or during a run,  |                          |                                  |
+   |     | lane one word behind, which the one-word |          | and blocks the next run until lane_rst_n |                          |                                  |
+   |     | window still accepts, and the field      |          | or core_rst_n. The lane health rule      |                          |                                  |
+   |     | mixes two sample cycles.                 |          | (interface, section 3.2) fixes each      |                          |                                  |
+   |     |                                          |          | lane's home offset at the start of its   |                          |                                  |
+   |     |                                          |          | ring and judges a lane that has kept it  |                          |                                  |
+   |     |                                          |          | strictly, so a lane one word behind      |                          |                                  |
+   |     |                                          |          | latches a fault, where that rule detects |                          |                                  |
+   |     |                                          |          | it.                                      |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
    | F4  | cfg_rst_n asserted asynchronously clears | high     | The reset synchronizers synchronize      | ``bench`` resets_min,    | ``bench`` pass at both levels    |
    |     | the address and data bits at different   |          | assertion as well as release, gate       | resets_alone             |                                  |

@@ -56,7 +56,8 @@ cycle (Detmold-KKR interface, section 3.1).
 
 Once a run has started, ``adc_valid`` must stay high. A low bit read during
 a run ends the run and latches a lane fault, and so does a stopped or
-restarted ``lane_clk``. The block then waits for ``lane_rst_n`` (or
+restarted ``lane_clk``, before or during a run, where the lane health rule
+of the Detmold-KKR interface, section 3.2, detects it. The block then waits for ``lane_rst_n`` (or
 ``core_rst_n``) before it starts another run, so the converter recovers a
 lane by the sequence above.
 

@@ -184,11 +184,14 @@ Each lane's Gray write pointer is synchronized into the ungated core domain
 by ``kkr_sync2`` and compared every cycle with a reference that advances one
 word per core cycle. The acceptance window is one word either way, because a
 lane edge close to the core edge makes a sound lane's synchronized pointer
-step 1, 0, 2, 1. The rules for healthy and unhealthy are those of the
-Detmold-KKR interface, section 3.2. Because the check runs on the ungated
-clock, a lane whose ``lane_clk`` stops is seen at once. Lane faults are
-latched in the same domain and are cleared only by ``lane_rst_n`` or
-``core_rst_n``. A lane that stops and restarts one word behind the others
+step 1, 0, 2, 1. Each lane's home offset is fixed at the start of its ring,
+and a lane that has so far kept it is judged strictly, so that one lost
+word at a steady phase is seen. The rules for healthy and unhealthy are
+those of the Detmold-KKR interface, section 3.2. Because the check runs on
+the ungated clock, a lane whose ``lane_clk`` stops is seen at once. Lane
+faults are latched in the same domain, before or during a run, and are
+cleared only by ``lane_rst_n`` or ``core_rst_n``. A lane that stops and
+restarts one or more words behind the others, as detected by that rule,
 cannot then start a new run by itself.
 
 3.2 Run sequencer
