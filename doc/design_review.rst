@@ -25,10 +25,12 @@ run of release 1.0: ``make signoff`` on a clean checkout of commit 56dacc0
 whose build folder began empty. Both levels gave SIGNOFF PASS (kkr_lane 26
 passed, detmold_kkr 29 passed), and 13 of its 14 steps passed. The scan
 shift simulation failed at the build of its top (a race in the parallel
-hierarchical build); commit 95a6a2f fixed the script, and ``make
-scan-sim`` at that commit on run R17's build passed. Where a row names
-``scan-sim``, its result is that rerun's. The results of earlier runs, R1 and R2 among them, are in
-their run records (runs/runs.rst).
+hierarchical build); commit 95a6a2f fixed the script, and ``make scan-sim``
+at that commit on run R17's build passed. Where a row names ``scan-sim``,
+its result is that rerun's. The results of earlier runs, R1 and R2 among
+them, are in their run records (runs/runs.rst). Release 1.1's results of
+these checks, and of those of section 2, are those of run R19, its release
+run, and are to be filled in (run R19).
 
 .. table:: Plan review
 
@@ -116,8 +118,8 @@ Run R1: make signoff from a clean checkout.
 ===================
 
 The six faults below were found in the plan after the review. They are
-fixed and covered in the same way, and the last two columns again give the
-result of the covering check in run R1 and run R2.
+fixed and covered in the same way, and the last column again gives the
+result of the covering check in run R17.
 
 .. table:: Further findings
 
@@ -138,11 +140,11 @@ result of the covering check in run R1 and run R2.
    |     | because its synchronized pointer steps   |          |                                          |                          |                                  |
    |     | 1, 0, 2, 1.                              |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | F3  | One lane_clk stops for a short time. The | high     | Every lane fault is latched in the       | ``bench`` lane_stop      | ``bench`` pass at both levels    |
-   |     | run then restarts by itself with that    |          | ungated domain, before or during a run,  |                          |                                  |
-   |     | lane one word behind, which the one-word |          | and blocks the next run until lane_rst_n |                          |                                  |
-   |     | window still accepts, and the field      |          | or core_rst_n. The lane health rule      |                          |                                  |
-   |     | mixes two sample cycles.                 |          | (interface, section 3.2) fixes each      |                          |                                  |
+   | F3  | One lane_clk stops for a short time. The | high     | Every lane fault is latched in the       | ``bench`` lane_stop,     | ``bench`` lane_stop pass at both |
+   |     | run then restarts by itself with that    |          | ungated domain, before or during a run,  | lane_slip                | levels. lane_slip is not in the  |
+   |     | lane one word behind, which the one-word |          | and blocks the next run until lane_rst_n |                          | bench of run R17, and release    |
+   |     | window still accepts, and the field      |          | or core_rst_n. The lane health rule      |                          | 1.0 lacks the rule that it       |
+   |     | mixes two sample cycles.                 |          | (interface, section 3.2) fixes each      |                          | checks.                          |
    |     |                                          |          | lane's home offset at the start of its   |                          |                                  |
    |     |                                          |          | ring and judges a lane that has kept it  |                          |                                  |
    |     |                                          |          | strictly, so a lane one word behind      |                          |                                  |
@@ -177,11 +179,12 @@ the interface sections that it changes were reviewed in the same way by a
 reviewer who had no part in that plan, working cases through normal
 operation, register writes in mid-traffic, freezes, each reset and the loop
 and timing budgets. The review found no fault in the datapath. Its findings
-are listed below. The last column gives the covering check's result on
-the patched copy of commit 8c38197 (``signoff run --only lock,design,bench``)
-where the check needs no layout. The checks that need the ECO's final
-database have not run, because run R18, the ECO on run R17's release 1.0
-databases, has not reached it (runs/r_eco1.rst).
+are listed below. Release 1.1 is built by the release flow, and the covering
+checks are those of its release run, run R19. Their results are to be
+filled in where the last column reads (run R19). The bench results given
+are those of ``signoff run --only lock,design,bench`` at commit 8c38197,
+which simulated the same lane exclusion applied to release 1.0's source,
+until run R19's replace them.
 
 .. table:: Release 1.1 review
 
@@ -202,7 +205,7 @@ databases, has not reached it (runs/r_eco1.rst).
    |     | still complete and change it.            |          | at all.                                  |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
    | E3  | The coefficient loop meets its 10 cycles | medium   | No change. The loop is counted from the  | ``bench`` lms, ``goals`` | ``bench`` pass, loop 10 cycles;  |
-   |     | only when counted from the edge that     |          | capture edge, as the interface (section  | bench_coef_loop_cycles   | ``goals`` not run                |
+   |     | only when counted from the edge that     |          | capture edge, as the interface (section  | bench_coef_loop_cycles   | ``goals`` (run R19)              |
    |     | captures err_valid. From the equalizer's |          | 4.2) and the plan (section 6.2) state    |                          |                                  |
    |     | launch edge it is 11 cycles.             |          | for both releases; the 500 ps from the   |                          |                                  |
    |     |                                          |          | equalizer's launch to the pin is the     |                          |                                  |
@@ -220,24 +223,24 @@ databases, has not reached it (runs/r_eco1.rst).
    |     | later without a basis, and the handshake |          |                                          |                          |                                  |
    |     | gives at least about 15.                 |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E6  | Two long paths of the change had no      | low      | The plan (section 10.2) budgets both: a  | ``slack`` setup at SS,   | not run: no final ECO database   |
-   |     | budget: the read-back from the new flops |          | core_clk path of one cycle and the 900   | ``exceptions``           | yet (R18a missed it, R18 +354 ps |
-   |     | in the north of the spine to             |          | ps bound of the cfg_clk to core_clk      |                          | placed)                          |
+   | E6  | Two long paths of the change had no      | low      | The plan (section 10.2) budgets both: a  | ``slack`` setup at SS,   | (run R19)                        |
+   |     | budget: the read-back from the new flops |          | core_clk path of one cycle and the 900   | ``exceptions``, run R19  |                                  |
+   |     | in the north of the spine to             |          | ps bound of the cfg_clk to core_clk      |                          |                                  |
    |     | core_read_data in the south strip, and   |          | crossings, each about 215 µm with        |                          |                                  |
    |     | the write from the register port's hold  |          | repeaters.                               |                          |                                  |
    |     | registers.                               |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
    | E7  | The plan gave the converter to field     | low      | The plan gives both figures.             | ``goals`` bench_field_la | ``bench`` 17 cycles; ``goals``   |
-   |     | latency as 17 cycles, the measured       |          |                                          | tency_cycles             | not run                          |
+   |     | latency as 17 cycles, the measured       |          |                                          | tency_cycles             | (run R19)                        |
    |     | figure, where its bound is 18.4.         |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
    | E8  | Bits of LANE_EXCLUDE above bit 7 had no  | low      | Bits that a register does not list read  | ``bench`` registers      | ``bench`` pass (registers)       |
    |     | stated behaviour.                        |          | as zero and ignore writes (interface,    |                          |                                  |
    |     |                                          |          | section 5.2).                            |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+
-   | E9  | Release 1.1 was said to differ from      | low      | The interface names the longer chain,    | ``scan-sim``             | not run: no final ECO database   |
-   |     | release 1.0 only in the function, its    |          | and the integration notes list the       |                          | yet                              |
-   |     | register and ID, while one top scan      |          | chains of release 1.1.                   |                          |                                  |
+   | E9  | Release 1.1 was said to differ from      | low      | The integration notes (section 9) list   | ``scan-sim``, run R19    | (run R19)                        |
+   |     | release 1.0 only in the function, its    |          | the chains of both releases, those of    |                          |                                  |
+   |     | register and ID, while one top scan      |          | release 1.1 from its own run.            |                          |                                  |
    |     | chain holds 8 flops more, so a release   |          |                                          |                          |                                  |
    |     | 1.0 shift pattern fails on it.           |          |                                          |                          |                                  |
    +-----+------------------------------------------+----------+------------------------------------------+--------------------------+----------------------------------+

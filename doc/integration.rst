@@ -15,12 +15,15 @@ north edge. The register master reaches the block on the south part of the
 west edge, and ``core_clk`` comes from the chip spine at mid-south. The
 ports are defined in the Detmold-KKR interface, section 1.
 
-Each table names the run that its figures come from. The clock, power and
-IR figures come from run R17, the release run, in which both levels give SIGNOFF PASS
-(section 11); its pin report is the same as run R11's, from which the pin
-tables of section 6 come. The main facts of one instance are listed below.
+These notes describe release 1.1, which ``make handoff`` hands off (section
+10). Its layout figures come from run R19, its release run, and are not yet
+filled in. Until they are, the layout figures below are release 1.0's, from
+run R17, the release run in which both levels of release 1.0 gave SIGNOFF
+PASS (section 11), and each table names its release and run. The pin
+tables of section 6 come from run R11, whose pin report run R17 repeats.
+The main facts of one instance are listed below.
 
-.. table:: One instance (run R17)
+.. table:: One instance (release 1.0, run R17)
 
    ==========================  ==================================================
    Item                        Value
@@ -57,9 +60,9 @@ cycle (Detmold-KKR interface, section 3.1).
 Once a run has started, ``adc_valid`` must stay high. A low bit read during
 a run ends the run and latches a lane fault, and so does a stopped or
 restarted ``lane_clk``, before or during a run, where the lane health rule
-of the Detmold-KKR interface, section 3.2, detects it. The block then waits for ``lane_rst_n`` (or
-``core_rst_n``) before it starts another run, so the converter recovers a
-lane by the sequence above.
+of the Detmold-KKR interface, section 3.2, detects it. The block then waits
+for ``lane_rst_n`` (or ``core_rst_n``) before it starts another run, so the
+converter recovers a lane by the sequence above.
 
 2. Equalizer
 ============
@@ -184,11 +187,13 @@ it on each side.
 The positions below are those of the pin report of run R11 (make
 pin-report, scripts/pin_report.tcl, on the final database; runs/reports,
 pin report). The report lists every signal pin in its order along each
-edge, and the tables below summarize it. The pin report of run R17, the release run
-from an empty build folder, lists the same pins at the same positions and
-layers, line for line (it also gives the pin shapes and the partitions'
-sizes, which the report gained after run R11). x counts from the west edge and y
-from the south edge of the die, in µm, at the pin's centre.
+edge, and the tables below summarize it. The pin report of run R17, release
+1.0's release run from an empty build folder, lists the same pins at the
+same positions and layers, line for line (it also gives the pin shapes and
+the partitions' sizes, which the report gained after run R11). The pin
+report of run R19 is to be compared with it in the same way. x counts from
+the west edge and y from the south edge of the die, in µm, at the pin's
+centre.
 
 6.1 North edge
 --------------
@@ -302,11 +307,12 @@ x_k + 1.020 and x_k + 45.516.
 ``core_clk`` enters at x = 223.952 µm on the south edge (M7), at the middle
 of the die, where the chip spine must deliver it. It feeds the root mux and
 the trunk of the south strip. The insertion delays from the pin are listed
-below, from the clock report of run R17 (scripts/clock_report.tcl, flat
-across both levels on the sign-off parasitics; runs/reports, clock report
-at SS and at FF).
+below, from the clock report of release 1.0's run R17
+(scripts/clock_report.tcl, flat across both levels on the sign-off
+parasitics; runs/reports, clock report at SS and at FF). Release 1.1's
+figures are those of run R19.
 
-.. table:: core_clk insertion from the pin (run R17)
+.. table:: core_clk insertion from the pin (release 1.0, run R17)
 
    ==========================================  =================  =================
    Figure                                      SS                 FF
@@ -320,14 +326,15 @@ at SS and at FF).
    port budget reference register              472.8 ps           298.5 ps
    ==========================================  =================  =================
 
-The ``err_*`` and ``fld_*`` budgets of section 5 count from the
-``core_clk`` arrival at the reference register that the top's sign-off
-takes for them (the clock report names it: u_lms.e4_round[2] at SS,
-u_err_input.err_data_q[5] at FF). The chip must therefore clock the
-equalizer's interface registers so that they see ``core_clk`` as late as
-that register does, which is the chip's delay to the ``core_clk`` pin plus
-472.8 ps at SS and 298.5 ps at FF (run R17). Any difference comes out of
-the 500 ps and 470 ps budgets of section 5. The top's Liberty view
+The ``err_*`` and ``fld_*`` budgets of section 5 count from the ``core_clk``
+arrival at the reference register that the top's sign-off takes for them
+(the clock report names it: u_lms.e4_round[2] at SS and
+u_err_input.err_data_q[5] at FF in release 1.0). The chip must therefore
+clock the equalizer's interface registers so that they see ``core_clk`` as
+late as that register does, which is the chip's delay to the ``core_clk``
+pin plus 472.8 ps at SS and 298.5 ps at FF in release 1.0 (run R17), and
+(run R19) at SS and (run R19) at FF in release 1.1. Any difference comes out
+of the 500 ps and 470 ps budgets of section 5. The top's Liberty view
 (section 10) carries the same insertion as its clock tree path.
 
 7.2 lane_clk, cfg_clk and scan_clk
@@ -336,12 +343,14 @@ the 500 ps and 470 ps budgets of section 5. The top's Liberty view
 ``lane_clk[k]`` enters on the north edge above partition k (section 6.1),
 on M5. The converter budgets count from that pin, so the chip need not match
 the internal lane tree, which is 184.7 ps at SS and 97.5 ps at FF at the
-latest flop, with a skew of 18.9 ps and 5.6 ps within a lane (run R17).
+latest flop, with a skew of 18.9 ps and 5.6 ps within a lane (release 1.0,
+run R17).
 
 ``cfg_clk`` enters at y = 3.084 µm on the west edge (M4), beside the
 register port. The 2.0 ns budgets of section 5 count from its arrival at
-the register port's reference register, 520.2 ps at SS and 295.3 ps at FF
-(run R17).
+the register port's reference register, 520.2 ps at SS and 295.3 ps at FF in
+release 1.0 (run R17), and (run R19) at SS and (run R19) at FF in release
+1.1.
 
 ``scan_clk`` enters at x = 209.292 µm on the south edge (M5, section 6.2)
 and is used in scan shift only.
@@ -366,15 +375,15 @@ that flow/top/pdn.tcl writes into the sign-off configuration.
    VSS    14.048 + 34.56·n, n = 0 to 12   8.832 + 33.6·m, m = 0 to 6      91
    =====  ==============================  ==============================  =====
 
-Each bump is modelled in the IR analysis as five feed points on its strap,
-2 µm apart and centred on the row (420 points on VDD, 455 on VSS). The
-power on the workload is listed below with the current that it draws, from
-the top's sign-off of run R17 (TT at 0.7 V). The sign-off counts each
-partition with the power of its own sign-off run, and the SRAMs with
-their Liberty view and the configured macro power, so the partition and
-SRAM lines are estimates in that sense.
+Each bump is modelled in the IR analysis as five feed points on its strap, 2
+µm apart and centred on the row (420 points on VDD, 455 on VSS). The power
+on the workload is listed below with the current that it draws, from the
+top's sign-off of release 1.0's run R17 (TT at 0.7 V). The sign-off counts
+each partition with the power of its own sign-off run, and the SRAMs with
+their Liberty view and the configured macro power, so the partition and SRAM
+lines are estimates in that sense.
 
-.. table:: Power and current (run R17)
+.. table:: Power and current (release 1.0, run R17)
 
    ======================================  ===========
    Item                                    Value
@@ -397,11 +406,11 @@ no part of it is left for the chip. The chip must deliver the nominal supply
 at the bump sites, and its own package and bump drop must be budgeted outside
 the block's 3%.
 
-In run R17 the partition meets its share, with 0.202% on VDD and 0.250% on
-VSS, and so does the top, with 2.061% on VDD and 2.130% on VSS (14.9 mV,
-the top's sign-off); the two levels together reach 2.263% and 2.380% (the
-design report). The IR analysis is static, with ideal supplies at the
-feed points above.
+In release 1.0's run R17 the partition meets its share, with 0.202% on VDD
+and 0.250% on VSS, and so does the top, with 2.061% on VDD and 2.130% on VSS
+(14.9 mV, the top's sign-off); the two levels together reach 2.263% and
+2.380% (the design report). The IR analysis is static, with ideal supplies
+at the feed points above.
 
 9. Scan shift
 =============
@@ -425,24 +434,26 @@ pins below.
    ====================  ===========================================================
 
 ``core_clk``, ``cfg_clk`` and the reset pins are not used in shift. The 45
-chains are listed below with their lengths and their inversion parity (scan
-shift simulation of run R11, make scan-sim). In release 1.1 chain 40 holds
-the eight ``LANE_EXCLUDE`` flops ahead of the ``FREEZE`` flop, 830 flops in
-all (run R18, make eco1-scan-sim). The scan flops have only an
-inverted output, so a chain of odd parity inverts its data.
+chains are listed below with their lengths and their inversion parity. The
+flow stitches each level's chains by placement, so release 1.1 has chains of
+its own, and shift patterns are made for each release from its own chains.
+The top's ``core_clk`` chains of release 1.1 hold the eight ``LANE_EXCLUDE``
+flops and the flops that the lane health rule adds. Release 1.0's lengths
+come from the scan shift simulation of run R11 (make scan-sim), and release
+1.1's from that of run R19. The scan flops have only an inverted output, so
+a chain of odd parity inverts its data.
 
-.. table:: Scan chains (run R11)
+.. table:: Scan chains
 
-   ==================  =========================  ========  ======
-   Bits                Flops                      Length    Parity
-   ==================  =========================  ========  ======
-   5k to 5k+2          partition k, ``core_clk``  900       even
-   5k+3                partition k, ``core_clk``  897       odd
-   5k+4                partition k, ``lane_clk``  448       even
-   40 to 43            top, ``core_clk``          822       even
-   44                  top, ``cfg_clk``           80        even
-   40, release 1.1     top, ``core_clk``          830       even
-   ==================  =========================  ========  ======
+   ===========  =========================  ===================  =====================
+   Bits         Flops                      Release 1.0 (R11)    Release 1.1 (R19)
+   ===========  =========================  ===================  =====================
+   5k to 5k+2   partition k, ``core_clk``  900, even            (run R19)
+   5k+3         partition k, ``core_clk``  897, odd             (run R19)
+   5k+4         partition k, ``lane_clk``  448, even            (run R19)
+   40 to 43     top, ``core_clk``          822, even            (run R19)
+   44           top, ``cfg_clk``           80, even             (run R19)
+   ===========  =========================  ===================  =====================
 
 A lane chain starts with 49 falling-edge flops, so its first bit reaches
 ``scan_out[5k+4]`` after 447 ``scan_clk`` cycles. Shift leaves every register
@@ -452,15 +463,15 @@ in an arbitrary state, so all three resets must be applied after
 10. Hand-off views
 ==================
 
-``make handoff`` builds the views below from the final databases and the
-sign-off parasitics into build/handoff, and writes their checksums to
-build/handoff/SHA256SUMS. ``make signoff`` ends with it. No view is kept in
-the repository. The databases and the sign-off runs that judged them are
-named by HANDOFF_TOP_BUILD, HANDOFF_TOP_SIGNOFF, HANDOFF_LANE_BUILD and
+``make handoff`` builds the views below of release 1.1 from the final
+databases and the sign-off parasitics into build/handoff, and writes their
+checksums to build/handoff/SHA256SUMS. ``make signoff`` builds both levels
+and ends with it and its checks. No view is kept in the repository. The
+databases and the sign-off runs that judged them are named by
+HANDOFF_TOP_BUILD, HANDOFF_TOP_SIGNOFF, HANDOFF_LANE_BUILD and
 HANDOFF_LANE_SIGNOFF (build/detmold_kkr, build/signoff/detmold_kkr,
 build/kkr_lane and build/signoff/kkr_lane by default), and the folder by
-HANDOFF_DIR, so that an ECO of the top is handed off from its own folders.
-No view needs a file outside the kit and the hand-off folder.
+HANDOFF_DIR. No view needs a file outside the kit and the hand-off folder.
 
 .. table:: Hand-off views (make handoff)
 
@@ -486,7 +497,8 @@ The corners are SS (0.63 V, 100 °C), TT (0.7 V, 25 °C) and FF (0.77 V,
 0 °C). The kit has one set of extraction rules, so the three SPEF files of
 a level hold the same parasitics. The trunk-latency and clock-gating
 reports at SS and FF are in the repository (runs/reports, clock report at
-SS and at FF, run R17).
+SS and at FF). Those kept there are release 1.0's, from run R17, until run
+R19's replace them.
 
 10.1 Constraints
 ----------------
@@ -505,9 +517,10 @@ A session took 40 to 50 s and under 1 GB, and the twelve took 4.3 min two
 at a time.
 The reference registers are listed below with the late and early arrival
 at their clock pin (CLK), counted from the level's clock port (make handoff
-on the databases of run R17).
+on release 1.0's databases of run R17). Release 1.1's reference registers
+and arrivals are those of run R19, and its hand-off constraints name them.
 
-.. table:: Port budget reference registers, detmold_kkr
+.. table:: Port budget reference registers, detmold_kkr (release 1.0, run R17)
 
    =====  ========  ======  ===========================================  ========  ========
    Mode   Clock     Corner  Reference register                           Late      Early
@@ -523,7 +536,7 @@ on the databases of run R17).
    shift  scan_clk  FF      ``u_history.write_data_q2[234]$_DFF_P_``     353.9 ps  306.9 ps
    =====  ========  ======  ===========================================  ========  ========
 
-.. table:: Port budget reference registers, kkr_lane
+.. table:: Port budget reference registers, kkr_lane (release 1.0, run R17)
 
    =====  ========  ======  ===================================================================  ========  ========
    Mode   Clock     Corner  Reference register                                                   Late      Early
@@ -550,9 +563,10 @@ once with the constraints as the sign-off read them, and the setup and hold
 slack of every port must agree within 0.01 ps. Where the sign-off report
 names a worst path that starts or ends at a port, that port's slack must
 also be the reported one, to the report's five digits. The results are
-listed below (make handoff-slacks on the hand-off of run R17's databases).
+listed below (make handoff-slacks on the hand-off of release 1.0's
+databases of run R17).
 
-.. table:: Port slacks from the hand-off views against the sign-off
+.. table:: Port slacks from the hand-off views against the sign-off (release 1.0, run R17)
 
    ===========  =====  ======  ======  ==========  ========================================================
    Level        Mode   Corner  Slacks  Largest     Worst port paths of the sign-off, hand-off slack
@@ -592,27 +606,27 @@ The TT constraints are written in the same way but not compared.
 10.2 Top timing view
 --------------------
 
-flow/handoff/top_views.tcl writes each top Liberty view in an sta session
-of its own corner, from both final netlists linked flat with both levels'
-sign-off parasitics, as flat timing reads them (scripts/flat_load.tcl).
-The partitions' clock wires therefore count as wires. In the views of
+flow/handoff/top_views.tcl writes each top Liberty view in an sta session of
+its own corner, from both final netlists linked flat with both levels'
+sign-off parasitics, as flat timing reads them (scripts/flat_load.tcl). The
+partitions' clock wires therefore count as wires. In the first hand-off of
 release 1.0, written on the partition's own view, they were lumped pin
 capacitance, and the partition's outputs read 20 ps late at FF (run R10,
 record of run R11) and 29 ps late at SS (``fld_data[0]``, against the flat
 view). The view is written from the ``func`` constraints of its corner
 without ``set_driving_cell``, since the model would count an input's driver
-into every arc of that input, and without derates. The partition's own
-views (flow/lane/views.tcl) are copied unchanged, because the top's flow
-and sign-off read them.
+into every arc of that input, and without derates. The partition's own views
+(flow/lane/views.tcl) are copied unchanged, because the top's flow and
+sign-off read them.
 
 write_timing_model gives each clock-to-output arc the arrival with nothing
 outside the pin and adds the driver's table along the load axis as if the
 output net had no load of its own, which puts a long output net too early.
 Each clock-to-output table is therefore moved to pass through the flat
-arrival and slew at the constraints' 4 fF, and keeps the driver's slope.
-In the views of run R17's databases the largest move was 77.5 ps at SS
-(``fld_valid``). A Liberty arc holds one value, so the SS and TT views carry
-the late paths, for setup, and the FF view carries the early ones, for
+arrival and slew at the constraints' 4 fF, and keeps the driver's slope. In
+the views of release 1.0's databases of run R17 the largest move was 77.5 ps
+at SS (``fld_valid``). A Liberty arc holds one value, so the SS and TT views
+carry the late paths, for setup, and the FF view carries the early ones, for
 hold. A view took 9 to 10 min and 4.2 GB, of which 4.5 min in
 write_timing_model.
 
@@ -625,9 +639,9 @@ them with the view's arcs at 4 fF, and an arc on one side only fails. The
 input margins and the clock-to-output side that the corner's view carries
 must agree within 2.0 ps. The other side is listed and not judged. The
 results are listed below, as the view less flat timing (make top-view-check
-on the hand-off of run R17's databases).
+on the hand-off of release 1.0's databases of run R17).
 
-.. table:: Top view against flat timing
+.. table:: Top view against flat timing (release 1.0, run R17)
 
    ========================  =====  =======================  =======================
    Arcs                      Count  SS, lowest to highest    FF, lowest to highest
@@ -655,7 +669,7 @@ the 3,417 slacks moved, by up to 15.3 ps, and ``err_data[31]`` read 25.112 ps
 of setup slack against the sign-off's 9.794 ps. The spoiled view read
 ``fld_data[130]`` 20.0 ps above the flat early path and ``err_data[7]``
 10.0 ps short, and lacked the two setup arcs of ``adc_data[17]`` (make
-handoff-check-bad on the hand-off of run R17's databases).
+handoff-check-bad on the hand-off of release 1.0's databases of run R17).
 
 The abstracts leave out what is listed below, so the chip must take these
 items from this document or from the full views.
@@ -677,6 +691,7 @@ items from this document or from the full views.
    Liberty   the crossings between clocks, which are bounded to 900 ps inside the block
    Liberty   the other side of each clock-to-output arc: at SS the early paths are 14
              to 39 ps sooner than the view, and at FF the late ones 7 to 19 ps later
+             (release 1.0, run R17)
    Liberty   kkr_lane only: the partition's clock wires, which its view carries as
              lumped pin capacitance on ``core_clk`` and ``scan_clk`` (24.6 and 31.1 fF
              at FF, run R10), which the top's view no longer reads
@@ -685,32 +700,38 @@ items from this document or from the full views.
 11. Status and open items
 =========================
 
-The views handed off are those of release 1.0. Run R17 (runs/r_release3.rst), ``make signoff`` on
-a clean checkout of commit 56dacc0 whose build folder began empty, gave
-SIGNOFF PASS at both levels (kkr_lane 26 passed, detmold_kkr 29 passed),
-and ``signoff run --release`` on the same databases passed at both levels
-(kkr_lane 27 passed, detmold_kkr 30 passed). Every other step of that
-``make signoff`` passed, the own checks and ``make handoff`` among them,
-except the scan shift simulation, whose build of the top failed at the
-link (a race in its parallel build); with the script fixed (commit
-95a6a2f), ``make scan-sim`` on the same build shifted every chain.
-Nothing that the sign-off judges is open, and no pending item stands.
+Release 1.1 is built by the release flow from synthesis at both levels, and
+``make handoff`` hands it off from build/kkr_lane and build/detmold_kkr by
+default. Its release run, run R19, is ``make signoff`` from an empty build
+folder: both levels to GDS, ``signoff run`` on kkr_lane and detmold_kkr, the
+own checks, and the hand-off with ``make handoff-check``. Its results are
+pending (run R19). Release 1.1 is signed off when that run gives SIGNOFF
+PASS at both levels and its other steps pass.
 
-The hand-off of release 1.0 had two faults, which the hand-off described
-in section 10 corrects on the same databases. Its constraints read their
-port budgets through a file that only this project's machine holds, and one
-file per mode could not give the reference register of every corner. Its
-top Liberty view was written from the partition's view, which put the
-partition's outputs about 20 ps late at FF, so that the chip's hold check on
-``fld_data`` at the equalizer was about 20 ps optimistic. ``make
-handoff-check`` and ``make handoff-check-bad`` hold both to the sign-off and
-to flat timing, and ``make signoff`` runs both checks on release 1.1's
-views.
+Release 1.0 (frozen at commit f7c9378) was signed off in run R17
+(runs/r_release3.rst), ``make signoff`` on a clean checkout of commit
+56dacc0 whose build folder began empty. It gave SIGNOFF PASS at both levels
+(kkr_lane 26 passed, detmold_kkr 29 passed), and ``signoff run --release``
+on the same databases passed at both levels (kkr_lane 27 passed,
+detmold_kkr 30 passed). Every other step of that ``make signoff`` passed,
+the own checks and ``make handoff`` among them, except the scan shift
+simulation, whose build of the top failed at the link (a race in its
+parallel build). With the script fixed (commit 95a6a2f), ``make scan-sim``
+on the same build shifted every chain. Nothing that its sign-off judged
+was left open. Release 1.0 lacks the lane health rule of the Detmold-KKR
+interface, section 3.2. A lane that loses one ``lane_clk`` edge at a steady
+phase stays healthy there, and a lane that stops before a run latches no
+fault.
 
-Release 1.1 (lane exclusion, interface section 4.4) is not yet signed
-off: its ECO's layout has not reached a final database (runs/r_eco1.rst),
-so no view of release 1.1 is handed off. Its register map, ``ID`` and the
-longer scan chain are given in sections 3 and 9.
+The first hand-off of release 1.0 had two faults, which the hand-off
+described in section 10 corrects on the same databases. Its constraints
+read their port budgets through a file that only this project's machine
+holds, and one file per mode could not give the reference register of every
+corner. Its top Liberty view was written from the partition's view, which
+put the partition's outputs about 20 ps late at FF, so that the chip's hold
+check on ``fld_data`` at the equalizer was about 20 ps optimistic. ``make
+handoff-check`` and ``make handoff-check-bad`` hold both to the sign-off
+and to flat timing.
 
 Open for the chip:
 
@@ -719,6 +740,7 @@ Open for the chip:
   read the view's value on the other side;
 - the SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates;
-- the top's functional hold at FF is +1.8 ps at its worst endpoint
-  (u_err_input.e1_radial[28]), so the chip's own hold analysis of the
-  block on its final views leaves little room there.
+- the top's functional hold at FF is +1.8 ps in release 1.0 at its worst
+  endpoint (u_err_input.e1_radial[28]), so the chip's own hold analysis
+  of the block on its final views leaves little room there. Release 1.1
+  gates the input of those registers, and its figure is (run R19).

@@ -892,7 +892,7 @@ about 5 mV in the partition's feed, as above, and about 7 mV across the
 mesh from the partition's middle row to a bump 17 µm away in y, which
 leaves 5 mV of margin for the SRAM array, where the spine's current adds
 to the mesh drop. The sign-off figures of the present grid are in
-section 10.
+section 11.
 
 9. Test
 =======
@@ -926,10 +926,15 @@ flop.
 
 Release 1.1 adds one function to release 1.0: the errors of a lane whose
 converter is marginal can be kept out of the coefficient update while the
-other seven lanes keep adapting (Detmold-KKR interface, section 4.4). It is
-made as a functional ECO on release 1.0's routed top database. The partition
-and its views are not touched, and release 1.0's RTL, constraints and flow
-still rebuild release 1.0.
+other seven lanes keep adapting (Detmold-KKR interface, section 4.4). It
+also carries the lane health rule of section 3.1, which release 1.0 lacks.
+In release 1.0 a lane that loses one ``lane_clk`` edge at a steady phase
+stays healthy, and a lane that stops before a run latches nothing.
+Release 1.1 is built by the release flow from synthesis at both levels, as
+release 1.0 was, and its figures are those of its release run, run R19. The
+partition's RTL is the same in both releases. The scripts of an earlier
+attempt to make release 1.1 as an ECO on release 1.0's routed top remain in
+eco/ and flow/eco1, outside make and CI (runs/r_eco1.rst).
 
 10.1 Function
 -------------
@@ -954,11 +959,12 @@ compares the stages in which it could act.
    Stage   What the exclusion would need there                 Judgement
    ======  ==================================================  ====================================================
    E0      a select and a gate on each port input              the ``err_data`` inputs have +9.8 ps of setup at SS
-                                                               (run R17), so no logic can be added in front of them
+                                                               (release 1.0, run R17), so no logic can be added in
+                                                               front of them
    E1      a 1-of-8 select of EXCLUDE by index[5:3] and an     chosen: the E0 to E1 radial paths are one register
            AND on the 16 radial bits, from E0 registers        to another with most of the period free, and their
-                                                               hold is the thinnest of the top (+1.8 ps at FF), so
-                                                               added delay helps
+                                                               hold is the thinnest of the top (+1.8 ps at FF in
+                                                               release 1.0), so added delay helps
    E2, E3  the same select, with index[5:3] carried on in      12 to 24 new flops, and no gain
            new flops
    E4      zeroing eI and its rounding bit after the           the projection stage holds the top's own critical
@@ -966,18 +972,18 @@ compares the stages in which it could act.
    ======  ==================================================  ====================================================
 
 At E1 the select reads the index bits that ``e1_select`` already decodes and
-the eight new ``LANE_EXCLUDE`` flops. The flops stand beside the error input
-registers at the north end of the spine, so that path is the flop's
-clock-to-output, a 1-of-8 select and the gate, about 120 ps at SS against
-the 913 ps that the period leaves after the setup uncertainty. Two paths
-cross the spine instead, about 215 µm each way with repeaters: the write
-from the register file in the south strip, which starts at the register
-port's hold registers and takes the 900 ps bound of the ``cfg_clk`` to
-``core_clk`` crossings, and the read-back into ``core_read_data``, a
-``core_clk`` path of one cycle. The exclusion
-adds no stage, so the coefficient loop stays at 10 cycles (section 6.2) and
-the converter to field latency at 18.4 cycles at most (section 6.1; 17
-measured in run R17).
+the eight new ``LANE_EXCLUDE`` flops. The flops have three paths. They are
+written from the register port's hold registers in the south strip, which
+take the 900 ps bound of the ``cfg_clk`` to ``core_clk`` crossings. They are
+read by the E1 select beside the error input registers at the north end of
+the spine, and by the read multiplexer into ``core_read_data`` in the south
+strip, both ``core_clk`` paths of one cycle. The flops are placed by the
+flow like every other register, so any of the three paths can span the
+spine, about 215 µm with repeaters. The reads then have the 913 ps that the
+period leaves after the setup uncertainty, and the write has the 900 ps
+bound. The exclusion adds no stage, so the coefficient loop stays at 10
+cycles (section 6.2) and the converter to field latency at 18.4 cycles at
+most (section 6.1; 17 measured in release 1.0, run R17).
 
 10.3 Value applied to a word
 ----------------------------
@@ -993,9 +999,9 @@ accepted after the unfreeze takes the value written.
 10.4 New flops, clocks, resets and scan
 ---------------------------------------
 
-The table lists the registers that the patch adds or changes.
+The table lists the registers that the lane exclusion adds or changes.
 
-.. table:: Registers of the patch
+.. table:: Registers of the lane exclusion
 
    ==================================  =====  ====================  ======================================================
    Register                            Flops  Clock                 Change
@@ -1006,55 +1012,30 @@ The table lists the registers that the patch adds or changes.
                                                                     address and ``ID``
    ==================================  =====  ====================  ======================================================
 
-The new flops are on the ungated branch of ``core_clk``, as ``CTRL`` is, and
-take their clock from the leaf net of the error input register
-``err_data_q[19]`` beside them. They are reset only by ``core_rst_n``,
-through the same synchronized reset as the rest of the register file, so
-``lane_rst_n`` and ``cfg_rst_n`` keep them. They are scan flops (SDFH) and
-join the top's ``core_clk`` chain that holds ``err_data_q[19]``, just ahead
-of it. That chain grows by 8 flops and keeps its parity, because each SDFH
-inverts.
-
-10.5 ECO flow
--------------
-
-The ECO is a scripted stage on release 1.0's final top database.
-
-1. The patched RTL is synthesized with the release's own synthesis script.
-2. Generic netlists of both releases, taken before technology mapping,
-   show which register inputs changed in structure, and z3 proves the next
-   state of each such register against its release 1.0 namesake, so that
-   a cone that synthesis only reshaped keeps its cells (11 bits of the
-   read multiplexer). The mapped netlists then give the changed registers'
-   input cones. Registers are matched by name and, where synthesis
-   numbered an array's words differently, by the function of their
-   inputs.
-3. The old cones are removed from the database, fill first. The new cones
-   go in under new names, the new flops are placed beside their loads, and
-   only new cells are legalized, with every other cell locked.
-4. The changed nets are routed again. Then the release's own stages run on
-   the ECO's folder: threshold swaps on the routed wires, functional and
-   shift hold, clock-pin slew and slew with their nets routed again, setup
-   swaps on a fresh extraction, taps, fill and the final database.
-5. The ECO has its own sign-off configuration with the same limits, a
-   frozen table against release 1.0's database that lists every change by
-   cause, and its own goals, among them the size of the change and hold of
-   3 ps at every endpoint.
+The new flops are on the ungated branch of ``core_clk``, as ``CTRL`` is.
+They are reset only by ``core_rst_n``, through the same synchronized reset
+as the rest of the register file, so ``lane_rst_n`` and ``cfg_rst_n`` keep
+them. They are scan flops (SDFH), and the flow stitches them into the top's
+``core_clk`` chains (bits 40 to 43) by their place, like every other flop
+(section 9). With them and the flops that the lane health rule of section
+3.1 adds, the top's ``core_clk`` chains of release 1.1 are longer than those
+of release 1.0. Their lengths and parities are those of run R19
+(Detmold-KKR integration notes, section 9).
 
 11. Datasheet
 =============
 
-The figures below are release 1.0's, since release 1.1's ECO (section 10)
-has not yet reached a signed-off database. They are those of run R17
-(runs/r_release3.rst), the release run of release 1.0: ``make signoff`` on a clean checkout of commit 56dacc0
-whose build folder began empty. Setup is judged at SS (0.63
+The figures below are release 1.0's until run R19, the release run of
+release 1.1, replaces them. They are those of run R17 (runs/r_release3.rst),
+the release run of release 1.0: ``make signoff`` on a clean checkout of
+commit 56dacc0 whose build folder began empty. Setup is judged at SS (0.63
 V, 100 °C) and hold at FF (0.77 V, 0 °C), power at TT (0.7 V, 25 °C). Timing
 and power figures come from the ``signoff`` command at each level; flat
 timing, the clock figures, the SLVT share and the IR split from the
 project's own reports (runs/reports); and the scan figures from the scan
 shift simulation.
 
-.. table:: Function (run R17, bench of the sign-off run)
+.. table:: Function (release 1.0, run R17, bench of the sign-off run)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
@@ -1065,7 +1046,7 @@ shift simulation.
    core_clk period                         941 ps (1.0625 GHz)       941 ps
    ======================================  ========================  ====================================================
 
-.. table:: Size (run R17)
+.. table:: Size (release 1.0, run R17)
 
    ======================================  ========================  ====================================================
    Figure                                  Target or plan            Measured
@@ -1079,7 +1060,7 @@ shift simulation.
    SRAMs                                   12 fakeregfile_128x64     12, in the spine
    ======================================  ========================  ====================================================
 
-.. table:: Timing (run R17)
+.. table:: Timing (release 1.0, run R17)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
@@ -1091,7 +1072,7 @@ shift simulation.
    setup TNS, both levels                  0                         0
    ======================================  ========================  ====================================================
 
-.. table:: Clocks, from the clock reports at SS and FF (run R17)
+.. table:: Clocks, from the clock reports at SS and FF (release 1.0, run R17)
 
    ====================================  ================  ==========  ==========
    Figure                                Limit             SS          FF
@@ -1111,7 +1092,7 @@ shift simulation.
 insertion from each ``lane_clk`` pin. The clock report judges the limits
 at SS and prints the FF figures beside them.
 
-.. table:: Power, IR drop and threshold mix (run R17)
+.. table:: Power, IR drop and threshold mix (release 1.0, run R17)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured
@@ -1123,7 +1104,7 @@ at SS and prints the FF figures beside them.
    SLVT share of cells                     25% or less               9.9% partition, 8.5% top, 9.8% block
    ======================================  ========================  ====================================================
 
-.. table:: Scan (run R17)
+.. table:: Scan (release 1.0, run R17)
 
    ======================================  ========================  ====================================================
    Figure                                  Limit                     Measured

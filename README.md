@@ -13,93 +13,62 @@ fakeregfile_128x64 history SRAMs.
 
 <img src="runs/detmold_kkr_routed.png" width="560" alt="detmold_kkr floorplan">
 
-The picture is the routed top level of run R17, drawn by flow/top/image.tcl: the
-eight lane partitions (purple) in lane order along the north band, the
-twelve SRAMs (teal) in the spine between lanes 3 and 4, the top's standard
-cells (red) in the spine and the south strip, and the core_clk trunk
-(yellow) along the south strip.
+The picture is the routed top level of release 1.0 (run R17), drawn by
+flow/top/image.tcl: the eight lane partitions (purple) in lane order along
+the north band, the twelve SRAMs (teal) in the spine between lanes 3 and 4,
+the top's standard cells (red) in the spine and the south strip, and the
+core_clk trunk (yellow) along the south strip.
 
 ## Status
 
 **Release 1.1** adds lane exclusion to the adaptation: the register
 `LANE_EXCLUDE` (0x02C) keeps the errors of chosen lanes out of the
 coefficient update while the other lanes adapt, and `ID` reads 0x4B4B5202
-(the interface, section 4.4). It is a functional ECO on release 1.0's
-routed top database (the plan, section 10): the RTL and bench changes are
-patches in eco/, applied by make to a copy under build/eco1/src, and
-flow/eco1 moves the changed registers' cones into release 1.0's final
-database, routes them and reruns the release's own repair and finishing
-stages. The partition is not touched, and release 1.0's RTL, constraints
-and scripts are unchanged, so `make` still rebuilds release 1.0.
+(the interface, section 4.4). It also carries the mended lane health rule
+(the interface, section 3.2), under which a lane that loses or gains a word
+latches a fault, before or during a run. Release 1.1 is built by the
+release flow from synthesis at both levels (the plan, section 10).
 
-**Release 1.1 is not signed off.** Its function passes the sign-off's
-function checks on the patched copy (`signoff run
-signoff/detmold_kkr_eco1.toml --only lock,design,bench,coverage,mutants,faults`
-on the copy of commit bf60c59): bench 25 of 25 with the figures of release
-1.0 (64 samples per cycle, 17 cycles converter to field, 10 cycles error
-to coefficients), coverage passed, mutants passed with the one known
-survivor, and 7 of the 10 planted faults in the new logic were seen to fail
-the bench before that run reached its own one-hour limit. The four-state
-reset simulation passes on the patched RTL (`make eco1-reset-sim`, 10
-cases). The ECO's layout has not yet reached a signed-off database (record
-runs/r_eco1.rst):
-
-- Run R18a put the new flops beside the error input registers. It routed
-  clean, but the read-back multiplexer followed the flops up the spine
-  and missed setup by 508 ps (`core_read_data[30]`).
-- Run R18b put the flops beside the register file and each cone cell at
-  its loads. Detailed routing did not converge (2,709 violations after
-  four iterations) and was stopped.
-- Run R18, with the cells at the mean of their pins again, reads +354 ps,
-  +536 ps and +506 ps of setup on the three changed groups at placement,
-  but its detailed routing converges slowly (1,400 violations after seven
-  iterations, mostly M2 shorts). 91 of the new cells stand in one 20 µm
-  square at the trunk's root beside `core_read_data`, which is taken to be
-  the cause; it is not yet shown. Run R18c, which put the cells on the
-  removed cells' places, crowded the same square and was stopped.
-- Run R18d keeps the cones that z3 proves unchanged (11 bits of the read
-  multiplexer, which synthesis only reshaped), so the patch moves 80
-  cones with 259 cells, and 43 new cells instead of 91 stand in that
-  square. Its route went from 5,644 to 676 violations, as run R18a's
-  did, and then rose to 5,822 in its third iteration; it was still
-  running when this status was written.
+**Release 1.1 is not yet signed off.** Its release run, run R19 (`make
+signoff` from an empty build folder), gives its sign-off, own checks and
+hand-off, and its results are pending.
 
 **Release 1.0** is signed off in run R17 (record runs/r_release3.rst),
 `make signoff` on a clean checkout of commit 56dacc0 whose build folder
 began empty: SIGNOFF PASS kkr_lane (26 passed) and detmold_kkr (29
 passed), and `signoff run --release` at both levels (27 and 30 passed).
-Its figures are those of the targets table below.
+It is frozen at commit f7c9378. Release 1.0 carries the lane-slip fault
+that release 1.1 mends: a lane that loses one `lane_clk` edge at a steady
+phase stays healthy, and a lane that stops before a run latches nothing.
 
-The hand-off now serves both releases (the integration notes, section 10).
-Its constraints are written per level, mode and corner with every port
-budget resolved to the sign-off's reference register and its arrival, and
-fresh sta sessions that read only the hand-off files give the sign-off's
-port slacks at SS and FF (release 1.0, run R17's databases: 3,417 top and
-1,217 partition slacks, within 0.001 ps, `make handoff-slacks`). The top's
-Liberty views are written from both netlists linked flat with both levels'
-parasitics, so the partitions' outputs no longer read about 20 ps late for
-hold at FF, and every port arc agrees with flat timing within 2 ps at SS
-and FF (`make top-view-check`). Both checks fail on spoiled inputs (`make
+Release 1.1 was first planned as a functional ECO on release 1.0's routed
+top (runs R18a to R18d, record runs/r_eco1.rst), which never reached a
+signed-off database. Its scripts and patches (eco/, flow/eco1,
+flow/eco1.mk, signoff/detmold_kkr_eco1*.toml) are kept outside make and
+CI, and run at commit 02ec42a, where the Makefile includes flow/eco1.mk.
+
+The constraints of the hand-off (the integration notes, section 10) are
+written per level, mode and corner with every port budget resolved to the
+sign-off's reference register and its arrival. Fresh sta sessions that
+read only the hand-off files give the sign-off's port slacks at SS and FF
+(release 1.0, run R17's databases: 3,417 top and 1,217 partition slacks,
+within 0.001 ps, `make handoff-slacks`). The top's Liberty views are
+written from both netlists linked flat with both levels' parasitics, so the
+partitions' outputs no longer read about 20 ps late for hold at FF, and
+every port arc agrees with flat timing within 2 ps at SS and FF (`make
+top-view-check`, release 1.0). Both checks fail on spoiled inputs (`make
 handoff-check-bad`).
 
 Open items:
 
-- Release 1.1 is not signed off (above). Its hand-off views, own checks
-  on its database and `signoff run --release` wait for a signed-off ECO
-  database, and `make signoff` from an empty build folder, which now
-  builds release 1.0, the ECO and all three sign-offs, has not been run.
+- Release 1.1 is not signed off until run R19 gives SIGNOFF PASS at both
+  levels and its own checks and hand-off checks pass.
 - Functional hold at the top of release 1.0 is +1.8 ps at FF, with three
   endpoints (`u_err_input.e1_radial`) under the swap stage's 3 ps margin.
-  The ECO replaces those registers' input cones and holds 3 ps as a goal
-  of its sign-off, which has not yet run.
-- CI takes about 40 minutes with the ECO's function checks, against its
-  20-minute aim: 13 passed, 0 failed in 40 min 31 s on a clean clone of
-  commit 9eca50f with an empty HOME, beside one 8-thread detailed route
-  (42 min 55 s at commit bf60c59 beside other runs on about 8 cores).
-  Without other runs about 30 minutes are expected (not measured). Coverage runs simulate about 200 times slower
-  than the bench, and all three levels' coverage benches are the same
-  190 MB model. A split of the two longest bench runs would take about
-  5 minutes off each coverage chain and is not made.
+  Release 1.1 gates those registers' inputs, and its figure is run R19's.
+- CI aims at 20 minutes. CI of release 1.0 took 24 min 49 s (commit
+  6b9e4ff), and the present 12 steps, with release 1.1's bench, have not
+  been timed.
 - The SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates.
 - One control mutant of the top survives the bench in both releases: the
@@ -108,7 +77,7 @@ Open items:
   register read can be performed in them (runs/f_function.rst).
 
 The targets are listed below against release 1.0's measured results (run
-R17); release 1.1 has no layout figures yet.
+R17), which stand until run R19's replace them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -141,12 +110,14 @@ typical-only SRAM model derated by 10%, and are estimates in that sense.
 
 The project needs the `signoff` command (the sign-off of this project; only
 SIGNOFF PASS is signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3, z3 (the ECO's proofs of
-unchanged registers) and the OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`, which the flow reads in
-place. The project's own scripts cover only what the command does not
-measure: the scan shift simulation, the four-state reset simulation, flat
-timing across the hierarchy with a comparison of the partition views on the
-boundary paths, and the clock, SLVT and IR-split reports.
+Verilator, Icarus Verilog, KLayout, Python 3 and the OpenROAD flow
+scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`, which the flow
+reads in place. z3 is needed only by the ECO scripts at commit 02ec42a.
+The project's own scripts cover only what the command does not measure:
+the scan shift simulation, the four-state reset simulation, flat timing
+across the hierarchy with a comparison of the partition views on the
+boundary paths (setup and hold at SS and FF in both modes), and the clock,
+SLVT and IR-split reports.
 
 ## Test command
 
@@ -158,10 +129,8 @@ lock,design,bench,coverage` on the partition and with mutants on the top,
 the flow of `kkr_lane` through global placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, `signoff run --early` at both levels, and the floorplan check on the
-placed partition and on a deliberately spoiled copy. It also makes the
-patched copy of release 1.1 (`make eco1-src`) and runs `signoff run --only
-lock,design,bench,coverage,mutants` of its configuration,
-signoff/detmold_kkr_eco1.toml. It ends with a line `N passed, N failed`.
+placed partition and on a deliberately spoiled copy. It runs 12 steps and
+ends with a line `N passed, N failed`.
 
 ## Layout of the repository
 
@@ -175,19 +144,18 @@ signoff/detmold_kkr_eco1.toml. It ends with a line `N passed, N failed`.
 | flow/ | Yosys, OpenROAD and KLayout scripts by stage, make fragments |
 | scripts/ | CI and sign-off drivers, floorplan check, own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| eco/ | release 1.1's patches to the RTL, bench and model, planted faults |
+| eco/ | patches of release 1.1's former ECO (run at commit 02ec42a), planted faults of the lane exclusion (apply to the present source) |
 | doc/ | plan (datasheet), interface, integration notes, design review |
 | runs/ | table of runs, run records and layout pictures |
 
 `make place` builds both levels through detailed placement from the committed
 files, and `make lane-gds top-gds` through GDS. `make function` runs the
-sign-off function checks of both levels. `make eco1-gds` builds release
-1.1's top from release 1.0's final database, and `make eco1-signoff` signs it
-off. `make signoff` rebuilds both levels and the ECO to GDS, runs `signoff
-run` on kkr_lane, on release 1.0's top and on the ECO, the own checks on the
-ECO's database and the counter saturation run of the bench, and builds and
-checks release 1.1's hand-off views; it takes hours. `make handoff` collects
-GDS, LEF, Liberty for SS, TT and FF, netlists, SPEF and SDC of both levels
-in build/handoff, for release 1.0 by default and for release 1.1 with
-`HANDOFF_TOP_BUILD=build/detmold_kkr_eco1
-HANDOFF_TOP_SIGNOFF=build/signoff/detmold_kkr_eco1`.
+sign-off function checks of both levels. `make signoff` builds both levels
+of release 1.1 to GDS from the committed files, runs `signoff run` on
+kkr_lane and detmold_kkr, the own checks (flat timing, boundary paths,
+clock report, floorplan check, design and pin reports, scan shift and
+four-state reset simulations) and the counter saturation run of the bench,
+and builds the hand-off and runs its checks (`make handoff`, `make
+handoff-check`); it takes hours. `make handoff` collects GDS, LEF, Liberty
+for SS, TT and FF, netlists, SPEF and SDC of both levels in build/handoff,
+for release 1.1 from build/detmold_kkr by default.
