@@ -13,11 +13,12 @@ coefficients of all lanes. This document gives what is seen at the ports and
 registers of both levels, fully enough to verify the block from. Times are in
 core cycles (941 ps) unless a unit is given. It describes release 1.1, which
 adds the lane exclusion of the adaptation (section 4.4) to release 1.0. The
-two releases differ only in that function, its register ``LANE_EXCLUDE``,
-the value of ``ID``, and at the scan ports one of the top's ``core_clk``
-chains, which holds 8 flops more. Address 0x02C read as zero and ignored
-writes in release 1.0, so software that wrote to it there excludes lanes in
-release 1.1.
+two releases differ in that function, its register ``LANE_EXCLUDE``, the
+value of ``ID``, the lane health rule (section 3.2) and the lengths of the
+top's scan chains. Release 1.0 misses a lane that loses one word at a steady
+phase, and latches no fault for a lane that stops before a run. Address
+0x02C read as zero and ignored writes in release 1.0, so software that wrote
+to it there excludes lanes in release 1.1.
 
 1. Top-level ports
 ==================
@@ -66,7 +67,7 @@ complement.
 The scan buses hold 40 partition chains (five for each lane, bits ``5k`` to
 ``5k+4``) and five top chains (bits 40 to 44). Scan flip-flops have inverting
 outputs, so each chain inverts its data an odd or even number of times as
-given in the hand-off scan report.
+given in the integration notes, section 9.
 
 2. Field datapath
 =================
