@@ -158,30 +158,37 @@ takes offset 0 and one neighbour, +1 or −1.
 
 A lane becomes healthy once its home is fixed and its offset has then
 stayed within one word of home, either way, for 8 consecutive cycles.
-With its home fixed, the lane has lost or gained words, is unhealthy and
-latches a lane fault (section 3.3), whether or not a run is in progress,
-in the cycle after its offset
+With its home fixed, the lane has lost or gained words, and it is unhealthy
+and latches a lane fault (section 3.3) within two cycles, whether or not a
+run is in progress, when its offset
 
 - is more than one word from home, or
 - is one word from home on the other side from an earlier step away, or
-- has been away from home for 32 consecutive cycles without having yet
-  come back from any step away since its home was fixed.
+- has been away from home for 32 consecutive cycles without having come back
+  from any step away since its home was fixed or last moved.
 
-A lane that has not yet come back from any step away is unhealthy from the
-cycle after its 8th consecutive cycle away, and no run starts in a cycle
-that follows one in which it is away. So a lane whose ``lane_clk`` stops is unhealthy
-within 6 cycles of its last edge, and any stop or restart that shifts its
-writes by one or more words is detected
+A lane that has not come back from any step away since its home was fixed
+or last moved is unhealthy within two cycles after its 8th consecutive
+cycle away, and no run starts in a cycle that follows one in which it is
+away. A lane that has come back from a step away takes two values. Once it
+has kept one offset for 64 consecutive cycles, that offset becomes its home,
+and the lane is judged again as one that has not come back from a step
+away. So a lane
+whose ``lane_clk`` stops is unhealthy within 6 cycles of its last edge, and
+a stop or restart that shifts a lane's writes by one or more words is
+detected
 
-- at a lane whose offset has kept its home: within 8 cycles of its shifted
-  offset, ending a run, or keeping one from starting and latching the fault
-  within 32 cycles;
-- at a lane whose offset has taken two values: in the first cycle in which
-  its offset takes a value other than those two, which waits for as many
-  cycles as its edge stays on one side of the core edge.
+- at a lane that has not come back from a step away since its home was
+  fixed or last moved: within 10 cycles of its shifted offset, ending a
+  run, or keeping one from starting and latching the fault within 34
+  cycles;
+- at a lane that takes two values: in the first cycle in which its offset
+  takes a value other than those two, and not at all if it first keeps one
+  of its two values for 64 cycles.
 
 A stop within the first two words of a lane's ring, before its home is
-fixed, is detected only by the alignment of the lanes (section 3.3).
+fixed, is not detected, since the lanes are then one word apart, which the
+alignment of section 3.3 accepts.
 
 3.3 Runs
 --------
@@ -196,7 +203,9 @@ A run ends at once, and a lane fault is latched, when a lane becomes
 unhealthy or when a word read in the run carries ``adc_valid`` low. A lane
 fault is also latched when all eight lanes are healthy but their pointers lie
 more than one word apart. A latched fault blocks the next run until
-``lane_rst_n`` or ``core_rst_n`` clears it.
+``lane_rst_n`` or ``core_rst_n`` clears it. ``core_rst_n`` does not restart
+the lanes' write rings, so only ``lane_rst_n``, with the start of section
+3.1, brings a lane that has slipped back into step.
 
 3.4 fld_valid
 -------------

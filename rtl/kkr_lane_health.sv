@@ -15,11 +15,17 @@
 //             away for AWAY_UNHEALTHY cycles (unhealthy) or AWAY_FAULT
 //             cycles (latched as a fault);
 //
+// A lane that has come back from a step away takes two values and is judged
+// by the window alone, until it keeps one offset for STILL_REHOME cycles.
+// That offset then becomes its home and the lane is steady again, so a lane
+// whose jitter settles is judged strictly once more.
+//
 // Both are registered, so that the run control sees them one cycle later.
 
 module kkr_lane_health #(
   parameter int AWAY_UNHEALTHY = 8,
-  parameter int AWAY_FAULT     = 32
+  parameter int AWAY_FAULT     = 32,
+  parameter int STILL_REHOME   = 64
 ) (
   input  logic       clk,
   input  logic       acquire,
@@ -32,6 +38,7 @@ module kkr_lane_health #(
 );
 
   localparam int AW = $clog2(AWAY_FAULT);
+  localparam int SW = $clog2(STILL_REHOME);
 
   logic [2:0]    pointer_gray;
   logic [2:0]    reference_q;
@@ -45,6 +52,9 @@ module kkr_lane_health #(
   logic          seen_high_q;
   logic          two_valued_q;
   logic [AW-1:0] away_q;
+  logic [SW-1:0] still_q;
+  logic [2:0]    last_offset_q;
+  logic          rehome;
   logic          away_now;
   logic          span;
   logic          lost;
@@ -70,6 +80,7 @@ module kkr_lane_health #(
   assign span     = ((offset == 3'd7) & seen_high_q) | ((offset == 3'd1) & seen_low_q);
   assign lost     = fixed_q & (~in_window | span);
   assign away_now = fixed_q & ~two_valued_q & ~at_home;
+  assign rehome   = two_valued_q & (still_q == SW'(STILL_REHOME - 1)) & (offset == last_offset_q);
 
   assign healthy_next = ~acquire & in_window & ~unhealthy_q & (healthy | (stable_count_q == 3'd7));
 
@@ -83,6 +94,8 @@ module kkr_lane_health #(
       seen_high_q    <= 1'b0;
       two_valued_q   <= 1'b0;
       away_q         <= '0;
+      still_q        <= '0;
+      last_offset_q  <= 3'd0;
       stable_count_q <= 3'd0;
     end else if (~fixed_q) begin
       if (at_home) begin
@@ -94,8 +107,24 @@ module kkr_lane_health #(
         agree_q     <= 1'b0;
       end
       stable_count_q <= 3'd0;
+    end else if (rehome) begin
+      reference_q   <= pointer + 3'd1;
+      two_valued_q  <= 1'b0;
+      seen_low_q    <= 1'b0;
+      seen_high_q   <= 1'b0;
+      away_q        <= '0;
+      still_q       <= '0;
+      last_offset_q <= 3'd0;
     end else begin
       reference_q <= reference_q + 3'd1;
+      if (offset == last_offset_q) begin
+        if (still_q != SW'(STILL_REHOME - 1)) begin
+          still_q <= still_q + 1'b1;
+        end
+      end else begin
+        still_q <= '0;
+      end
+      last_offset_q <= offset;
       if (offset == 3'd7) begin
         seen_low_q <= 1'b1;
       end
