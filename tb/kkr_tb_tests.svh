@@ -652,15 +652,32 @@
     $display("%s: %0d failures in %0d checks", what, failures - failures_before, checks - checks_before);
   endfunction
 
-  // One edge lost in a run. The run must end before the block of the lost
-  // sample cycle is valid, and no run may start until the next lane reset.
-  task automatic slip_in_run(input int lane, input int index, input bit held_high, input string what);
+  // One edge lost in a run that follows a lane reset. The lanes start
+  // idle_cycles after the release at the core edge, or mid-cycle for 0. The
+  // run must end before the block of the lost sample cycle is valid, and no
+  // run may start until the next lane reset.
+  task automatic slip_in_run(input int lane, input int index, input bit held_high, input int idle_cycles,
+                             input int first_line);
+    string      what;
     int         checks_before;
     int         failures_before;
     int         runs_before;
     longint     lost_cycle;
     logic [7:0] healthy;
 
+    what = $sformatf("lane %0d at %0d ps, ", lane, lane_phase_ps[lane]);
+    if (held_high)
+      what = {what, $sformatf("held high at block %0d, ", index)};
+    else
+      what = {what, $sformatf("missing pulse at block %0d, ", index)};
+    if (idle_cycles == 0) begin
+      what = {what, "start mid-cycle"};
+      restart_lanes(20, CASE_WORKLOAD, first_line, 1'b1);
+    end
+    else begin
+      what = {what, $sformatf("start after %0d cycles", idle_cycles)};
+      restart_lanes_aligned(20, idle_cycles, first_line);
+    end
     checks_before = checks;
     failures_before = failures;
     wait_for_run(400, $sformatf("%s: run before the lost edge", what));
@@ -668,8 +685,8 @@
     lose_lane_edges(lane, index, 1, held_high);
     lost_cycle = core_edges_until(now_ps() - 10 + period_ps);
     wait_for_run_end(40, what);
-    $display("%s: lane %0d lost the edge of block index %0d in cycle %0d, the run ended in cycle %0d after block index %0d",
-             what, lane, index, lost_cycle, run_end_cycle, next_index - 1);
+    $display("%s: the edge was lost in cycle %0d, the run ended in cycle %0d after block index %0d",
+             what, lost_cycle, run_end_cycle, next_index - 1);
     check(next_index <= index, $sformatf("%s: last valid word is block index %0d, before the lost block index %0d", what, next_index - 1, index));
 
     // A lane one word behind never comes back to its home, so it stays unhealthy
@@ -685,19 +702,27 @@
     slip_summary(what, checks_before, failures_before);
   endtask
 
-  // Lane 1 stops after its home is fixed and before the lanes have been
-  // healthy for 8 cycles. No run may start until the next lane reset.
-  task automatic stop_before_healthy(input int edges, input bit held_high, input int first_line, input string what);
+  // A run, then a lane reset of 17 cycles in it, and lane 1 stops from
+  // block 3, three cycles into its ring. Its home is fixed then, and the
+  // lanes have not been healthy for 8 cycles. No run may start until the
+  // next lane reset.
+  task automatic stop_before_healthy(input int edges, input bit held_high, input int first_line);
+    string      what;
     int         checks_before;
     int         failures_before;
     int         runs_before;
     logic [7:0] healthy;
 
+    if (held_high)
+      what = $sformatf("lane 1 held high, %0d edges lost", edges);
+    else
+      what = $sformatf("lane 1 held low, %0d edges lost", edges);
     checks_before = checks;
     failures_before = failures;
+    restart_lanes_aligned(20, 16, first_line);
     wait_for_run(400, $sformatf("%s: run before the lane reset", what));
     reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), $sformatf("%s: STATUS in the run", what));
-    restart_lanes_aligned(17, 16, first_line);
+    restart_lanes_aligned(17, 16, first_line + 250);
     check(!in_run, $sformatf("%s: the lane reset ended the run", what));
     expect_no_run = 1'b1;
     runs_before = runs_seen;
@@ -713,10 +738,17 @@
     slip_summary(what, checks_before, failures_before);
   endtask
 
+  // Each step below is a loop with one call, because Verilator inlines every
+  // call into the main coroutine and its compile time grows with that
   task automatic test_lane_slip();
     int     values [4];
     longint phases [8];
     int     jitters [8];
+    int     stop_edges [3];
+    int     steady_lane [3];
+    int     steady_index [3];
+    int     steady_idle [3];
+    int     edge_lane [4];
     int     steps [3];
     int     checks_before;
     int     failures_before;
@@ -736,42 +768,27 @@
     jitters = '{0, 0, 0, 0, 0, 0, 0, 0};
     move_lanes(phases, jitters);
 
-    // One edge lost at steady phases, the lanes started 16 and 17 cycles
-    // after the lane reset and in the middle of a core cycle
-    restart_lanes_aligned(20, 16, 0);
-    slip_in_run(5, 292, 1'b1, "lane 5 held high at block 292, start after 16 cycles");
-    restart_lanes_aligned(20, 17, 0);
-    slip_in_run(5, 292, 1'b1, "lane 5 held high at block 292, start after 17 cycles");
-    restart_lanes(20, CASE_WORKLOAD, 300, 1'b1);
-    slip_in_run(2, 350, 1'b0, "lane 2 missing pulse at block 350, start mid-cycle");
+    // One edge lost at steady phases, lane 5 held high with the lanes started
+    // 16 and 17 cycles after the lane reset, lane 2 as a missing pulse
+    steady_lane = '{5, 5, 2};
+    steady_index = '{292, 292, 350};
+    steady_idle = '{16, 17, 0};
+    for (int step = 0; step < 3; step++)
+      slip_in_run(steady_lane[step], steady_index[step], step < 2, steady_idle[step], 300 * step);
 
     // Lanes 0, 2, 3, 5, 6 and 7 at the core edge, without jitter
     phases = '{0, 469, 2, 0, 470, 2, 939, 2};
     move_lanes(phases, jitters);
 
-    // Stops of lane 1 from block 3, three cycles into its ring
-    restart_lanes_aligned(20, 16, 600);
-    stop_before_healthy(1, 1'b0, 100, "lane 1 held low 1 cycle");
-    restart_lanes_aligned(20, 16, 150);
-    stop_before_healthy(7, 1'b0, 200, "lane 1 held low 7 cycles");
-    restart_lanes_aligned(20, 16, 250);
-    stop_before_healthy(9, 1'b0, 300, "lane 1 held low 9 cycles");
-    restart_lanes_aligned(20, 16, 350);
-    stop_before_healthy(1, 1'b1, 400, "lane 1 held high 1 cycle");
-    restart_lanes_aligned(20, 16, 450);
-    stop_before_healthy(7, 1'b1, 500, "lane 1 held high 7 cycles");
-    restart_lanes_aligned(20, 16, 550);
-    stop_before_healthy(9, 1'b1, 600, "lane 1 held high 9 cycles");
+    // Stops of lane 1 while the lanes become healthy
+    stop_edges = '{1, 7, 9};
+    for (int step = 0; step < 6; step++)
+      stop_before_healthy(stop_edges[step % 3], step >= 3, 100 * step);
 
     // One edge lost 2 ps after and 2 ps before the core edge
-    restart_lanes_aligned(20, 16, 100);
-    slip_in_run(2, 300, 1'b1, "lane 2 at +2 ps held high at block 300");
-    restart_lanes_aligned(20, 17, 200);
-    slip_in_run(2, 300, 1'b0, "lane 2 at +2 ps missing pulse at block 300");
-    restart_lanes_aligned(20, 16, 300);
-    slip_in_run(6, 300, 1'b1, "lane 6 at -2 ps held high at block 300");
-    restart_lanes_aligned(20, 17, 400);
-    slip_in_run(6, 300, 1'b0, "lane 6 at -2 ps missing pulse at block 300");
+    edge_lane = '{2, 2, 6, 6};
+    for (int step = 0; step < 4; step++)
+      slip_in_run(edge_lane[step], 300, step % 2 == 0, 16 + step % 2, 100 * step);
 
     // Lane 0 at the core edge with 3 ps of jitter from edge to edge, so its
     // synchronized pointer steps by 0, 1 or 2 words. It must stay healthy.
