@@ -18,6 +18,7 @@
   int      lane_hold_edges [8];
   bit      lane_moved [8];
   longint  lane_edges [8];
+  longint  lane_rise_ps [8];
 
   longint  core_cycle = 0;
   longint  core_edge_ps = 0;
@@ -32,6 +33,7 @@
       lane_hold_edges[lane] = 0;
       lane_moved[lane]      = 1'b0;
       lane_edges[lane]      = 0;
+      lane_rise_ps[lane]    = 0;
       lane_phase_ps[lane]   = random_range(0, period_ps - 1);
     end
 
@@ -148,6 +150,7 @@
         else begin
           lane_clk[lane] = 1'b1;
           lane_edges[lane]++;
+          lane_rise_ps[lane] = now_ps();
           delay_ps(period_ps / 2);
           if (lane_hold_edges[lane] == 0)
             lane_clk[lane] = 1'b0;

@@ -506,12 +506,15 @@
     wait_for_run(400, "first run");
     reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), "STATUS in a run");
 
-    // lane_clk[3] stops
+    // lane_clk[3] stops. The lane is unhealthy, and so the run ends, within
+    // 6 cycles of the core cycle that holds its last edge.
     core_middle();
     lane_halted[3] = 1'b1;
-    last_edge_cycle = core_cycle;
     wait_for_run_end(20, "stopped lane clock");
-    check(run_end_cycle - last_edge_cycle <= 7, $sformatf("run ends %0d cycles after the last lane edge", run_end_cycle - last_edge_cycle));
+    last_edge_cycle = core_edges_until(lane_rise_ps[3]);
+    $display("lane_clk[3] stopped: last edge in cycle %0d, the run ended in cycle %0d", last_edge_cycle, run_end_cycle);
+    check(!in_run && run_end_cycle - last_edge_cycle <= 6,
+          $sformatf("run ends %0d cycles after the last edge of lane_clk[3], within 6", run_end_cycle - last_edge_cycle));
     core_cycles(20);
     held_word = fld_data;
     reg_expect(ADDR_STATUS, status_value(8'hf7, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS with lane 3 stopped");
