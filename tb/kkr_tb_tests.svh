@@ -666,6 +666,7 @@
     int         failures_before;
     int         runs_before;
     longint     lost_cycle;
+    longint     shifted_cycle;
     logic [7:0] healthy;
 
     what = $sformatf("lane %0d at %0d ps, ", lane, lane_phase_ps[lane]);
@@ -685,12 +686,17 @@
     failures_before = failures;
     wait_for_run(400, $sformatf("%s: run before the lost edge", what));
     reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), $sformatf("%s: STATUS in the run", what));
+
+    // The shifted offset reaches the core two core edges after the lost edge
     lose_lane_edges(lane, index, 1, held_high);
     lost_cycle = core_edges_until(now_ps() - 10 + period_ps);
+    shifted_cycle = lost_cycle + 2;
     wait_for_run_end(40, what);
-    $display("%s: the edge was lost in cycle %0d, the run ended in cycle %0d after block index %0d",
-             what, lost_cycle, run_end_cycle, next_index - 1);
+    $display("%s: the edge was lost in cycle %0d, the run ended in cycle %0d after block index %0d, %0d words before the lost block",
+             what, lost_cycle, run_end_cycle, next_index - 1, index - next_index);
     check(next_index <= index, $sformatf("%s: last valid word is block index %0d, before the lost block index %0d", what, next_index - 1, index));
+    check(!in_run && run_end_cycle - shifted_cycle <= 10,
+          $sformatf("%s: the run ends %0d cycles after the shifted offset, within 10", what, run_end_cycle - shifted_cycle));
 
     // A lane one word behind never comes back to its home, so it stays unhealthy
     healthy = ~(8'h01 << lane);
@@ -710,11 +716,13 @@
   // lanes have not been healthy for 8 cycles. No run may start until the
   // next lane reset.
   task automatic stop_before_healthy(input int edges, input bit held_high, input int first_line);
-    string      what;
-    int         checks_before;
-    int         failures_before;
-    int         runs_before;
-    logic [7:0] healthy;
+    string       what;
+    int          checks_before;
+    int          failures_before;
+    int          runs_before;
+    longint      shifted_cycle;
+    logic [31:0] status;
+    logic [7:0]  healthy;
 
     if (held_high)
       what = $sformatf("lane 1 held high, %0d edges lost", edges);
@@ -730,6 +738,16 @@
     expect_no_run = 1'b1;
     runs_before = runs_seen;
     lose_lane_edges(1, 3, edges, held_high);
+
+    // LANE_FAULT within 34 cycles of the shifted offset. The read is raised
+    // no earlier, and the core performs it at or after that.
+    shifted_cycle = core_edges_until(now_ps() - 10 + period_ps) + 2;
+    while (core_cycle < shifted_cycle + 34)
+      @(posedge core_clk);
+    reg_read(ADDR_STATUS, status);
+    $display("%s: STATUS 0x%08h read between cycles %0d and %0d after the shifted offset",
+             what, status, req_rise_cycle - shifted_cycle, ack_cycle - shifted_cycle);
+    check(status[9] && !status[8], $sformatf("%s: LANE_FAULT and no run 34 cycles after the shifted offset", what));
 
     healthy = (edges == 1) ? 8'hfd : 8'hff;
     core_cycles(80);
