@@ -655,21 +655,31 @@
     $display("%s: %0d failures in %0d checks", what, failures - failures_before, checks - checks_before);
   endfunction
 
+  // A lane that has jittered across the core edge keeps one offset for this
+  // many blocks before it loses an edge, well over the 64 cycles after which
+  // that offset becomes its home
+  localparam int SETTLE_BLOCKS = 200;
+
   // One edge lost in a run that follows a lane reset. The lanes start
-  // idle_cycles after the release at the core edge, or mid-cycle for 0. The
-  // run must end before the block of the lost sample cycle is valid, and no
-  // run may start until the next lane reset.
+  // idle_cycles after the release at the core edge, or mid-cycle for 0. With
+  // jitter_ps, the lane jitters in the run until SETTLE_BLOCKS before the
+  // lost block. The run must end before the block of the lost sample cycle
+  // is valid, and no run may start until the next lane reset.
   task automatic slip_in_run(input int lane, input int index, input bit held_high, input int idle_cycles,
-                             input int first_line);
+                             input int first_line, input int jitter_ps);
     string      what;
     int         checks_before;
     int         failures_before;
     int         runs_before;
+    int         steps [3];
+    longint     last_edges;
     longint     lost_cycle;
     longint     shifted_cycle;
     logic [7:0] healthy;
 
     what = $sformatf("lane %0d at %0d ps, ", lane, lane_phase_ps[lane]);
+    if (jitter_ps > 0)
+      what = {what, $sformatf("%0d ps of jitter until block %0d, ", jitter_ps, index - SETTLE_BLOCKS)};
     if (held_high)
       what = {what, $sformatf("held high at block %0d, ", index)};
     else
@@ -687,8 +697,27 @@
     wait_for_run(400, $sformatf("%s: run before the lost edge", what));
     reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), $sformatf("%s: STATUS in the run", what));
 
+    // Jitter across the core edge, then a steady phase
+    if (jitter_ps > 0) begin
+      expect_continuous = 1'b1;
+      lane_jitter_ps[lane] = jitter_ps;
+      steps = '{0, 0, 0};
+      @(posedge core_clk);
+      last_edges = lane_edges[lane];
+      while (lane_next[lane] < index - SETTLE_BLOCKS) begin
+        @(posedge core_clk);
+        if (lane_edges[lane] - last_edges <= 2)
+          steps[lane_edges[lane] - last_edges]++;
+        last_edges = lane_edges[lane];
+      end
+      lane_jitter_ps[lane] = 0;
+      $display("%s: %0d, %0d and %0d core cycles with 0, 1 and 2 lane edges", what, steps[0], steps[1], steps[2]);
+      check(steps[0] > 0 && steps[2] > 0, $sformatf("%s: the lane edges cross the core edge", what));
+    end
+
     // The shifted offset reaches the core two core edges after the lost edge
     lose_lane_edges(lane, index, 1, held_high);
+    expect_continuous = 1'b0;
     lost_cycle = core_edges_until(now_ps() - 10 + period_ps);
     shifted_cycle = lost_cycle + 2;
     wait_for_run_end(40, what);
@@ -769,7 +798,7 @@
     int     steady_lane [3];
     int     steady_index [3];
     int     steady_idle [3];
-    int     edge_lane [4];
+    int     edge_lane [8];
     int     steps [3];
     int     checks_before;
     int     failures_before;
@@ -795,7 +824,7 @@
     steady_index = '{292, 292, 350};
     steady_idle = '{16, 17, 0};
     for (int step = 0; step < 3; step++)
-      slip_in_run(steady_lane[step], steady_index[step], step < 2, steady_idle[step], 300 * step);
+      slip_in_run(steady_lane[step], steady_index[step], step < 2, steady_idle[step], 300 * step, 0);
 
     // Lanes 0, 2, 3, 5, 6 and 7 at the core edge, without jitter
     phases = '{0, 469, 2, 0, 470, 2, 939, 2};
@@ -806,10 +835,11 @@
     for (int step = 0; step < 6; step++)
       stop_before_healthy(stop_edges[step % 3], step >= 3, 100 * step);
 
-    // One edge lost 2 ps after and 2 ps before the core edge
-    edge_lane = '{2, 2, 6, 6};
-    for (int step = 0; step < 4; step++)
-      slip_in_run(edge_lane[step], 300, step % 2 == 0, 16 + step % 2, 100 * step);
+    // One edge lost 2 ps after and 2 ps before the core edge, steady and
+    // then after 3 ps of jitter has settled
+    edge_lane = '{2, 2, 6, 6, 6, 6, 2, 2};
+    for (int step = 0; step < 8; step++)
+      slip_in_run(edge_lane[step], (step < 4) ? 300 : 600, step % 2 == 0, 16 + step % 2, 100 * step, (step < 4) ? 0 : 3);
 
     // Lane 0 at the core edge with 3 ps of jitter from edge to edge, so its
     // synchronized pointer steps by 0, 1 or 2 words. It must stay healthy.
