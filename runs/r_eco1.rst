@@ -105,11 +105,10 @@ rose again in its third iteration, as run R18's did:
 
    R18d  5,644   676 5,822
 
-The route was still running when this record was written, so whether it
-converges is not known. The next step is to see where its markers lie
-and to give the read-back and write cells room outside that square,
-for example by soft blockages over the trunk's root while they are
-legalized.
+The route was stopped after its third iteration, when the machine that ran
+it was replaced, so whether it converges is not known. Release 1.1 was then
+built by the release flow instead (run R19, runs/r_release4.rst), and the
+ECO's scripts were left as they are at commit 02ec42a.
 
 6. State
 ========

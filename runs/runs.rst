@@ -72,5 +72,10 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
    R18c  detmold_kkr_eco1, cells on  detailed route      n/a       n/a        n/a     n/a       12.3k  n/a            r_eco1.rst
          removed cells' places       stopped
    R18d  detmold_kkr_eco1, proved    detailed route      n/a       n/a        n/a     n/a       5,822  n/a            r_eco1.rst
-         unchanged cones kept        running
+         unchanged cones kept        stopped
+   R19   both, release 1.1 by the    partition PASS,     −107.1    n/a        −13.7   0         1,013  n/a            r_release4.rst
+         release flow, d9a37ba       top ECO route
+                                     stopped
+   R19b  both, make signoff, clean   partition PASS,     +10.1     0          +11.9   0         0      6,875          r_release4.rst
+         clone of 90a5e4b            top stopped
    ====  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

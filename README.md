@@ -29,9 +29,18 @@ coefficient update while the other lanes adapt, and `ID` reads 0x4B4B5202
 latches a fault, before or during a run. Release 1.1 is built by the
 release flow from synthesis at both levels (the plan, section 10).
 
-**Release 1.1 is not yet signed off.** Its release run, run R19 (`make
-signoff` from an empty build folder), gives its sign-off, own checks and
-hand-off, and its results are pending.
+**Release 1.1 is not signed off.** Its partition is signed off: SIGNOFF
+PASS kkr_lane (26 passed) in run R19 and in run R19b, `make signoff` on a
+clean clone of commit 90a5e4b (record runs/r_release4.rst). Its top has no
+final database. In run R19 the top routed clean, but the ECO stage's
+detailed route (hold and slew buffers on the routed top) did not converge
+and was stopped, and the route repair before it read −107.1 ps of setup at
+SS on `lane_gate_enable[0]`. The lane health RTL then changed (commit
+f2b0d64), so the top must be built again in any case. With no final top
+database, the top's sign-off, the own checks on its database, the hand-off
+and `signoff run --release` have not run for release 1.1. Its function
+passes `signoff run --only lock,design,bench,mutants` on commit 9ffe9ac
+(bench 25 of 25, mutants with the one known survivor).
 
 **Release 1.0** is signed off in run R17 (record runs/r_release3.rst),
 `make signoff` on a clean checkout of commit 56dacc0 whose build folder
@@ -61,14 +70,27 @@ handoff-check-bad`).
 
 Open items:
 
-- Release 1.1 is not signed off until run R19 gives SIGNOFF PASS at both
-  levels and its own checks and hand-off checks pass.
+- Release 1.1's top: the ECO stage's route in run R19 did not converge;
+  about 1,100 of the top's 3,539 repair and ECO buffers stand in the north
+  band beside the `err_data` inputs, which is taken to be the cause and is
+  not yet shown. The path from each partition's `word_ok` to the clock
+  gate enables missed setup by up to 107.1 ps after the route repair.
+- Release 1.1's lane health rule has limits that the interface states
+  (section 3.2): a stop within the first two words of a lane's ring is not
+  detected, and a lane at the core edge that takes two offsets is judged
+  by them until it keeps one for 64 cycles. `core_rst_n` clears a lane
+  fault without bringing a slipped lane back into step (section 3.3).
 - Functional hold at the top of release 1.0 is +1.8 ps at FF, with three
   endpoints (`u_err_input.e1_radial`) under the swap stage's 3 ps margin.
-  Release 1.1 gates those registers' inputs, and its figure is run R19's.
+  Release 1.1 gates those registers' inputs; its figure awaits a final top.
+- The partition's clock tree stage gave a different database in one of two
+  runs of the same inputs (runs R19 and R19b), so the partition's layout is
+  not repeatable in every run.
+- The planted faults of the lane exclusion (eco/faults) are not entries of
+  the sign-off configuration, so no check runs them.
 - CI aims at 20 minutes. CI of release 1.0 took 24 min 49 s (commit
-  6b9e4ff), and the present 12 steps, with release 1.1's bench, have not
-  been timed.
+  6b9e4ff); the present 12 steps, with release 1.1's bench, are timed in
+  the last CI run below.
 - The SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates.
 - One control mutant of the top survives the bench in both releases: the
