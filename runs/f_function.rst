@@ -85,3 +85,41 @@ each counter at 65,534, at 65,535, held there and cleared. It fails on a
 copy of the RTL with broken saturation (4 checks). Under the sign-off
 coverage build it would take about 35 minutes, so it is not one of the
 sign-off bench runs. It runs in ``make signoff`` and is not exercised by CI.
+
+Lane slips
+==========
+
+The bench run ``lane_slip`` (in design.json with ``lane_stop`` as
+``+test=lane_stop+lane_slip``, since sign-off takes at most twelve runs)
+covers the lane health rule of the interface, section 3.2. It was written
+from that section by other engineers than the RTL's author, and run on the
+lane health RTL of commit d9a37ba and on release 1.0's (commit 9720c95,
+the two files ``kkr_lane_health.sv`` and ``kkr_lane_status.sv``):
+
+.. code-block:: text
+
+   step                                               d9a37ba   release 1.0
+   one edge lost in a run, phases 744 ... 674 ps,
+     lane 5 held high, start 16 or 17 cycles late    pass      FAIL (wrong words valid,
+                                                                STATUS 0x1ff or 0x2ff)
+     lane 2, missing pulse                           pass      FAIL
+   one edge lost near the core edge, no jitter,
+     lane 2 at +2 ps, lane 6 at 939 ps, both kinds   pass      FAIL (2 of 4 with wrong words)
+   lane 1 stops 1, 7, 9 cycles from block 3 before
+     the lanes are healthy, held low and held high   pass      FAIL (a run starts by itself)
+   lane 0 at 0 ps with ±3 ps jitter, 4,000 cycles    pass      pass
+
+With d9a37ba a slip at a steady lane ended the run 11 cycles after the lost
+edge, before the first wrong word. A probe of the same engineers found the
+case that d9a37ba misses: a lane at the core edge that has taken two
+offsets under jitter, whose jitter then stops, loses an edge in a run and
+is never flagged (10 of 10 trials). Commit f2b0d64 makes such a lane take
+an offset that it keeps for 64 cycles as its new home. A unit simulation of
+the lane status block alone (not part of the project) then flagged 20 of 20
+such slips at 939, 938, 1 and 2 ps, where d9a37ba flagged 0 of 10 at
+939 ps, and gave no fault in 40 seeds at each of six phases within 5 ps of
+the core edge with ±4 ps jitter. The bench step for that case is not yet
+written.
+
+On the RTL of commit 9ffe9ac, ``signoff run --only lock,design,bench,mutants``
+passed: bench 25 of 25, and mutants with the one known survivor.
