@@ -432,16 +432,16 @@ is listed below with its minimum length.
    core_rst_n   16 core_clk cycles      ends any run, clears the lane fault, tag counter, history write
                                         position, update pipeline, coefficients (to their reset values),
                                         CTRL, LANE_EXCLUDE, counters, and the core side of the register
-                                        port. Lane writes continue. A register access in progress is
-                                        completed after the reset ends.
+                                        port. Lane writes continue. A register access that the core has
+                                        not yet performed is completed after the reset ends.
    lane_rst_n   16 cycles of every      stops every lane's write ring, ends any run and clears the lane
                 lane_clk                fault. Coefficients, tags, history and registers (CTRL and
                                         LANE_EXCLUDE among them) are not cleared, and the freeze state
                                         and the adaptation clock stay as they were.
    cfg_rst_n    8 cfg_clk cycles        clears the register port's cfg side: reg_ack and reg_rdata go low.
                                         An access in progress is either completed in full in the core or
-                                        not at all, and is not acknowledged. LANE_EXCLUDE is not
-                                        cleared.
+                                        not at all, and its reg_ack can rise only in the first 3 cfg_clk
+                                        cycles of the reset. LANE_EXCLUDE is not cleared.
    ===========  ======================  ====================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Converter
