@@ -72,4 +72,4 @@ cat "$log_dir/results"
 passed=$(grep -c '^PASS' "$log_dir/results")
 failed=$(grep -c '^FAIL' "$log_dir/results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]

@@ -88,9 +88,10 @@ Open items:
   not repeatable in every run.
 - The planted faults of the lane exclusion (eco/faults) are not entries of
   the sign-off configuration, so no check runs them.
-- CI aims at 20 minutes. CI of release 1.0 took 24 min 49 s (commit
-  6b9e4ff); the present 12 steps, with release 1.1's bench, are timed in
-  the last CI run below.
+- CI aims at 20 minutes and takes about 21: on a clean clone of commit
+  062db84 with an empty HOME, beside a detailed route and two bench
+  builds, its 11 steps passed in 21 min 17 s (the run ended as a failure
+  only because scripts/ci.sh still expected 12 steps, which is fixed).
 - The SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates.
 - One control mutant of the top survives the bench in both releases: the
@@ -151,7 +152,7 @@ lock,design,bench,coverage` on the partition and with mutants on the top,
 the flow of `kkr_lane` through global placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, `signoff run --early` at both levels, and the floorplan check on the
-placed partition and on a deliberately spoiled copy. It runs 12 steps and
+placed partition and on a deliberately spoiled copy. It runs 11 steps and
 ends with a line `N passed, N failed`.
 
 ## Layout of the repository
