@@ -72,8 +72,28 @@ stayed at 268 to the 16th, and then swung between 160 and 1,669 up to
 about the 50th, where the run was stopped. Of the 3,539 buffers that the
 repairs and the ECO placed in the top, about 1,100 stand in the north band
 at x 180 to 230 um, y 210 to 230 um, beside the ``err_data`` inputs, which
-is taken to be the cause. It is not yet shown: the markers of the stopped
-route were not written.
+is taken to be the cause.
+
+To see the markers, the ECO stage's edits were made again on R19's route
+repair database, with the same script up to its route, and the route was
+run for 8 iterations in a session of its own. It gave the same first
+iterations (4,333 violations, then 337 at the 8th) and these markers:
+
+.. code-block:: text
+
+   337 markers, all at x 170 to 210 um, y 220 to 230 um (the north edge)
+   types   191 Short, 90 EOL keep-out, 19 cut spacing, 16 EOL spacing
+   layers  141 M2, 103 M4, 37 M3, 19 V3/V4/V5, 16 M5/M6
+   nets    151 fld_data[*], 58 err_data[*], 61 eco_hold_134_net9092,
+           22 scan_out[*], about 100 on hold buffer nets
+
+So the route fails under the north pins, where the ``fld_data`` outputs
+and the ``err_data`` inputs leave the die beside about 620 hold buffers
+of the earlier repairs. A fifth of the markers lie on the net of one ECO
+hold buffer that the legalizer put in the top row, at (169.6, 228.7) um,
+right under the pins. Keeping the repairs' and the ECO's buffers out of
+the rows under the north pins, or giving the ``err_data`` inputs their
+hold delay with fewer cells, is the next step; neither has been run.
 
 R19b was stopped during the top's global route, because the lane health
 RTL changed again (commit f2b0d64), so its top would not have been
