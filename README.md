@@ -70,10 +70,11 @@ handoff-check-bad`).
 
 Open items:
 
-- Release 1.1's top: the ECO stage's route in run R19 did not converge;
-  about 1,100 of the top's 3,539 repair and ECO buffers stand in the north
-  band beside the `err_data` inputs, which is taken to be the cause and is
-  not yet shown. The path from each partition's `word_ok` to the clock
+- Release 1.1's top: the ECO stage's route in run R19 did not converge.
+  Its markers all lie under the north pins, where the `fld_data` outputs
+  and `err_data` inputs leave the die beside about 620 hold buffers, and a
+  fifth of them on the net of one ECO hold buffer in the top row
+  (runs/r_release4.rst). The path from each partition's `word_ok` to the clock
   gate enables missed setup by up to 107.1 ps after the route repair.
 - Release 1.1's lane health rule has limits that the interface states
   (section 3.2): a stop within the first two words of a lane's ring is not
