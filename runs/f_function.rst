@@ -118,8 +118,11 @@ an offset that it keeps for 64 cycles as its new home. A unit simulation of
 the lane status block alone (not part of the project) then flagged 20 of 20
 such slips at 939, 938, 1 and 2 ps, where d9a37ba flagged 0 of 10 at
 939 ps, and gave no fault in 40 seeds at each of six phases within 5 ps of
-the core edge with ±4 ps jitter. The bench step for that case is not yet
-written.
+the core edge with ±4 ps jitter. lane_slip then gained that case (lanes 6
+at 939 ps and 2 at 2 ps with ±3 ps jitter until block 400, then an edge lost
+at block 600, held high and as a missing pulse) and checks of the run end
+and LANE_FAULT latencies; all its steps pass on the RTL of commit f2b0d64.
 
-On the RTL of commit 9ffe9ac, ``signoff run --only lock,design,bench,mutants``
-passed: bench 25 of 25, and mutants with the one known survivor.
+On the RTL of commit 9ffe9ac (the lane health of f2b0d64), ``signoff run
+--only lock,design,bench,mutants`` passed: bench 25 of 25, and mutants with
+the one known survivor.
