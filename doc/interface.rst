@@ -149,9 +149,9 @@ write positions then hold the same sample cycle.
 Each lane's Gray write pointer is synchronized into the ungated core domain
 and compared every cycle with a reference that advances one word per core
 cycle; the pointer less the reference is the lane's offset. After a reset,
-and after each fault below, the reference is set one word ahead of the
-pointer in every cycle in which the pointer has not advanced by exactly one
-word. Once the pointer has advanced by one word in two consecutive cycles,
+and after a fault of the first two kinds below, the reference is set one
+word ahead of the pointer in every cycle in which the pointer has not
+advanced by exactly one word. Once the pointer has advanced by one word in two consecutive cycles,
 the lane's home is fixed at offset 0. A sound lane then keeps offset 0, or,
 where its edge lies within the synchronizer's aperture of the core edge,
 takes offset 0 and one neighbour, +1 or −1.
@@ -171,9 +171,12 @@ A lane that has not come back from any step away since its home was fixed
 or last moved is unhealthy within two cycles after its 8th consecutive
 cycle away, and no run starts in a cycle that follows one in which it is
 away. A lane that has come back from a step away takes two values. Once it
-has kept one offset for 64 consecutive cycles, that offset becomes its home,
+has kept one offset for 65 consecutive cycles, that offset becomes its home,
 and the lane is judged again as one that has not come back from a step
-away. So a lane
+away. After a fault of the third kind the lane stays unhealthy for as long
+as it stays away, and after one of the first two it fixes a new home and
+can become healthy again, while the latched fault still blocks the next
+run. So a lane
 whose ``lane_clk`` stops is unhealthy within 6 cycles of its last edge, and
 a stop or restart that shifts a lane's writes by one or more words is
 detected
@@ -184,11 +187,12 @@ detected
   cycles;
 - at a lane that takes two values: in the first cycle in which its offset
   takes a value other than those two, and not at all if it first keeps one
-  of its two values for 64 cycles.
+  of its two values for 65 cycles.
 
 A stop within the first two words of a lane's ring, before its home is
-fixed, is not detected, since the lanes are then one word apart, which the
-alignment of section 3.3 accepts.
+fixed, that shifts the lane by one word (or by 7 or 9) is not detected,
+since the lanes are then one word apart, which the alignment of section 3.3
+accepts. The alignment catches other shifts there.
 
 3.3 Runs
 --------
@@ -215,7 +219,8 @@ reaches the previous sample cycle. ``fld_valid`` is high for the second and
 every later word of the run, and falls in the same cycle in which the run
 ends, so no word that follows a fault is marked valid. The partition clock
 gates close in that same cycle and never earlier, so every valid word holds
-the eight lanes' samples of one sample cycle. When a word read with
+the eight lanes' samples of one sample cycle, unless a lane has shifted in a
+way that section 3.2 does not detect. When a word read with
 ``adc_valid`` low ends a run, the last valid word is the one read 12 cycles
 before it. While no run is in progress and no reset is asserted, the
 partition clocks are stopped and ``fld_data`` holds its last word.

@@ -114,7 +114,7 @@ edge, before the first wrong word. A probe of the same engineers found the
 case that d9a37ba misses: a lane at the core edge that has taken two
 offsets under jitter, whose jitter then stops, loses an edge in a run and
 is never flagged (10 of 10 trials). Commit f2b0d64 makes such a lane take
-an offset that it keeps for 64 cycles as its new home. A unit simulation of
+an offset that it keeps for 65 cycles as its new home. A unit simulation of
 the lane status block alone (not part of the project) then flagged 20 of 20
 such slips at 939, 938, 1 and 2 ps, where d9a37ba flagged 0 of 10 at
 939 ps, and gave no fault in 40 seeds at each of six phases within 5 ps of

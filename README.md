@@ -79,7 +79,7 @@ Open items:
 - Release 1.1's lane health rule has limits that the interface states
   (section 3.2): a stop within the first two words of a lane's ring is not
   detected, and a lane at the core edge that takes two offsets is judged
-  by them until it keeps one for 64 cycles. `core_rst_n` clears a lane
+  by them until it keeps one for 65 cycles. `core_rst_n` clears a lane
   fault without bringing a slipped lane back into step (section 3.3).
 - Functional hold at the top of release 1.0 is +1.8 ps at FF, with three
   endpoints (`u_err_input.e1_radial`) under the swap stage's 3 ps margin.
