@@ -16,7 +16,7 @@
 //             cycles (latched as a fault);
 //
 // A lane that has come back from a step away takes two values and is judged
-// by the window alone, until it keeps one offset for STILL_REHOME cycles.
+// by the window alone, until it keeps one offset for STILL_REHOME + 1 cycles.
 // That offset then becomes its home and the lane is steady again, so a lane
 // whose jitter settles is judged strictly once more.
 //
