@@ -126,3 +126,25 @@ and LANE_FAULT latencies; all its steps pass on the RTL of commit f2b0d64.
 On the RTL of commit 9ffe9ac (the lane health of f2b0d64), ``signoff run
 --only lock,design,bench,mutants`` passed: bench 25 of 25, and mutants with
 the one known survivor.
+
+The figures of the interface, section 3.2, as the bench measures them at
+the ports on the RTL of commit f2b0d64:
+
+.. code-block:: text
+
+   figure                                   section 3.2        measured
+   stopped lane_clk to run end              within 6 cycles    5 cycles
+   one-word slip at a steady lane, shifted
+     offset to run end (11 slip steps)      within 10 cycles   9 cycles
+   last valid word before the lost block    before it          7 blocks before
+   slip before a run, LANE_FAULT            within 34 cycles   a read raised at +36
+                                                               shows it (the lane
+                                                               block's fault output
+                                                               rises at +32 in a
+                                                               simulation of that
+                                                               block alone)
+   jittered sound lane at the core edge     stays healthy      4,000 cycles, one run
+
+The release 1.0 lane health fails every slip and stop step of lane_slip,
+including the settled-jitter steps; the step with the jittered sound lane
+passes on every version.
