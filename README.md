@@ -39,8 +39,9 @@ SS on `lane_gate_enable[0]`. The lane health RTL then changed (commit
 f2b0d64), so the top must be built again in any case. With no final top
 database, the top's sign-off, the own checks on its database, the hand-off
 and `signoff run --release` have not run for release 1.1. Its function
-passes `signoff run --only lock,design,bench,mutants` on commit 9ffe9ac
-(bench 25 of 25, mutants with the one known survivor).
+passes `signoff run --only lock,design,bench,coverage,mutants` in CI at
+commit 3fd4b8b (bench 25 of 25, coverage, mutants with the one known
+survivor).
 
 **Release 1.0** is signed off in run R17 (record runs/r_release3.rst),
 `make signoff` on a clean checkout of commit 56dacc0 whose build folder
@@ -89,10 +90,9 @@ Open items:
   not repeatable in every run.
 - The planted faults of the lane exclusion (eco/faults) are not entries of
   the sign-off configuration, so no check runs them.
-- CI aims at 20 minutes and takes about 21: on a clean clone of commit
-  062db84 with an empty HOME, beside a detailed route and two bench
-  builds, its 11 steps passed in 21 min 17 s (the run ended as a failure
-  only because scripts/ci.sh still expected 12 steps, which is fixed).
+- CI meets its 20-minute aim: on a clean clone of commit 3fd4b8b with an
+  empty HOME, 11 passed, 0 failed in 15 min 52 s. Later commits change
+  documents and one RTL comment.
 - The SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates.
 - One control mutant of the top survives the bench in both releases: the
