@@ -148,3 +148,13 @@ the ports on the RTL of commit f2b0d64:
 The release 1.0 lane health fails every slip and stop step of lane_slip,
 including the settled-jitter steps; the step with the jittered sound lane
 passes on every version.
+
+The CI run at commit 3fd4b8b (``signoff run --only
+lock,design,bench,coverage,mutants``) passed with a different survivor: in
+lane 2's lane health, ``seen_high_q`` cleared in every cycle as if a new
+home were taken, so the rule of a step to the other side never fires on the
++1 side. No step of lane_slip lets a lane whose steps away are +1 slip
+while it still takes two values. A unit simulation of the lane status block
+alone (not part of the project) shows that such a slip at +1 or +2 ps with
+±3 ps jitter is caught by the RTL in 20 of 20 seeds and by that mutant in
+none.
