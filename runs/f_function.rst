@@ -151,10 +151,12 @@ passes on every version.
 
 The CI run at commit 3fd4b8b (``signoff run --only
 lock,design,bench,coverage,mutants``) passed with a different survivor: in
-lane 2's lane health, ``seen_high_q`` cleared in every cycle as if a new
-home were taken, so the rule of a step to the other side never fires on the
-+1 side. No step of lane_slip lets a lane whose steps away are +1 slip
-while it still takes two values. A unit simulation of the lane status block
-alone (not part of the project) shows that such a slip at +1 or +2 ps with
-±3 ps jitter is caught by the RTL in 20 of 20 seeds and by that mutant in
-none.
+lane 2's lane health, ``seen_high_q`` cleared in every cycle, so the rule of
+a step to the other side never fired on the +1 side. lane_slip then gained
+two steps: lane 2 at +2 ps with ±3 ps jitter kept on through a lost edge at
+block 600 (held high and missing pulse). On the present RTL both pass (run
+end 4 cycles after the lost edge, 13 words before the lost block); on a
+copy without the line that sets ``seen_high_q`` they fail with wrong words
+marked valid (571 and 578 failed checks). The whole bench passes on the
+present RTL. These steps expect all lanes healthy after the fault, since a
+lane caught by the other-side rule fixes a new home (section 3.2).

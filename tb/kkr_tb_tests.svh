@@ -663,22 +663,26 @@
   // One edge lost in a run that follows a lane reset. The lanes start
   // idle_cycles after the release at the core edge, or mid-cycle for 0. With
   // jitter_ps, the lane jitters in the run until SETTLE_BLOCKS before the
-  // lost block. The run must end before the block of the lost sample cycle
-  // is valid, and no run may start until the next lane reset.
+  // lost block, or with jitter_kept until the end of the step. The run must
+  // end before the block of the lost sample cycle is valid, and no run may
+  // start until the next lane reset.
   task automatic slip_in_run(input int lane, input int index, input bit held_high, input int idle_cycles,
-                             input int first_line, input int jitter_ps);
+                             input int first_line, input int jitter_ps, input bit jitter_kept);
     string      what;
     int         checks_before;
     int         failures_before;
     int         runs_before;
     int         steps [3];
+    int         jitter_end;
     longint     last_edges;
     longint     lost_cycle;
     longint     shifted_cycle;
     logic [7:0] healthy;
 
     what = $sformatf("lane %0d at %0d ps, ", lane, lane_phase_ps[lane]);
-    if (jitter_ps > 0)
+    if (jitter_ps > 0 && jitter_kept)
+      what = {what, $sformatf("%0d ps of jitter through the lost edge, ", jitter_ps)};
+    else if (jitter_ps > 0)
       what = {what, $sformatf("%0d ps of jitter until block %0d, ", jitter_ps, index - SETTLE_BLOCKS)};
     if (held_high)
       what = {what, $sformatf("held high at block %0d, ", index)};
@@ -697,20 +701,24 @@
     wait_for_run(400, $sformatf("%s: run before the lost edge", what));
     reg_expect(ADDR_STATUS, status_value(8'hff, 1'b1, 1'b0, 1'b0, 1'b0), $sformatf("%s: STATUS in the run", what));
 
-    // Jitter across the core edge, then a steady phase
+    // Jitter across the core edge, then a steady phase unless it is kept.
+    // Kept jitter is counted until 8 blocks before the lost one, so that
+    // lose_lane_edges still finds that block ahead.
     if (jitter_ps > 0) begin
       expect_continuous = 1'b1;
       lane_jitter_ps[lane] = jitter_ps;
+      jitter_end = jitter_kept ? index - 8 : index - SETTLE_BLOCKS;
       steps = '{0, 0, 0};
       @(posedge core_clk);
       last_edges = lane_edges[lane];
-      while (lane_next[lane] < index - SETTLE_BLOCKS) begin
+      while (lane_next[lane] < jitter_end) begin
         @(posedge core_clk);
         if (lane_edges[lane] - last_edges <= 2)
           steps[lane_edges[lane] - last_edges]++;
         last_edges = lane_edges[lane];
       end
-      lane_jitter_ps[lane] = 0;
+      if (!jitter_kept)
+        lane_jitter_ps[lane] = 0;
       $display("%s: %0d, %0d and %0d core cycles with 0, 1 and 2 lane edges", what, steps[0], steps[1], steps[2]);
       check(steps[0] > 0 && steps[2] > 0, $sformatf("%s: the lane edges cross the core edge", what));
     end
@@ -727,8 +735,10 @@
     check(!in_run && run_end_cycle - shifted_cycle <= 10,
           $sformatf("%s: the run ends %0d cycles after the shifted offset, within 10", what, run_end_cycle - shifted_cycle));
 
-    // A lane one word behind never comes back to its home, so it stays unhealthy
-    healthy = ~(8'h01 << lane);
+    // A steady lane one word behind never comes back to its home, so it stays
+    // unhealthy. A jittering lane is caught on the other side instead, fixes
+    // a new home and is healthy again, while the latched fault blocks runs.
+    healthy = jitter_kept ? 8'hff : ~(8'h01 << lane);
     core_cycles(40);
     reg_expect(ADDR_STATUS, status_value(healthy, 1'b0, 1'b1, 1'b0, 1'b0), $sformatf("%s: STATUS after the lost edge", what));
     expect_no_run = 1'b1;
@@ -737,6 +747,7 @@
     reg_expect(ADDR_STATUS, status_value(healthy, 1'b0, 1'b1, 1'b0, 1'b0), $sformatf("%s: STATUS 200 cycles later", what));
     check(runs_seen == runs_before, $sformatf("%s: no run after the lost edge, saw %0d", what, runs_seen - runs_before));
     expect_no_run = 1'b0;
+    lane_jitter_ps[lane] = 0;
     slip_summary(what, checks_before, failures_before);
   endtask
 
@@ -798,7 +809,7 @@
     int     steady_lane [3];
     int     steady_index [3];
     int     steady_idle [3];
-    int     edge_lane [8];
+    int     edge_lane [10];
     int     steps [3];
     int     checks_before;
     int     failures_before;
@@ -824,7 +835,7 @@
     steady_index = '{292, 292, 350};
     steady_idle = '{16, 17, 0};
     for (int step = 0; step < 3; step++)
-      slip_in_run(steady_lane[step], steady_index[step], step < 2, steady_idle[step], 300 * step, 0);
+      slip_in_run(steady_lane[step], steady_index[step], step < 2, steady_idle[step], 300 * step, 0, 1'b0);
 
     // Lanes 0, 2, 3, 5, 6 and 7 at the core edge, without jitter
     phases = '{0, 469, 2, 0, 470, 2, 939, 2};
@@ -835,11 +846,13 @@
     for (int step = 0; step < 6; step++)
       stop_before_healthy(stop_edges[step % 3], step >= 3, 100 * step);
 
-    // One edge lost 2 ps after and 2 ps before the core edge, steady and
-    // then after 3 ps of jitter has settled
-    edge_lane = '{2, 2, 6, 6, 6, 6, 2, 2};
-    for (int step = 0; step < 8; step++)
-      slip_in_run(edge_lane[step], (step < 4) ? 300 : 600, step % 2 == 0, 16 + step % 2, 100 * step, (step < 4) ? 0 : 3);
+    // One edge lost 2 ps after and 2 ps before the core edge, steady, then
+    // after 3 ps of jitter has settled, and last with lane 2 still jittering.
+    // Lane 2's steps away are then mostly +1, and the lost edge takes it to
+    // -1, the other side.
+    edge_lane = '{2, 2, 6, 6, 6, 6, 2, 2, 2, 2};
+    for (int step = 0; step < 10; step++)
+      slip_in_run(edge_lane[step], (step < 4) ? 300 : 600, step % 2 == 0, 16 + step % 2, 100 * step, (step < 4) ? 0 : 3, step >= 8);
 
     // Lane 0 at the core edge with 3 ps of jitter from edge to edge, so its
     // synchronized pointer steps by 0, 1 or 2 words. It must stay healthy.

@@ -96,8 +96,9 @@ Open items:
 - The SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates.
 - A mutant of release 1.1's lane health survived the CI run at 3fd4b8b
-  (lane 2's record of a +1 step never set); the bench has no slip of a
-  lane that still takes two values on the +1 side (runs/f_function.rst).
+  (lane 2's record of a +1 step never set); lane_slip has since gained the
+  steps that catch it (runs/f_function.rst), and no mutant run has yet
+  been made with them.
 - One control mutant of the top survives the bench in both releases: the
   freeze condition inverted in the reopening state. The interface now
   states that FREEZING and FROZEN both read 0 in those two cycles, and no
