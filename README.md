@@ -97,8 +97,9 @@ Open items:
   the SRAMs, and their power, are estimates.
 - A mutant of release 1.1's lane health survived the CI run at 3fd4b8b
   (lane 2's record of a +1 step never set); lane_slip has since gained the
-  steps that catch it (runs/f_function.rst), and no mutant run has yet
-  been made with them.
+  steps that catch it (runs/f_function.rst). CI at 2d4b3c7 passed 11 of
+  11 in 17 min 40 s, and its mutant run left only the known freeze
+  survivor.
 - One control mutant of the top survives the bench in both releases: the
   freeze condition inverted in the reopening state. The interface now
   states that FREEZING and FROZEN both read 0 in those two cycles, and no
