@@ -79,8 +79,13 @@ puts "eco: trunk trim edits: [llength $trunk_edits]"
 
 # Cells that exist now stay where they are; only new cells are legalized
 set old_insts {}
+set old_names [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $trunk_added [$inst getName]] < 0} {
+  if {[lsearch -exact $trunk_added [$inst getName]] >= 0} {
+    continue
+  }
+  dict set old_names [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend old_insts $inst
   }
 }
@@ -283,6 +288,22 @@ puts "eco: slew buffers inserted: $slew_index"
 # Legalize the new cells and route the touched nets again
 # -----------------------------------------------------------------------------
 
+# New cells stay out of the north pin band: the strip above the partitions,
+# where the ports meet the partitions' pins, and the top rows of the spine
+# and channels below it. Run R19's ECO put one hold buffer in the top row
+# at (169.6, 228.7) um, under the fld_data and err_data pins, and its route
+# then kept 337 markers there (61 of them on that buffer's net) and did not
+# converge. A hard placement blockage over the band holds the legalizer off
+# it for this one legalization; the cells already there stay.
+set lanes_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kkr_lane"} {
+    set lanes_top [expr {max($lanes_top, [[$inst getBBox] yMax])}]
+  }
+}
+set die [$block getDieArea]
+set band_bottom [expr {$lanes_top - round(4.32 * $dbu)}]
+set band [odb::dbBlockage_create $block [$die xMin] $band_bottom [$die xMax] [$die yMax]]
 foreach inst $old_insts {
   if {[lsearch -exact $::resized_insts $inst] < 0} {
     $inst setPlacementStatus LOCKED
@@ -291,6 +312,21 @@ foreach inst $old_insts {
 detailed_placement
 foreach inst $old_insts {
   $inst setPlacementStatus PLACED
+}
+odb::dbBlockage_destroy $band
+set in_band 0
+foreach inst [$block getInsts] {
+  if {[dict exists $old_names [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[[$inst getBBox] yMax] > $band_bottom} {
+    puts "eco: [$inst getName] stands in the north pin band"
+    incr in_band
+  }
+}
+puts [format "eco: new cells in the north pin band (above %.2f um): %d" [expr {$band_bottom / double($dbu)}] $in_band]
+if {$in_band > 0} {
+  error "$in_band new cells stand in the north pin band"
 }
 check_placement -verbose
 global_connect

@@ -33,8 +33,12 @@ if {$check_only} {
 # scan_clk reaches it through its own root mux
 read_constraints $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+# The margin covers the step from global-route estimates to extracted
+# wires. At 10 ps, run R19's ECO stage still had to buffer 208 shift-mode
+# register inputs after detailed routing, and the incremental route around
+# them did not converge; shift-mode setup has over 400 ps to spare.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 
 # Every net is routed again, with the layer reserves of global_route.tcl,
 # since an incremental route around the new buffers can end in congestion
