@@ -23,11 +23,11 @@ kkr_lane,core_area_um2,10048.9
 kkr_lane,die_area_um2,10168.2
 kkr_lane,excepted_endpoints,838
 kkr_lane,exceptions,10
-kkr_lane,hold_slack_ns,0.011926
+kkr_lane,hold_slack_ns,0.013516
 kkr_lane,max_delays_ns,0.9
 kkr_lane,period_ns,0.941
-kkr_lane,power_mw,24.4633
-kkr_lane,setup_slack_ns,0.010111
+kkr_lane,power_mw,24.4191
+kkr_lane,setup_slack_ns,0.010213
 kkr_lane,synth_cells,45520
 kkr_lane,timed_endpoints,16882
-kkr_lane,wire_length_um,287616
+kkr_lane,wire_length_um,287568

@@ -14,13 +14,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Repair
 # -----------------------------------------------------------------------------
 
-# Wires over 100 um get repeaters, as in the partition. Run R19's route
-# repair missed setup by 107 ps where the word_ok pin of partition 6 drove
-# 129 um of wire (41.9 fF, 278.6 ps of slew) to the lane status logic
-# with no buffer, within the slew and capacitance limits that alone made
-# repair_design act.
 estimate_parasitics -placement
-repair_design -max_wire_length 100
+repair_design
 repair_timing -setup -skip_last_gasp
 
 # -----------------------------------------------------------------------------

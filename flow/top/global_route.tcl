@@ -39,7 +39,7 @@ global_route \
 # Design rules first, with the margin for extracted wires
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
+repair_design -slew_margin 20 -cap_margin 20
 
 # -----------------------------------------------------------------------------
 # Timing repair on routed wires
@@ -53,7 +53,7 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 # drove 64.8 fF at 822 ps, after the design repair, so setup repair sizes no
 # gate down and the design rules are repaired again before hold.
 repair_timing -setup -skip_buffer_removal -skip_last_gasp -skip_size_down
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 

@@ -26,8 +26,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # estimate to extracted wires, which turned 88 slew misses into 576.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Wires over 100 um get repeaters (see detailed_place.tcl)
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup binds at SS and hold at FF. The hold margin covers the same step.
