@@ -78,4 +78,9 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
                                      stopped
    R19b  both, make signoff, clean   partition PASS,     +10.1     0          +11.9   0         0      6,875          r_release4.rst
          clone of 90a5e4b            top stopped
+   R20   both, ECO off the north     partition PASS,     −100.7    n/a        n/a     181       n/a    6,875          r_release5.rst
+         band, repeaters at 100 um,  top global route
+         513d212                     failed (GRT-0116)
+   R20b  detmold_kkr, no repeater    running             n/a       n/a        n/a     n/a       n/a    n/a            r_release5.rst
+         limit, dcd90d4
    ====  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

@@ -30,18 +30,19 @@ latches a fault, before or during a run. Release 1.1 is built by the
 release flow from synthesis at both levels (the plan, section 10).
 
 **Release 1.1 is not signed off.** Its partition is signed off: SIGNOFF
-PASS kkr_lane (26 passed) in run R19 and in run R19b, `make signoff` on a
-clean clone of commit 90a5e4b (record runs/r_release4.rst). Its top has no
-final database. In run R19 the top routed clean, but the ECO stage's
-detailed route (hold and slew buffers on the routed top) did not converge
-and was stopped, and the route repair before it read −107.1 ps of setup at
-SS on `lane_gate_enable[0]`. The lane health RTL then changed (commit
-f2b0d64), so the top must be built again in any case. With no final top
-database, the top's sign-off, the own checks on its database, the hand-off
-and `signoff run --release` have not run for release 1.1. Its function
-passes `signoff run --only lock,design,bench,coverage,mutants` in CI at
-commit 3fd4b8b (bench 25 of 25, coverage, mutants with the one known
-survivor).
+PASS kkr_lane (26 passed) and `signoff run --release` (27 passed) in run
+R20, from an empty build folder at commit 513d212 (record
+runs/r_release5.rst), as before in runs R19 and R19b. Its top has no final
+database. In run R19 the top routed clean, but the ECO stage's detailed
+route did not converge under the north pins. Run R20 keeps the ECO's new
+cells out of that band; its top, with repeaters every 100 um, stopped at
+global route with 181 overflows in the same band, and run R20b repeats it
+without the repeater limit. With no final top database, the top's
+sign-off, flat timing, the own checks on its database, the hand-off and
+the top's `signoff run --release` have not run for release 1.1. Its
+function passes `signoff run --only lock,design,bench,coverage,mutants`
+in CI at commit 513d212 (bench 25 of 25, coverage 3 of 3, mutants 2 of 2
+items).
 
 **Release 1.0** is signed off in run R17 (record runs/r_release3.rst),
 `make signoff` on a clean checkout of commit 56dacc0 whose build folder
@@ -71,12 +72,12 @@ handoff-check-bad`).
 
 Open items:
 
-- Release 1.1's top: the ECO stage's route in run R19 did not converge.
-  Its markers all lie under the north pins, where the `fld_data` outputs
-  and `err_data` inputs leave the die beside about 620 hold buffers, and a
-  fifth of them on the net of one ECO hold buffer in the top row
-  (runs/r_release4.rst). The path from each partition's `word_ok` to the clock
-  gate enables missed setup by up to 107.1 ps after the route repair.
+- Release 1.1's top: the ECO stage's route in run R19 did not converge,
+  and the global route of run R20 overflowed, both under the north pins,
+  where the `fld_data` outputs and `err_data` inputs leave the die beside
+  the repairs' hold buffers (runs/r_release4.rst, runs/r_release5.rst).
+  The path from each partition's `word_ok` to the clock gate enables
+  missed setup by up to 107.1 ps after run R19's route repair.
 - Release 1.1's lane health rule has limits that the interface states
   (section 3.2): a stop within the first two words of a lane's ring is not
   detected, and a lane at the core edge that takes two offsets is judged
@@ -90,9 +91,10 @@ Open items:
   not repeatable in every run.
 - The planted faults of the lane exclusion (eco/faults) are not entries of
   the sign-off configuration, so no check runs them.
-- CI meets its 20-minute aim: on a clean clone of commit 3fd4b8b with an
-  empty HOME, 11 passed, 0 failed in 15 min 52 s. Later commits change
-  documents and one RTL comment.
+- CI misses its 20-minute aim on this machine: on a clean clone of commit
+  513d212 with an empty HOME, 11 passed, 0 failed in 24 min 12 s, beside
+  the partition's layout. Later commits change the top's flow and
+  documents, which CI does not run.
 - The SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates.
 - A mutant of release 1.1's lane health survived the CI run at 3fd4b8b
