@@ -15,7 +15,10 @@ carries three changes to the top's flow against run R19 (commit 513d212):
   below it), removes the blockage after, and stops if a new cell stands
   in the band. A trial on the partition's placed database asked for 30
   buffers inside such a band: all 30 were legalized just below it, the
-  blockage was removed, and check_placement passed;
+  blockage was removed, and check_placement passed. The same trial
+  without the blockage left all 30 in the band, which is what the stage's
+  count of new cells in the band is there to catch; the count itself, in
+  the ECO stage, has not yet run on a top;
 - the shift-mode hold repair before detailed routing keeps 20 ps instead
   of 10 ps;
 - repair_design buffered wires over 100 um at placement, after the tree
@@ -83,8 +86,32 @@ Top, run R20b
 ``make top-gds top-routed-image`` at commit dcd90d4 in the same build
 folder, from detailed placement (the first stage whose script changed).
 
-Its state at the time this record was written is given in the runs
-table.
+Flow reports at SS (setup) and FF (hold), each on its stage's own
+parasitics:
+
+.. code-block:: text
+
+   stage          time     setup SS    hold FF    buffers
+   3_place        n/a      -83.7 ps    n/a        2,251 from repair_design
+   4_cts          203 s    -42.0 ps    +13.2 ps   410, and 2,844 hold buffers
+   4_3_tune       454 s    -73.7 ps    n/a
+   5_1_grt        760 s    -212.7 ps   -1.9 ps    246, and 409 hold buffers;
+                                                  no overflow after the repairs
+   5_1_shift      579 s    shift mode: setup +784.0 ps, hold -75.9 ps;
+                           589 hold buffers; no overflow
+
+The global route after the repairs has no overflow, where R20's had 181:
+the repeater limit was the cause. The worst setup path at global route
+is the err_data input of ``u_err_input.err_data_q[10]`` (R19: -330.4 ps at
+this stage). After the shift-mode stage, shift-mode hold still misses by
+up to 75.9 ps on the write-data pins of history SRAMs (``wdata_in`` of
+``u_ram_b1_c3`` and ``u_ram_b1_c4``), and its functional check reads setup
+-273.7 ps and hold -75.9 ps; these are left to the route repair and the
+ECO stage, and were not looked into further.
+
+Detailed routing (5_2_route) started at 19:37 and had not ended when
+this record was written; the ECO stage, whose change this run is meant
+to judge, has not run.
 
 Not run
 =======

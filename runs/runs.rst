@@ -81,6 +81,7 @@ extracted parasitics, and n/a marks a figure that the run did not reach.
    R20   both, ECO off the north     partition PASS,     −100.7    n/a        n/a     181       n/a    6,875          r_release5.rst
          band, repeaters at 100 um,  top global route
          513d212                     failed (GRT-0116)
-   R20b  detmold_kkr, no repeater    running             n/a       n/a        n/a     n/a       n/a    n/a            r_release5.rst
-         limit, dcd90d4
+   R20b  detmold_kkr, no repeater    global route, flow  −212.7    −1.647     −1.9    0         n/a    n/a            r_release5.rst
+         limit, dcd90d4              report; detailed
+                                     route running
    ====  ==========================  ==================  ========  =========  ======  ========  =====  =============  ======================

@@ -36,8 +36,10 @@ runs/r_release5.rst), as before in runs R19 and R19b. Its top has no final
 database. In run R19 the top routed clean, but the ECO stage's detailed
 route did not converge under the north pins. Run R20 keeps the ECO's new
 cells out of that band; its top, with repeaters every 100 um, stopped at
-global route with 181 overflows in the same band, and run R20b repeats it
-without the repeater limit. With no final top database, the top's
+global route with 181 overflows in the same band. Run R20b, without the
+repeater limit (commit dcd90d4), routed globally with no overflow (flow
+report: setup −212.7 ps at SS, hold −1.9 ps at FF) and had not finished
+detailed routing when this was written; the ECO stage has not run. With no final top database, the top's
 sign-off, flat timing, the own checks on its database, the hand-off and
 the top's `signoff run --release` have not run for release 1.1. Its
 function passes `signoff run --only lock,design,bench,coverage,mutants`
