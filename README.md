@@ -93,10 +93,10 @@ Open items:
   not repeatable in every run.
 - The planted faults of the lane exclusion (eco/faults) are not entries of
   the sign-off configuration, so no check runs them.
-- CI misses its 20-minute aim on this machine: on a clean clone of commit
-  513d212 with an empty HOME, 11 passed, 0 failed in 24 min 12 s, beside
-  the partition's layout. Later commits change the top's flow and
-  documents, which CI does not run.
+- CI misses its 20-minute aim on this machine: on a clean clone with an
+  empty HOME, 11 passed, 0 failed in 24 min 12 s at commit 513d212
+  (beside the partition's layout) and in 35 min 4 s at commit 5ce1aef
+  (beside the top's detailed route). This commit changes only the README.
 - The SRAM views are typical only and derated by 10%, so paths through
   the SRAMs, and their power, are estimates.
 - A mutant of release 1.1's lane health survived the CI run at 3fd4b8b
